@@ -162,7 +162,10 @@ Slot format
 -----------
 
 Every slot has the same fixed fields, so the front end can route an instruction to its
-unit and read its registers without decoding the operation.
+unit and read its registers without decoding the operation. Bits ``[63:8]`` hold the body
+unchanged, so the operation follows the ``R`` register arguments and continues into the
+register fields that the instruction leaves unused. Every operation bit reaches the slot,
+since ``8 + 16 + 8L`` is at most 64.
 
 .. list-table:: Slot fields
    :header-rows: 1
@@ -176,13 +179,15 @@ unit and read its registers without decoding the operation.
    * - ``[7:6]``
      - register-argument count ``R``
    * - ``[12:8]``
-     - register argument 0, zero when ``R < 1``
+     - register argument 0 when ``R >= 1``
    * - ``[17:13]``
-     - register argument 1, zero when ``R < 2``
+     - register argument 1 when ``R >= 2``
    * - ``[22:18]``
-     - register argument 2, zero when ``R < 3``
-   * - ``[63:23]``
-     - operation, its first bit at bit 23, bits above the operation zero
+     - register argument 2 when ``R = 3``
+   * - ``[8+5R+K-1 : 8+5R]``
+     - operation, ``K`` bits
+   * - ``[63 : 24+8L]``
+     - zero
 
 A slot ``s >= N`` is all zero, and ``pkt_slot_valid`` has exactly bits ``[N-1:0]`` set.
 
@@ -190,15 +195,14 @@ Malformed bundles
 ~~~~~~~~~~~~~~~~~
 
 A bundle is malformed when any of its ``N`` instructions has a tail-length field of 6 or 7,
-or an operation longer than 41 bits (``K > 41``), or when its heads and tails overlap
+or when its heads and tails overlap
 (``3 + 24N > 256 - 8S(N)``, which includes tails that run past bit 0). A malformed bundle
 is expanded anyway, with this result:
 
 - a tail-length field of 6 or 7 is taken as 5, also in the tail offsets of later
   instructions and in the overlap test,
 - tail bits are read from their positions even where they lie over heads, and bits below
-  bit 0 read as zero,
-- an operation longer than 41 bits keeps its lowest 41 bits.
+  bit 0 read as zero.
 
 Each malformed bundle accepted on the fill port counts once in ``MALFORMED``, whether it is
 then written or dropped.

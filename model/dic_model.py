@@ -5,7 +5,6 @@ SLOT_BITS = 64
 SLOTS = 8
 HEAD_BITS = 24
 MAX_TAIL = 5
-MAX_OPERATION = 41
 BUNDLE_BYTES = 32
 
 # Program image
@@ -52,20 +51,9 @@ def expand(bundle):
         top = BUNDLE_BITS - 8 * used
         tail = field(bundle, top - 8 * length, 8 * length)
         body = (tail << 16) | (head >> 8)
-        arguments = [field(body, 5 * k, 5) if k < registers else 0 for k in range(3)]
-        operation = body >> (5 * registers)
-        if 16 + 8 * length - 5 * registers > MAX_OPERATION:
-            malformed = True
-            operation &= (1 << MAX_OPERATION) - 1
-
-        # slot fields
-        slots[index] = (unit
-                        | length << 3
-                        | registers << 6
-                        | arguments[0] << 8
-                        | arguments[1] << 13
-                        | arguments[2] << 18
-                        | operation << 23)
+        # slot fields: the body follows the three head fields, so the operation
+        # continues into the register fields that the instruction leaves unused
+        slots[index] = unit | length << 3 | registers << 6 | body << 8
         used += length
 
     if 3 + HEAD_BITS * count > BUNDLE_BITS - 8 * used:
@@ -212,14 +200,13 @@ def _check():
     assert slots[0] == 5 | 3 << 6 | 0b11111 << 8 | 0b01010 << 13 | 0b10101 << 18 | 1 << 23
     assert slots[1:] == [0] * 7
 
-    # longest legal operation
+    # longest operations reach the slot whole
     body = (1 << 56) - 1
     slots, valid, bad = expand(encode([(1, 5, 3, body)]))
-    assert not bad and slots[0] >> 23 == (1 << 41) - 1
-
-    # operation too long, kept to 41 bits
-    slots, valid, bad = expand(encode([(1, 5, 0, body)]))
-    assert bad and slots[0] >> 23 == (1 << 41) - 1
+    assert not bad and slots[0] >> 8 == body
+    for registers in range(3):
+        slots, valid, bad = expand(encode([(1, 5, registers, body)]))
+        assert not bad and slots[0] >> 8 == body and (slots[0] >> 6) & 3 == registers
 
     # tail-length field of 7 is taken as 5
     slots, valid, bad = expand(encode([(0, 7, 3, body)]))

@@ -87,13 +87,10 @@ module dic_fill #(
    generate
       for (i = 0; i < 8; i = i + 1) begin : header
          wire [2:0] length_field = main_data[3 + 24*i + 3 +: 3];
-         wire [1:0] register_count = main_data[3 + 24*i + 6 +: 2];
          wire [2:0] tail_length = (length_field > 3'd5) ? 3'd5 : length_field;
-         wire [6:0] operation_length = 7'd16 + {1'b0, tail_length, 3'b000}
-                                       - {3'b000, register_count, 2'b00} - {5'b00000, register_count};
 
          assign length[i] = tail_length;
-         assign instruction_bad[i] = header_active[i] & ((length_field > 3'd5) | (operation_length > 7'd41));
+         assign instruction_bad[i] = header_active[i] & (length_field > 3'd5);
       end
    endgenerate
 

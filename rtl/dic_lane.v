@@ -47,13 +47,10 @@ module dic_lane (
    wire [39:0] tail = window & tail_mask;
 
    // SLOT FORMAT
+   // The body follows the three head fields, so an operation continues into the register
+   // fields that the instruction leaves unused and every operation bit reaches the slot.
    wire [55:0] body = {tail, kept_head[23:8]};
-   wire [40:0] operation = register_count[1] ? (register_count[0] ? body[55:15] : body[50:10])
-                                             : (register_count[0] ? body[45:5] : body[40:0]);
-   wire [4:0]  argument_0 = (register_count > 2'd0) ? body[4:0] : 5'd0;
-   wire [4:0]  argument_1 = (register_count > 2'd1) ? body[9:5] : 5'd0;
-   wire [4:0]  argument_2 = (register_count > 2'd2) ? body[14:10] : 5'd0;
 
-   assign slot = {operation, argument_2, argument_1, argument_0, register_count, tail_length, unit};
+   assign slot = {body, register_count, tail_length, unit};
 
 endmodule
