@@ -11,4 +11,13 @@ global_connect
 
 write_db $pnr_dir/6_final.odb
 write_def $pnr_dir/6_final.def
-write_verilog $pnr_dir/6_final.v
+
+# The netlist leaves out the taps and fillers, which have no function.
+write_verilog -remove_cells [concat $::kit(tap) [lsearch -all -inline $::kit(fill) FILLER*]] $pnr_dir/6_final.v
+
+# EXTRACTION
+# After the database and the DEF are written, because extraction drops the router's patches.
+# ASAP7 has one set of rules, so one SPEF serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $pnr_dir/6_final.spef

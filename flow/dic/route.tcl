@@ -9,6 +9,13 @@ if {$::env(ROUTE_STEP) eq "global"} {
   read_sdc constraints/func.sdc
   unset_case_analysis [get_ports {scan_en test_mode}]
 
+  # CELL SPACING
+  # One free site beside every cell, kept by every later legalisation. Without it, detailed
+  # routing spent most of its time on M2 pin access where cells fill 60 to 85 % of the rows in
+  # the centre of the south band, and was left with 2,920 violations after four passes.
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+
   # GLOBAL ROUTE
   # Signals stay on M2 to M7 and the clock on M4 to M7 (setup.tcl), under the power straps.
   set_global_routing_layer_adjustment M2-M7 0.25
@@ -44,9 +51,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
   source flow/dic/setup.tcl
 
   # DETAILED ROUTE
-  # The routing layers are those of setup.tcl. The iteration cap stops a route that does not
-  # converge, and the violations left are then reported.
-  detailed_route -droute_end_iter 40 -output_drc $pnr_dir/6_2_route_drc.rpt -verbose 1
+  # The routing layers are those of setup.tcl. The iteration cap (ROUTE_END_ITER, 40 unless
+  # given) stops a route that does not converge, and the violations left are then reported.
+  set end_iteration [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 40}]
+  detailed_route -droute_end_iter $end_iteration -output_drc $pnr_dir/6_2_route_drc.rpt -verbose 1
   write_db $pnr_dir/6_2_route.odb
 
   # ANTENNAS
