@@ -70,7 +70,11 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=malformed",
-      "+test=registers"
+      "+test=registers",
+      "+test=long_operations",
+      "+test=correction_hazard",
+      "+test=invalidate_during_miss",
+      "+test=redirect_edge"
     ]
   },
   "spec": "doc/interface.rst",

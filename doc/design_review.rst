@@ -185,3 +185,71 @@ rules that the plan had left unstated.
        delivery cycles as waiting (*Interface of the decoded-instruction cache*, section
        Bundle requests and fills).
      - testbench run ``test=loops``, four fills written while a chain runs warm
+
+Second review of the plan
+-------------------------
+
+A second review read the plan and the requirements and raised five more cases. Each was
+turned into a testbench run and run on the design as it stood. R16 failed and was fixed in
+the slot format. R17 to R19 held on the design, with R18 settled in the interface. R20
+failed and is open.
+
+.. list-table:: Second review of the plan
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R16
+     - high
+     - An instruction with a 5-byte tail and fewer than three register arguments has an
+       operation of up to 56 bits, and the slot kept 41. The lost bits were counted as
+       malformed and never reached the execution units.
+     - The slot holds the body unchanged from bit 8, so the operation continues into the
+       register fields the instruction leaves unused. The fill unit no longer counts long
+       operations as malformed (*Interface of the decoded-instruction cache*, section Slot
+       format). RTL ``a76f125``.
+     - testbench run ``test=long_operations`` and the malformed gallery
+   * - R17
+     - high
+     - A pointer correction of P waits while a fill of Q = P + 8 KB takes P's set and way.
+       Written afterwards, the correction would put P's tag over Q's, and an invalidation
+       would not stop it from making P valid again after the sweep.
+     - None needed: a fill into the correction's set cancels it, and so do an invalidation
+       and a reset.
+     - testbench run ``test=correction_hazard``, reached for two fills into the same set
+       and way and three invalidations
+   * - R18
+     - high
+     - An invalidation while delivery waits for a requested bundle A leaves delivery idle,
+       and the front end did not know that it must redirect. A new lookup of A while A's
+       marked request is outstanding could merge with it or take its old fill.
+     - The interface now says that ``redir_ready`` falls only at a reset or an invalidation,
+       and that the front end redirects to its oldest unaccepted packet when it rises. The
+       design already holds a new request back while a marked request for the same address
+       is outstanding (*Interface of the decoded-instruction cache*, sections Redirect and
+       Invalidation).
+     - testbench run ``test=invalidate_during_miss``, old fills returned 16 to 100 cycles
+       after the sweep
+   * - R19
+     - medium
+     - A packet of the old stream on the pins at the edge that accepts a redirect may be
+       the target itself, and the plan did not say whether it is old or new.
+     - None needed: the interface says that a packet transferred at that edge is old and
+       that the next one presented is the target, and the design clears the output queue
+       at that edge.
+     - testbench run ``test=redirect_edge`` and a check in every run
+   * - R20
+     - high
+     - A long run of bundles that are not resident is filled at 250 bundles per 1000
+       cycles, against one bundle per cycle. Successors are requested only after a lookup
+       finds them absent, at most three after a miss, and the next batch waits until the
+       stream reaches its end. ``fill_per_kcycle`` counts unrequested fills, so it showed
+       1000 and hid this.
+     - Open. Requesting sequential successors without a lookup and a request table sized
+       for the round trip would lift the rate. The change reaches the miss unit, the
+       protocol model and the testbench and is not made yet.
+     - testbench run ``test=fill_sustained`` in ``make bench-open``, which fails at 250

@@ -242,7 +242,10 @@ also with fills, an update allocation or a pointer correction pending.
 Redirect
 ~~~~~~~~
 
-``redir_ready`` is high whenever the core domain is out of reset and no sweep runs. A
+``redir_ready`` is high whenever the core domain is out of reset and no sweep runs, so it
+falls only at a core reset or an invalidation. A front end that sees it rise again after a
+fall, while the front end is not itself in reset, must redirect to the oldest packet it has
+not accepted, because delivery stays idle after a sweep until the next redirect. A
 redirect discards every packet that the front end has not accepted by the edge that
 accepts the redirect, and the next packet presented is ``A``. A packet transferred at that
 same edge belongs to the old stream, and the front end discards it itself. A second
@@ -368,7 +371,11 @@ cycles, and the ports stay not ready for 256 to 272 cycles in all. At the comman
 a queued update is dropped, and the packets not yet accepted are discarded. Until the
 sweep ends, ``fill_ready``, ``redir_ready`` and ``upd_ready`` are low and ``pkt_valid`` and
 ``miss_valid`` are low. A request already presented on ``miss_*`` is withdrawn. Delivery is
-then idle until the next redirect. ``invalidate_busy`` clears once the sweep has ended and the handshake has returned to the
+then idle until the next redirect, which the front end sends when ``redir_ready`` rises
+(see Redirect). A lookup after the sweep that misses on the address of a marked request
+does not send a second request while the marked one is outstanding. It is sent once the
+marked request's fill has been dropped, so an old fill can never be taken for the new
+request. ``invalidate_busy`` clears once the sweep has ended and the handshake has returned to the
 fabric, about two ``clk`` and four ``hclk`` cycles later.
 
 Resets

@@ -9,7 +9,8 @@ of their clock and outputs are sampled on the rising edge, so RTL and netlists s
 stimulus. No output is judged until ``rst_n`` has been low for six core cycles.
 
 The testbench was written from *Interface of the decoded-instruction cache* alone, without
-reading the RTL of the units.
+reading the RTL of the units. The runs for the second review of the plan also peek at a few
+internal signals, only to fail a run that never reached the situation it aims at.
 
 Reference model and cases
 -------------------------
@@ -29,8 +30,9 @@ Slot format, define them. ``model/gen_cases.py`` writes the testbench inputs to
 
 ``make bench-cases`` regenerates the files and fails when the committed ones differ. The
 bundle at an address is image entry ``addr[14:5]`` XOR a fold of ``addr[31:15]``. After an
-invalidation the testbench switches to a second version of the image, so a bundle that
-survives a sweep shows up as wrong packet contents.
+invalidation starts the testbench switches to a second version of the image, so a bundle
+that survives a sweep, or an old fill taken for a new request, shows up as wrong packet
+contents. Answers to requests made before the command still carry the old version.
 
 L1 and front end
 ----------------
@@ -44,12 +46,15 @@ model of the outstanding requests and of the resident bundles.
 The front end follows the program from each redirect. A taken branch with trip count t is
 taken t - 1 times and then falls through. When the block delivers a packet off that path,
 the front end redirects to the right address and, for a taken branch, sends an update.
+When ``redir_ready`` rises after an invalidation, the front end redirects to the oldest
+packet it has not accepted, unless it still holds a redirect on the port.
 Every accepted packet is checked:
 
 - ``pkt_data`` and ``pkt_slot_valid`` equal the model's expansion of the bundle at
   ``pkt_addr``.
 - The first packet after a redirect is its address, and no other packet is presented
-  before it.
+  before it. A packet transferred at the edge that accepts the redirect belongs to the old
+  stream, and the first one transferred at a later edge must be the target.
 - Every later packet is the previous one plus 32, or a target that an accepted update
   named for the previous one. While ``btb_enable`` is clear only plus 32 is legal.
 - Its bundle was filled since the last sweep.
@@ -142,6 +147,33 @@ Runs
        address bits [1:0] ignored, IDLE and BUSY transfers, a transfer held by
        ``ahb_hready``, pipelined accesses, ``invalidate_busy``.
      -
+   * - ``long_operations``
+     - Nine bundles with 5-byte tails and zero to two register arguments, alone and among
+       others, each slot compared with the body taken from the bundle fields. Offered again
+       as unrequested fills, they leave ``MALFORMED`` unchanged.
+     - R16
+   * - ``correction_hazard``
+     - The correction cases with a fill of P + 8 KB into P's set and way while a pointer
+       correction of P waits, and with an invalidation while one waits. The next fetch of
+       P must request it again or carry P's own content.
+     - R17
+   * - ``invalidate_during_miss``
+     - An invalidation while the stream waits for a requested bundle A, whose old fill the
+       L1 gives back 16, 40 or 100 cycles after the sweep, once with four marked requests.
+       A is requested exactly twice, never while its marked request is open, and delivered
+       with the new code.
+     - R18
+   * - ``redirect_edge``
+     - Redirects to the packet on the pins and to the one after it, with ``pkt_ready``
+       high at the accepting edge, on hits and while the stream waits for fills. The target
+       is accepted exactly once.
+     - R19
+   * - ``fill_sustained`` (open)
+     - 256 bundles that are not resident, falling through, with the L1 at its shortest
+       latency. Prints ``RATE fill_sustained_per_kcycle N`` and fails below 1000. The
+       design gives 250, so the run stands in ``make bench-open``, which passes only while
+       the run fails.
+     - R20
 
 .. list-table:: Figure lines of the workload
    :header-rows: 1
@@ -153,7 +185,9 @@ Runs
        ``pkt_ready`` high and no fill written
    * - ``FIGURE fill_per_kcycle N``
      - fills accepted per 1000 cycles over 512 cycles in which a fill is offered every
-       cycle, while the hot loop runs on hits
+       cycle, while the hot loop runs on hits. The fills are unrequested, so each is expanded
+       and dropped, and the figure says nothing of the rate at which requested bundles are
+       written (see ``fill_sustained``)
    * - ``FIGURE redirect_cycles N``
      - the worst redirect latency on a hit in the run; every run prints it
 
@@ -191,6 +225,17 @@ with and without each of them were identical:
 - the current-stream flag of a request (``current_q``) and the clear of the kept select
   (``pred_valid_q``), which move a bubble by one cycle around a fill write, and which the
   specification does not pin down, since it gives no depth for the fill pipeline.
+
+The runs for the second review have known weaknesses:
+
+- The duplicate-request check in ``invalidate_during_miss`` treats a marked request as open
+  only until the L1 hands over its fill, not until the block drops it. A changed design
+  that requested A again in between was caught by the content check only.
+- Bundles fetched ahead of a stream reach about eight bundles on, into the next correction
+  case's sets, so ``correction_hazard`` invalidates before each case.
+- The monitor allows a transfer at the edge at which a command is seen, but marks the front
+  end idle at the same edge, so such a transfer would be reported as accepted with no
+  stream. It did not occur.
 
 The Murphi models and their findings are described in *Protocol models*. The scan shift
 simulation (``make scan-sim``) and the four-state reset simulation (``make xprop-sim``) are

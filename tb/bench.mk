@@ -5,8 +5,12 @@ BENCH_THREADS := 4
 BENCH_PERIOD  := 1.16257
 # A run is a test name, with :N for a seed other than 1.
 BENCH_RUNS    := workload redirect loops backpressure replace replace:2 invalidate core_reset fabric_reset malformed \
-                 registers
+                 registers long_operations correction_hazard invalidate_during_miss redirect_edge
+# Runs that the design does not pass yet. Each must end in its own BENCH FAIL line.
+BENCH_OPEN    := fill_sustained
 BENCH_DUT     ?= $(RTL)
+# The scenario probes name RTL signals, so they are built only against the RTL.
+BENCH_DEFINES ?= $(if $(filter $(RTL),$(BENCH_DUT)),+define+DIC_PROBE)
 BENCH_FILES   := $(sort $(wildcard tb/ram/*.v)) tb/dic_tb.sv
 BENCH_CASES   := $(addprefix tests/cases/bench_,image.hex slots.hex meta.hex program.hex entries.hex)
 BENCH_BINARY  := $(BENCH_DIR)/obj/Vdic_tb
@@ -17,7 +21,7 @@ BENCH_OPT     := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 $(BENCH_BINARY): $(BENCH_DUT) $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j $(BENCH_THREADS) --top-module dic_tb --timescale 1ns/1ps -Wno-fatal $(BENCH_OPT) \
+	verilator --binary --timing -j $(BENCH_THREADS) --top-module dic_tb --timescale 1ns/1ps -Wno-fatal $(BENCH_OPT) $(BENCH_DEFINES) \
 	  --Mdir $(BENCH_DIR)/obj -o Vdic_tb $(BENCH_DUT) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
@@ -62,4 +66,23 @@ bench-one: $(BENCH_BINARY)
 	@[ -n "$(RUN)" ] || { echo "give RUN=name, one of: $(BENCH_RUNS)"; exit 1; }
 	$(call bench_run,$(RUN))
 
-.PHONY: bench bench-one bench-cases
+# An open run that passes, or that ends without its verdict, fails this target.
+bench-open: $(BENCH_BINARY)
+	@failed=0; \
+	for run in $(BENCH_OPEN); do \
+	  log=$(BENCH_DIR)/$$(echo $$run | tr : _).log; \
+	  name=$${run%%:*}; \
+	  args="+test=$$name"; [ "$$name" = "$$run" ] || args="$$args +seed=$${run#*:}"; \
+	  status=0; timeout 300 $(BENCH_BINARY) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && echo "$$verdict" | grep -q "^BENCH FAIL $$name: " && ! grep -qE '%Error|Assertion failed|no test named' $$log; then \
+	    echo "OPEN $$run still fails:"; grep -m 3 "^BENCH FAIL $$name cycle" $$log; grep '^RATE' $$log || true; \
+	  elif [ "$$verdict" = "BENCH PASS" ] && [ $$status -eq 0 ]; then \
+	    echo "PASSES $$run: move it to BENCH_RUNS"; grep '^RATE' $$log || true; failed=$$((failed + 1)); \
+	  else \
+	    echo "BROKEN $$run (exit $$status)"; tail -n 3 $$log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+.PHONY: bench bench-one bench-cases bench-open

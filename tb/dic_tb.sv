@@ -23,6 +23,9 @@ module dic_tb;
    localparam int ENTRY_SWEEP = 15;
    localparam int ENTRY_FAR = 16;
    localparam logic [31:0] FAR_BASE = 32'h0840_0000;   // the program's copy, address bits 27 and 22 set
+   localparam logic [31:0] LONG_REGION = 32'h0060_0000;  // code that only one run fetches
+   localparam logic [31:0] EDGE_REGION = 32'h0070_0000;
+   localparam logic [31:0] FILL_REGION = 32'h00A0_0000;
 
    localparam logic [1:0] KIND_TAKEN = 2'd1;
    localparam logic [1:0] KIND_JUMP = 2'd2;
@@ -272,6 +275,11 @@ module dic_tb;
    bit update_presented = 1'b0;
    bit fe_wants_redirect = 1'b0;
    logic [31:0] fe_redirect_address = '0;
+   bit resume_pending = 1'b0;               // stream to pick up when redir_ready rises after a command
+   logic [31:0] resume_address = '0;
+   bit edge_redirect_armed = 1'b0;          // redirect while a given packet is on the pins
+   logic [31:0] edge_redirect_when = '0;
+   logic [31:0] edge_redirect_to = '0;
 
    localparam int FE_IDLE = 0;
    localparam int FE_STREAM = 1;
@@ -312,6 +320,9 @@ module dic_tb;
    longint last_activity_cycle = 0;
    longint update_cycle = 0;                // acceptance of the last update
    longint packet_cycle [logic [31:0]];     // last acceptance on the program path
+   int accepted_count [logic [31:0]];       // every transfer on pkt_*
+   logic [511:0] accepted_data [logic [31:0]];
+   bit version_flip = 1'b0;
    logic [31:0] follower [logic [31:0]];    // packet accepted after each address
 
    // COUNTERS, AS LOWER AND UPPER BOUNDS
@@ -372,6 +383,28 @@ module dic_tb;
    bit prev_redirect_taken = 1'b0;
    bit prev_core_run = 1'b0;
 
+   // LAST REDIRECT EDGE
+   bit edge_packet_taken = 1'b0;            // a packet went with the last accepted redirect
+   logic [31:0] edge_packet_address = '0;
+   bit edge_packet_valid = 1'b0;
+
+   // MARKED REQUEST WATCH
+   bit marked_watch_on = 1'b0;
+   logic [31:0] marked_watch = '0;
+   bit marked_lookup_seen = 1'b0;           // the block retried the address while its marked request was out
+
+   // SCENARIO PROBES
+   // The review runs look into the block only to confirm that a case reached the interleaving it
+   // aims at. Netlists lack those names, so the probes are built only with DIC_PROBE (make bench),
+   // and a run without them says that its cases were not confirmed.
+`ifdef DIC_PROBE
+   localparam bit probe = 1'b1;
+`else
+   localparam bit probe = 1'b0;
+   initial $display("scenario probes not built: the review cases are run but not confirmed as reached");
+`endif
+   bit marked_resume_seen = 1'b0;           // the front end redirected to it while its marked request was out
+
    event tick;
    event htick;
 
@@ -404,6 +437,17 @@ module dic_tb;
    function automatic bit fills_settled();
       return live.num() == 0 && answers.size() == 0 && !(fill_presented && fill_is_answer) && !miss_valid
           && cycle - last_fill_cycle >= FILL_BOUND;
+   endfunction
+
+   // An answer to a request made before the last command is still to come.
+   function automatic bit old_answer_open(input logic [31:0] address, input bit any_address);
+      if (fill_presented && fill_is_answer && fill_answer.version != cur_version
+          && (any_address || fill_answer.address == address))
+         return 1'b1;
+      foreach (answers[k])
+         if (answers[k].version != cur_version && (any_address || answers[k].address == address))
+            return 1'b1;
+      return 1'b0;
    endfunction
 
    function automatic void write_bundle(input logic [31:0] address);
@@ -530,6 +574,7 @@ module dic_tb;
             updates.delete();
             test_redirects.delete();
             fe_wants_redirect = 1'b0;
+            resume_pending = 1'b0;
          end
          reset_cycles++;
          if (reset_cycles == RESET_GRACE) begin
@@ -582,6 +627,16 @@ module dic_tb;
             fe_state = FE_IDLE;
             first_pending = 1'b0;
             latency_active = 1'b0;
+
+            // Delivery stays idle after a command, so the front end sends its own stream again. A redirect it
+            // still holds on the port is that stream already.
+            if (resume_pending && !redirect_presented) begin
+               fe_wants_redirect = 1'b1;
+               fe_redirect_address = resume_address;
+               if (trace)
+                  $display("cycle %0d: front end resumes at %h", cycle, resume_address);
+            end
+            resume_pending = 1'b0;
          end else if (pkt_valid || miss_valid) begin
             if (!(core_state == CORE_COMMAND && cycle == sweep_start))
                fail($sformatf("during a sweep: pkt_valid %b miss_valid %b", pkt_valid, miss_valid));
@@ -599,6 +654,13 @@ module dic_tb;
             command_expected = 1'b0;
             core_state = CORE_COMMAND;
             sweep_start = cycle;
+
+            // the oldest packet the front end has not accepted
+            resume_pending = fe_state == FE_STREAM && !redirect_presented;
+            resume_address = fe_wants_redirect ? fe_redirect_address : arch_next;
+
+            // software changed the code before it wrote the command
+            version_flip = 1'b1;
             fe_state = FE_IDLE;
             fe_wants_redirect = 1'b0;
             first_pending = 1'b0;
@@ -646,6 +708,8 @@ module dic_tb;
             // the packet transferred with the redirect ends the old stream
             address = pkt_addr;
             check_content(address, pkt_data, pkt_slot_valid, "packet at a redirect");
+            accepted_count[address] = accepted_count.exists(address) ? accepted_count[address] + 1 : 1;
+            accepted_data[address] = pkt_data;
             if (fe_state == FE_IDLE || fe_state == FE_PARKED)
                fail($sformatf("packet %h accepted with no stream", address));
             else if (first_pending && address != first_address)
@@ -662,6 +726,8 @@ module dic_tb;
          end else if (pkt_taken) begin
             address = pkt_addr;
             check_content(address, pkt_data, pkt_slot_valid, "packet");
+            accepted_count[address] = accepted_count.exists(address) ? accepted_count[address] + 1 : 1;
+            accepted_data[address] = pkt_data;
             if (!written.exists(bundle_of(address)))
                fail($sformatf("packet %h delivered but its bundle was not filled since the last sweep", address));
             first = first_pending;
@@ -752,6 +818,11 @@ module dic_tb;
          if (redirect_taken && core_state == CORE_RUN) begin
             address = bundle_of(redir_addr);
             count_event(redirects_low, redirects_high, 1'b1);
+            edge_packet_taken = pkt_taken;
+            edge_packet_valid = pkt_valid;
+            edge_packet_address = pkt_addr;
+            if (marked_watch_on && address == marked_watch && old_answer_open(address, 1'b0))
+               marked_resume_seen = 1'b1;
             first_pending = 1'b1;
             first_address = address;
             on_path = 1'b1;
@@ -833,6 +904,17 @@ module dic_tb;
             redirect_presented = 1'b0;
          if (update_taken)
             update_presented = 1'b0;
+
+         // No second request for an address while the command's mark on its first one is outstanding. The
+         // miss unit's retry is read only to confirm that the case was reached.
+         if (marked_watch_on && core_state == CORE_RUN && old_answer_open(marked_watch, 1'b0)) begin
+            if (miss_valid && bundle_of(miss_addr) == marked_watch)
+               fail($sformatf("request %h presented again while its marked request is outstanding", miss_addr));
+`ifdef DIC_PROBE
+            if (dut.u_miss.retry && {dut.u_miss.wait_addr_q, 5'b00000} == marked_watch)
+               marked_lookup_seen = 1'b1;
+`endif
+         end
       end else begin
          if (fill_taken)
             fill_presented = 1'b0;
@@ -852,7 +934,29 @@ module dic_tb;
       prev_miss_addr = miss_addr;
       prev_redirect_taken = redirect_taken;
       prev_core_run = core_state == CORE_RUN;
+      if (version_flip)
+         cur_version = ~cur_version;
+      version_flip = 1'b0;
       -> tick;
+   end
+
+   // FIRST PACKET AFTER A REDIRECT
+   // Kept apart from the front-end model so that it holds in every run, whatever
+   // the model thinks of the stream.
+   bit redirect_open = 1'b0;
+   logic [31:0] redirect_target = '0;
+
+   always @(posedge clk) begin
+      if (rst_n !== 1'b1 || redir_ready !== 1'b1) begin
+         redirect_open = 1'b0;
+      end else if (redir_valid === 1'b1) begin
+         redirect_open = 1'b1;
+         redirect_target = bundle_of(redir_addr);
+      end else if (redirect_open && pkt_valid === 1'b1 && pkt_ready === 1'b1) begin
+         if (pkt_addr !== redirect_target)
+            fail($sformatf("first packet transferred after the redirect to %h is %h", redirect_target, pkt_addr));
+         redirect_open = 1'b0;
+      end
    end
 
    function automatic bit answer_allowed(input answer_t answer);
@@ -895,6 +999,11 @@ module dic_tb;
             redirect_presented = 1'b1;
             fe_wants_redirect = 1'b0;
             redir_addr = fe_redirect_address;
+         end else if (edge_redirect_armed && pkt_valid && pkt_addr == edge_redirect_when) begin
+            // the outputs hold until the next rising edge, which takes packet and redirect together
+            redirect_presented = 1'b1;
+            edge_redirect_armed = 1'b0;
+            redir_addr = edge_redirect_to;
          end else if (test_redirects.size() != 0) begin
             redirect_presented = 1'b1;
             redir_addr = test_redirects.pop_front();
@@ -2206,10 +2315,20 @@ module dic_tb;
       report_latency();
    endtask
 
-   task automatic switch_version();
-      drain_l1(400);
+   // The version changed at the command. Waits until the L1 has given every
+   // answer to a request made before it.
+   task automatic drain_old_answers();
+      int waited;
+      waited = 0;
+      while (old_answer_open('0, 1'b1)) begin
+         cycles(1);
+         waited++;
+         if (waited > 400) begin
+            fail("answers to requests from before the command not given within 400 cycles");
+            finish_run();
+         end
+      end
       cycles(4);
-      cur_version = ~cur_version;
    endtask
 
    // Requests for A and A + 32 are marked by the command. After the sweep a
@@ -2224,7 +2343,6 @@ module dic_tb;
       miss_ready_percent = 0;
       cycles(10);
       invalidate();
-      cur_version = ~cur_version;
       miss_ready_percent = 100;
       l1_hold_old = 1'b1;
       l1_hold = 1'b0;
@@ -2284,7 +2402,7 @@ module dic_tb;
          $display("redirect to %h given up, sweep %0d cycles after the command was issued", address,
                   sweep_start - issued);
       cycles(64);
-      switch_version();
+      drain_old_answers();
    endtask
 
    // An update whose target is resident is accepted just before the command,
@@ -2324,7 +2442,7 @@ module dic_tb;
                   sweep_start - update_cycle, sweep_start - issued);
       else
          $display("update of %h given up, sweep %0d cycles after the command was issued", branch, sweep_start - issued);
-      switch_version();
+      drain_old_answers();
 
       btb_before_low = btb_low;
       btb_before_high = btb_high;
@@ -2357,7 +2475,7 @@ module dic_tb;
       redirect(entry[ENTRY_MAIN]);
       cycles(500);
       invalidate();
-      switch_version();
+      drain_old_answers();
       run_program(head, 3000);
       run_program(self_loop, 3000);
 
@@ -2371,7 +2489,7 @@ module dic_tb;
       invalidate();
       miss_ready_percent = 100;
       l1_hold = 1'b0;
-      switch_version();
+      drain_old_answers();
       redirect(cold + 32'h700);
       cycles(100);
 
@@ -2388,7 +2506,7 @@ module dic_tb;
          invalidate();
          update_gap_percent = 0;
          updates.delete();
-         switch_version();
+         drain_old_answers();
          run_program(self_loop, 3000);
       end
 
@@ -2404,7 +2522,7 @@ module dic_tb;
       run_program(head, 3000);
       evict(branch);
       invalidate();
-      switch_version();
+      drain_old_answers();
       run_program(branch + entry[ENTRY_TAG_STEP], 2000);
       run_program(head, 3000);
 
@@ -2414,7 +2532,7 @@ module dic_tb;
 
       // an unrequested fill with old content after the sweep
       invalidate();
-      switch_version();
+      drain_old_answers();
       stale_fills.push_back(entry[ENTRY_SINGLES] + 32'h400);
       drain_l1(100);
       while (stale_fills.size() != 0)
@@ -2679,7 +2797,7 @@ module dic_tb;
       check_counters("malformed, counting off");
       set_ctrl(2'b11);
       invalidate();
-      switch_version();
+      drain_old_answers();
       run_program(entry[ENTRY_GALLERY], 4000);
       check_counters("malformed gallery again");
       report_latency();
@@ -2801,6 +2919,509 @@ module dic_tb;
       report_latency();
    endtask
 
+   // LONG OPERATIONS
+   // The address in region whose bundle is image entry index.
+   function automatic logic [31:0] address_of(input int index, input logic [31:0] region);
+      logic [31:0] address;
+      address = region;
+      address[14:5] = 10'(index) ^ image_index(address, cur_version);
+      return address;
+   endfunction
+
+   function automatic bit well_formed(input logic [255:0] bundle);
+      int used;
+      int count;
+      count = int'(bundle[2:0]) + 1;
+      used = 0;
+      for (int i = 0; i < count; i++) begin
+         if (bundle[3 + 24 * i + 3 +: 3] > 3'd5)
+            return 1'b0;
+         used += int'(bundle[3 + 24 * i + 3 +: 3]);
+      end
+      return 3 + 24 * count <= 256 - 8 * used;
+   endfunction
+
+   // Instruction i of a well-formed bundle, placed as the slot format says:
+   // the head fields, then the body {tail, head[23:8]}.
+   function automatic logic [63:0] slot_of(input logic [255:0] bundle, input int i);
+      int used;
+      int length;
+      logic [23:0] head;
+      logic [39:0] tail;
+      used = 0;
+      for (int k = 0; k < i; k++)
+         used += int'(bundle[3 + 24 * k + 3 +: 3]);
+      head = bundle[3 + 24 * i +: 24];
+      length = int'(head[5:3]);
+      tail = '0;
+      for (int b = 0; b < 8 * length; b++)
+         tail[b] = bundle[256 - 8 * used - 8 * length + b];
+      return {tail, head[23:8], head[7:0]};
+   endfunction
+
+   function automatic bit has_long(input logic [255:0] bundle, input int registers);
+      for (int i = 0; i <= int'(bundle[2:0]); i++)
+         if (bundle[3 + 24 * i + 3 +: 3] == 3'd5 && int'(bundle[3 + 24 * i + 6 +: 2]) == registers)
+            return 1'b1;
+      return 1'b0;
+   endfunction
+
+   // Compares every slot of the packet last accepted at address with the bundle
+   // and returns how many of its instructions have a 5-byte tail and fewer than
+   // three registers.
+   function automatic int check_long_slots(input logic [31:0] address);
+      logic [255:0] bundle;
+      logic [63:0] slot;
+      int long_count;
+      bundle = image[image_index(address, cur_version)];
+      long_count = 0;
+      if (!accepted_data.exists(address)) begin
+         fail($sformatf("packet %h was never accepted", address));
+         return 0;
+      end
+      for (int i = 0; i <= int'(bundle[2:0]); i++) begin
+         slot = accepted_data[address][64 * i +: 64];
+         if (slot !== slot_of(bundle, i))
+            fail($sformatf("%h slot %0d is %h, instruction %0d of the bundle gives %h", address, i, slot, i,
+                           slot_of(bundle, i)));
+         if (bundle[3 + 24 * i + 3 +: 3] == 3'd5 && bundle[3 + 24 * i + 6 +: 2] != 2'd3)
+            long_count++;
+      end
+      return long_count;
+   endfunction
+
+   task automatic wait_extra_fills();
+      int waited;
+      waited = 0;
+      while (extra_fills.size() != 0 || fill_presented) begin
+         cycles(1);
+         waited++;
+         if (waited > 400) begin
+            fail("unrequested fills not accepted within 400 cycles");
+            finish_run();
+         end
+      end
+      cycles(8);
+   endtask
+
+   task automatic test_long_operations();
+      logic [31:0] gallery;
+      logic [31:0] items [$];
+      logic [31:0] count_start;
+      logic [31:0] count_end;
+      int long_count;
+      int index;
+      start();
+      ideal_traffic();
+      gallery = entry[ENTRY_GALLERY];
+
+      // gallery operations of 48, 51 and 56 bits
+      items = '{gallery + 32'h40, gallery + 32'h60, gallery + 32'h1E0};
+
+      // image bundles with a 5-byte tail and 0, 1 or 2 registers, alone and beside others
+      for (int registers = 0; registers < 3; registers++)
+         for (int alone = 0; alone < 2; alone++) begin
+            index = -1;
+            for (int k = 0; k < IMAGE_SIZE && index < 0; k++)
+               if (well_formed(image[k]) && (image[k][2:0] == 3'd0) == (alone == 1) && has_long(image[k], registers))
+                  index = k;
+            if (index < 0)
+               fail($sformatf("no image bundle with a 5-byte tail and %0d registers", registers));
+            else
+               items.push_back(address_of(index, LONG_REGION));
+         end
+      foreach (items[k])
+         if (!well_formed(image[image_index(items[k], cur_version)]) || meta[image_index(items[k], cur_version)][8])
+            fail($sformatf("bundle %h is not well formed", items[k]));
+
+      run_program(gallery, 4000);
+      for (int k = 3; k < items.size(); k++)
+         stream_through(items[k], 32'h0);
+      foreach (items[k]) begin
+         long_count = check_long_slots(items[k]);
+         $display("bundle %h: %0d instructions, %0d with a 5-byte tail and fewer than three registers", items[k],
+                  int'(image[image_index(items[k], cur_version)][2:0]) + 1, long_count);
+         if (k != 0 && long_count == 0)
+            fail($sformatf("bundle %h has no 5-byte tail with fewer than three registers", items[k]));
+      end
+
+      // offered again unrequested, none of them counts as malformed
+      ahb_read(REG_MALFORMED, count_start);
+      foreach (items[k])
+         extra_fills.push_back(items[k]);
+      wait_extra_fills();
+      ahb_read(REG_MALFORMED, count_end);
+      if (count_end != count_start)
+         fail($sformatf("MALFORMED went from %0d to %0d over %0d well-formed bundles", count_start, count_end, items.size()));
+
+      // the first gallery bundle, with a tail-length field of 6, does
+      extra_fills.push_back(gallery);
+      wait_extra_fills();
+      ahb_read(REG_MALFORMED, count_end);
+      if (count_end != count_start + 1)
+         fail($sformatf("MALFORMED went from %0d to %0d over one malformed bundle", count_start, count_end));
+      check_counters("long operations");
+      report_latency();
+   endtask
+
+   // POINTER CORRECTION AGAINST FILLS AND SWEEPS
+   // The block is looked into only to confirm that a case reached the
+   // interleaving it aims at.
+   int correction_clashes = 0;              // a fill written where a pending correction would write
+   int correction_flushes = 0;              // a correction pending when an invalidation starts
+   int correction_clash_way = 0;
+
+`ifdef DIC_PROBE
+   always @(posedge clk) begin
+      if (dut.u_fetch.correct_q === 1'b1 && dut.u_fetch.fill_write === 1'b1
+          && dut.u_fetch.wr_addr[12:5] == dut.u_fetch.correct_set_q && dut.u_fetch.wr_victim == dut.u_fetch.correct_way_q) begin
+         correction_clashes++;
+         correction_clash_way = int'(dut.u_fetch.correct_way_q);
+      end
+      if (dut.u_fetch.correct_q === 1'b1 && dut.u_sweep.inv_start === 1'b1)
+         correction_flushes++;
+   end
+`endif
+
+   // P is the victim of its set, and its pointer names the way that P + 32 has left.
+   task automatic stale_pointer(input logic [31:0] head);
+      logic [31:0] step;
+      logic [31:0] next;
+      step = entry[ENTRY_TAG_STEP];
+      next = head + 32'h20;
+      run_program(head, 2000);
+      run_program(head, 2000);
+      run_program(next + step, 2000);
+      run_program(next + step * 2, 2000);
+      if (resident(next))
+         fail($sformatf("%h still resident after two other writes to its set", next));
+      run_program(next, 2000);
+      run_program(head + step * 2, 2000);
+      if (!resident(head) || !resident(next) || resident_old[set_of(head)] != head)
+         fail($sformatf("%h is not the victim of its set", head));
+   endtask
+
+   // Q = P + 8 KB was requested by the stream before the redirect to P, and its
+   // fill is let go offset cycles after that redirect, so that it may replace P
+   // while the correction of P's entry waits. P must then miss, or come with its
+   // own content.
+   task automatic correction_meets_fill(input logic [31:0] head, input int offset, output bit reached);
+      logic [31:0] replacement;
+      int clashes;
+      int requests;
+      replacement = head + entry[ENTRY_TAG_STEP];
+      stale_pointer(head);
+      requests = requests_of(head);
+      l1_hold = 1'b1;
+      redirect(replacement);
+      wait_request(replacement, requests_of(replacement) + 1, 200);
+      cycles(8);
+      clashes = correction_clashes;
+      l1_pass[head] = 1'b1;
+      if (offset < 0) begin
+         l1_pass[replacement] = 1'b1;
+         cycles(-offset);
+         redirect(head);
+      end else begin
+         redirect(head);
+         cycles(offset);
+         l1_pass[replacement] = 1'b1;
+      end
+      wait_parked(600);
+      release_l1();
+      reached = correction_clashes != clashes;
+      cycles(FILL_BOUND);
+      run_program(head, 2000);
+      $display("fill of %h %0d cycles after the redirect to %h: %0s, %h requested %0d times since", replacement,
+               offset, head, reached ? $sformatf("written over way %0d while its correction waited", correction_clash_way)
+                                     : "no clash", head, requests_of(head) - requests);
+   endtask
+
+   // The correction of P's entry is kept waiting by a redirect in every cycle
+   // while the command starts. After the sweep P must miss and come with the new code.
+   task automatic correction_meets_command(input logic [31:0] head, input int lead, output bit reached);
+      logic [31:0] status;
+      int flushes;
+      int requests;
+      int id;
+      int waits;
+      int waited;
+      stale_pointer(head);
+      flushes = correction_flushes;
+      redirect(head);
+      while (test_redirects.size() != 0 || redirect_presented)
+         cycles(1);
+      cycles(lead);
+      command_expected = 1'b1;
+      id = ahb_issue(1'b1, REG_CMD, 32'h1);
+      waited = 0;
+      while (core_state != CORE_COMMAND) begin
+         if (test_redirects.size() < 2)
+            redirect(entry[ENTRY_SINGLES]);
+         cycles(1);
+         waited++;
+         if (waited > 200) begin
+            fail("no sweep within 200 cycles of the command");
+            finish_run();
+         end
+      end
+      test_redirects.delete();
+      ahb_wait(id, status, waits);
+      status = 32'h2;
+      while (status[1] === 1'b1)
+         ahb_read(REG_STATUS, status);
+      wait_core_run(100);
+      drain_old_answers();
+      wait_parked(600);
+      reached = correction_flushes != flushes;
+
+      requests = requests_of(head);
+      run_program(head, 2000);
+      if (requests_of(head) != requests + 1)
+         fail($sformatf("%h delivered after the sweep with %0d requests", head, requests_of(head) - requests));
+      $display("command %0d cycles after the redirect to %h: %0s", lead, head,
+               reached ? "correction pending as the sweep started" : "no correction pending");
+   endtask
+
+   task automatic test_correction_hazard();
+      int fill_reached;
+      int command_reached;
+      bit reached;
+      start();
+      ideal_traffic();
+
+      // Each case starts from an invalidation, because the bundles that the block
+      // fetches beyond a stream reach the sets of the next case.
+      fill_reached = 0;
+      for (int offset = -4; offset <= 4; offset++) begin
+         correction_meets_fill(entry[ENTRY_CORRECTION] + 32'hE0 * (offset + 4), offset, reached);
+         fill_reached += reached;
+         invalidate();
+         drain_old_answers();
+      end
+      command_reached = 0;
+      for (int lead = 0; lead < 9; lead++) begin
+         correction_meets_command(entry[ENTRY_CORRECTION] + 32'hE0 * lead, lead, reached);
+         command_reached += reached;
+      end
+      $display("fills written over a pending correction: %0d of 9 cases, commands over one: %0d of 9",
+               fill_reached, command_reached);
+      if (probe && fill_reached == 0)
+         fail("no fill was written into the set and way of a pending correction");
+      if (probe && command_reached == 0)
+         fail("no invalidation started while a correction was pending");
+      check_counters("correction hazard");
+      report_latency();
+   endtask
+
+   // INVALIDATION DURING A MISS
+   // Delivery waits for A, whose fill the L1 holds, when the command comes. The
+   // L1 gives that answer release cycles after the sweep. The front end sends A
+   // again when redir_ready rises, and A must not be requested again before the
+   // old fill has been dropped. With alone set the L1 answers the three
+   // successors at once, so that only A is marked and the table has room.
+   task automatic miss_across_command(input logic [31:0] address, input int release_after, input bit alone,
+                                      output bit reached);
+      logic [31:0] status;
+      int requests;
+      int id;
+      int waits;
+      longint sweep_end;
+      l1_hold = 1'b1;
+      if (alone)
+         for (int k = 1; k <= 3; k++)
+            l1_pass[address + 32'h20 * k] = 1'b1;
+      requests = requests_of(address);
+      redirect(address);
+      wait_request(address, requests + 1, 200);
+      cycles(12);
+      l1_pass.delete();
+      if (alone && live.num() != 1)
+         fail($sformatf("%0d requests outstanding, only %h expected", live.num(), address));
+      if (!first_pending || first_address != address)
+         fail($sformatf("delivery is not waiting for %h", address));
+
+      marked_watch = address;
+      marked_watch_on = 1'b1;
+      marked_lookup_seen = 1'b0;
+      marked_resume_seen = 1'b0;
+      command_expected = 1'b1;
+      id = ahb_issue(1'b1, REG_CMD, 32'h1);
+      wait_command(200);
+      l1_hold_old = 1'b1;
+      l1_hold = 1'b0;
+      wait_core_run(400);
+      sweep_end = cycle;
+      cycles(release_after);
+      l1_hold_old = 1'b0;
+      ahb_wait(id, status, waits);
+      status = 32'h2;
+      while (status[1] === 1'b1)
+         ahb_read(REG_STATUS, status);
+      wait_parked(2000);
+      marked_watch_on = 1'b0;
+      reached = marked_resume_seen && marked_lookup_seen;
+
+      if (!packet_cycle.exists(address) || packet_cycle[address] <= sweep_end)
+         fail($sformatf("%h not delivered after the sweep", address));
+      if (requests_of(address) != requests + 2)
+         fail($sformatf("%0d requests for %h around the command", requests_of(address) - requests, address));
+      else if (!stale_fill_cycle.exists(address) || stale_fill_cycle[address] <= sweep_end
+               || last_request_cycle[address] <= stale_fill_cycle[address])
+         fail($sformatf("%h requested again before its old fill was accepted", address));
+      else
+         $display("%0s: old fill of %h %0d cycles after the sweep, new request after %0d, delivered after %0d, %0s",
+                  alone ? "marked alone" : "marked with its successors", address,
+                  stale_fill_cycle[address] - sweep_end, last_request_cycle[address] - sweep_end,
+                  packet_cycle[address] - sweep_end,
+                  reached ? "looked up again while the old request was out" : "old fill ahead of the new lookup");
+      drain_l1(400);
+   endtask
+
+   task automatic test_invalidate_during_miss();
+      int releases [7] = '{0, 2, 4, 8, 16, 40, 100};
+      bit reached;
+      int late_reached;
+      start();
+      ideal_traffic();
+      late_reached = 0;
+      for (int alone = 0; alone < 2; alone++)
+         foreach (releases[k]) begin
+            miss_across_command(entry[ENTRY_SINGLES] + 32'h100 * k + 32'h2000 * alone, releases[k], alone == 1,
+                                reached);
+            if (releases[k] >= 16)
+               late_reached += reached;
+         end
+      if (probe && late_reached != 6)
+         fail($sformatf("the old fill came after the new lookup in %0d of 6 late cases", late_reached));
+      run_program(entry[ENTRY_CHAIN], 6000);
+      check_counters("invalidate during miss");
+      report_latency();
+   endtask
+
+   // REDIRECT EDGE
+   // The front end takes B and redirects to A, a short forward branch, at the
+   // edge that takes B + 32 from the pins. That packet belongs to the old
+   // stream, and A must be the next one, exactly once.
+   task automatic redirect_at_edge(input logic [31:0] start_address, input logic [31:0] branch,
+                                   input logic [31:0] target, output bit reached);
+      int earlier;
+      int waited;
+      int expected;
+      earlier = accepted_count.exists(target) ? accepted_count[target] : 0;
+      redirect(start_address);
+      while (test_redirects.size() != 0 || redirect_presented)
+         cycles(1);
+      edge_redirect_when = branch + 32'h20;
+      edge_redirect_to = target;
+      edge_redirect_armed = 1'b1;
+      waited = 0;
+      while (edge_redirect_armed || redirect_presented) begin
+         cycles(1);
+         waited++;
+         if (waited > 600) begin
+            fail($sformatf("%h never reached the pins", branch + 32'h20));
+            edge_redirect_armed = 1'b0;
+            return;
+         end
+      end
+      reached = edge_packet_taken && edge_packet_address == branch + 32'h20;
+      if (edge_packet_valid && edge_packet_address != branch + 32'h20)
+         fail($sformatf("packet %h on the pins at the redirect, the front end saw %h", edge_packet_address,
+                        branch + 32'h20));
+      while (!(have_last && last_address == target + 32'h80)) begin
+         cycles(1);
+         waited++;
+         if (waited > 2000) begin
+            fail($sformatf("stream from %h did not pass %h", target, target + 32'h80));
+            finish_run();
+         end
+      end
+      run_program(entry[ENTRY_SINGLES], 2000);
+      expected = (target == branch + 32'h20) ? 2 : 1;
+      if (accepted_count[target] - earlier != expected)
+         fail($sformatf("%h accepted %0d times around the redirect from %h, expected %0d", target,
+                        accepted_count[target] - earlier, branch, expected));
+      $display("redirect from %h to %h%0s, %0d cycles to the target", branch, target,
+               reached ? $sformatf(" with %h transferred at its edge", branch + 32'h20) : ", no transfer at its edge",
+               first_latency);
+   endtask
+
+   task automatic test_redirect_edge();
+      logic [31:0] cold;
+      bit reached;
+      int warm_reached;
+      int cold_reached;
+      start();
+      ideal_traffic();
+      stream_through(EDGE_REGION, 32'h400);
+      stream_through(EDGE_REGION, 32'h400);
+
+      // on hits, A on the pins and A one packet further
+      warm_reached = 0;
+      for (int k = 0; k < 8; k++) begin
+         redirect_at_edge(EDGE_REGION, EDGE_REGION + 32'h60 + 32'h40 * k, EDGE_REGION + 32'h80 + 32'h40 * k
+                          + (k % 2 == 1 ? 32'h20 : 32'h0), reached);
+         warm_reached += reached;
+      end
+
+      // while the stream waits for its fills
+      cold_reached = 0;
+      for (int k = 0; k < 4; k++) begin
+         cold = EDGE_REGION + entry[ENTRY_TAG_STEP] * (k + 1);
+         redirect_at_edge(cold, cold + 32'h40, cold + 32'h60 + (k % 2 == 1 ? 32'h20 : 32'h0), reached);
+         cold_reached += reached;
+      end
+      $display("redirects with an old packet transferred at their edge: %0d of 8 on hits, %0d of 4 cold",
+               warm_reached, cold_reached);
+      if (warm_reached != 8)
+         fail($sformatf("only %0d of 8 redirects on hits met a transfer at their edge", warm_reached));
+      check_counters("redirect edge");
+      report_latency();
+   endtask
+
+   // SUSTAINED FILL RATE
+   // 256 bundles that were never fetched, falling through. The L1 presents each
+   // answer right after the edge that takes its request. Requested fills per
+   // 1000 cycles are counted from the 64th to the 192nd.
+   task automatic test_fill_sustained();
+      longint writes;
+      longint first_cycle;
+      longint last_cycle;
+      int rate;
+      int waited;
+      start();
+      ideal_traffic();
+      l1_min_latency = 0;
+      l1_max_latency = 0;
+      l1_in_order = 1'b1;
+      writes = fills_written;
+      first_cycle = 0;
+      last_cycle = 0;
+      redirect(FILL_REGION);
+      waited = 0;
+      while (!(have_last && last_address == FILL_REGION + 32'h1FE0)) begin
+         cycles(1);
+         if (first_cycle == 0 && fills_written - writes >= 64)
+            first_cycle = cycle;
+         if (last_cycle == 0 && fills_written - writes >= 192)
+            last_cycle = cycle;
+         waited++;
+         if (waited > 8000) begin
+            fail("stream did not reach its 256th bundle");
+            finish_run();
+         end
+      end
+      run_program(entry[ENTRY_SINGLES], 2000);
+      rate = last_cycle > first_cycle ? int'(128 * 1000 / (last_cycle - first_cycle)) : 0;
+      $display("RATE fill_sustained_per_kcycle %0d", rate);
+      $display("%0d requested fills in %0d cycles over the middle of the stream, %0d in all", 128,
+               last_cycle - first_cycle, fills_written - writes);
+      if (rate < 1000)
+         fail($sformatf("%0d bundles filled per 1000 cycles, one per cycle is required", rate));
+      report_latency();
+   endtask
+
    task automatic run_test();
       case (test_name)
          "workload": test_workload();
@@ -2813,6 +3434,11 @@ module dic_tb;
          "fabric_reset": test_fabric_reset();
          "malformed": test_malformed();
          "registers": test_registers();
+         "long_operations": test_long_operations();
+         "correction_hazard": test_correction_hazard();
+         "invalidate_during_miss": test_invalidate_during_miss();
+         "redirect_edge": test_redirect_edge();
+         "fill_sustained": test_fill_sustained();
          default: fail($sformatf("no test named %s", test_name));
       endcase
    endtask
