@@ -5,7 +5,8 @@ SYNTH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 
 synth: $(SYNTH)/dic.v
 
-$(SYNTH)/dic.v: $(call content,synth,flow/synth.tcl flow/synth_map_icg.v flow/kit_setup.py design.json $(SYNTH_FILES)) | $(KIT)/kit.tcl
+# The netlist follows the content of the RTL files that design.json names, not the rest of that file.
+$(SYNTH)/dic.v: $(call content,synth,flow/synth.tcl flow/synth_map_icg.v flow/kit_setup.py $(SYNTH_FILES)) | $(KIT)/kit.tcl
 	test "$(SYNTH_TOP)" = dic
 	rm -f $@
 	mkdir -p $(SYNTH)

@@ -37,8 +37,10 @@ if {[llength $stand_ins] != 42} {
 # CLOCK TREES
 # LVT buffers only. The tree runs on M5, as setup.tcl tells the estimate.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Levels are balanced across the clock gates, because the first tree spread the port registers
+# over 144 ps at SS and the gated branches are balanced only coarsely without it.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -balance_levels -repair_clock_nets
 
 foreach {pin stand_in} $stand_ins {
   set net [[$stand_in findITerm CLK] getNet]
@@ -63,6 +65,7 @@ estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin 15
 
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
 global_connect

@@ -3,17 +3,18 @@ set stage_input $pnr_dir/6_2_route.odb
 source flow/dic/setup.tcl
 
 # FILLER CELLS
-# Every gap in every row gets a filler, and the taps stay. Decap cells are left out because
-# cells placed after routing can break spacing to the wires.
-filler_placement [lsearch -all -inline $::kit(fill) FILLER*]
+# Every gap in every row gets a decap or a filler cell, and the taps stay. Each gap takes cells
+# of its neighbours' threshold voltage, so both flavours are given.
+set fillers [concat $::kit(fill) [string map {75t_L 75t_R} $::kit(fill)]]
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
 write_db $pnr_dir/6_final.odb
 write_def $pnr_dir/6_final.def
 
-# The netlist leaves out the taps and fillers, which have no function.
-write_verilog -remove_cells [concat $::kit(tap) [lsearch -all -inline $::kit(fill) FILLER*]] $pnr_dir/6_final.v
+# The netlist leaves out the taps, decaps and fillers, which have no function.
+write_verilog -remove_cells [concat $::kit(tap) $fillers] $pnr_dir/6_final.v
 
 # EXTRACTION
 # After the database and the DEF are written, because extraction drops the router's patches.

@@ -15,7 +15,11 @@ global_connect
 # GLOBAL PLACEMENT
 # Cells fill about a fifth of the free rows. A target density of one half keeps the logic near
 # its pins and leaves room beside the SRAM pins for the hold buffers that come with the tree.
-global_placement -timing_driven -routability_driven -density 0.5
+# Every cell is padded by one site on each side, here and in every later legalisation, because
+# the detailed router spent most of its time on M2 pin access where abutting cells filled the
+# rows of the south band.
+global_placement -timing_driven -routability_driven -density 0.5 -pad_left 1 -pad_right 1
+set_placement_padding -global -left 1 -right 1
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 estimate_parasitics -placement
@@ -30,14 +34,9 @@ repair_tie_fanout -separation 1 [join $::kit(tie_hi) /]
 detailed_placement
 
 # SCAN CHAINS
-# The chains are stitched in placement order once the cells have legal places. Until the
-# stitching script exists, the scan inputs stay tied to each flip-flop's own output.
-if {[file exists flow/scan_stitch.tcl]} {
-  source flow/scan_stitch.tcl
-  scan_stitch $pnr_dir/scan_chains.txt
-} else {
-  puts "place: flow/scan_stitch.tcl not found, chains left unstitched"
-}
+# The chains are stitched in placement order once the cells have legal places.
+source flow/scan_stitch.tcl
+scan_stitch $pnr_dir/scan_chains.txt
 
 # REPAIR AFTER STITCHING
 # Each chain link is a second load on a flip-flop output, often far away, so slew and setup are

@@ -7,7 +7,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
   source flow/dic/setup.tcl
   set ::clock_tree_built 1
   read_sdc constraints/func.sdc
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+
+  # SCAN INPUTS
+  # The functional constraints hold the scan inputs low, so the shift mode's hold budget is
+  # added here. Without it the first flip-flop of three chains missed hold by up to 28 ps in
+  # shift after the clock tree.
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+  set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports {scan_in[7]}]
 
   # CELL SPACING
   # One free site beside every cell, kept by every later legalisation. Without it, detailed

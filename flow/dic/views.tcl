@@ -38,5 +38,5 @@ if {$mode eq "model"} {
 # ABSTRACT AND NETLIST
 if {$corner eq "SS" && $mode eq "model"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/dic.lef
-  write_verilog -remove_cells [concat $::kit(tap) [lsearch -all -inline $::kit(fill) FILLER*]] $views_dir/dic.v
+  write_verilog -remove_cells [concat $::kit(tap) $::kit(fill) [string map {75t_L 75t_R} $::kit(fill)]] $views_dir/dic.v
 }
