@@ -55,9 +55,12 @@ ci-floorplan: check-floorplan
 OWN_CHECKS := check-floorplan check-clocks check-vt scan-sim xprop-sim check-size
 
 signoff: final views
-	signoff run signoff/dic.toml --out $(BUILD)/signoff/dic
-	@failed=0; for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check NETLIST=$(BUILD)/pnr/6_final.v || failed=$$((failed + 1)); \
-	done; test $$failed -eq 0
+	@failed=0; \
+	signoff run signoff/dic.toml --out $(BUILD)/signoff/dic --record || failed=$$((failed + 1)); \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check NETLIST=$(BUILD)/pnr/6_final.v || { failed=$$((failed + 1)); echo "FAILED $$check"; }; \
+	done; \
+	echo "sign-off and own checks: $$failed failed"; \
+	test $$failed -eq 0
 
 .PHONY: help ci test ci-signoff ci-place ci-early ci-floorplan signoff

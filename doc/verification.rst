@@ -194,37 +194,41 @@ Runs
 Results
 -------
 
-The sign-off command ran the testbench, coverage and mutants on RTL ``ec617df``
-(``signoff run signoff/dic.toml --only lock,design,bench,coverage,mutants``):
+The sign-off command ran the testbench, coverage and mutants on RTL ``a76f125`` with the
+testbench of ``99bff3c`` (``signoff run signoff/dic.toml --only bench,coverage,mutants``):
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - bench, 11 runs
-     - all pass, 32 s in all
+   * - bench, 15 runs
+     - all pass, 110 s in all
    * - figures
      - ``delivery_per_kcycle`` 1000, ``fill_per_kcycle`` 1000, ``redirect_cycles`` 4
    * - coverage
      - passes the 90 % bars on lines and branches
    * - mutants
-     - pass, with 5 survivors after the later cases
+     - pass, with 4 survivors
 
-The last mutant run (RTL ``3a884c7``, testbench ``31c8574``) caught 45 mutants, proved one
-equivalent and left 5 survivors. A case for two earlier survivors (a stuck bit of one BTB
-entry's successor set, and a stuck high bit of the address expected after a BTB hit) was
-added in ``loops``. The five left are weaknesses of the testbench. Port traces of every run
-with and without each of them were identical:
+The sign-off command builds the testbench without the scenario probes, so its runs of the
+review cases are not confirmed as reached there. ``make bench`` builds them with the probes,
+and CI runs both.
+
+The four survivors are weaknesses of the testbench. On the earlier RTL ``3a884c7`` the port
+traces of every run with and without each of them were identical:
 
 - an inverted bit of the update branch being written (``write_branch_q`` bit 22) and an
   inverted enable of that register, which the BTB's stored tag seems not to take from,
   though the proof did not finish,
 - a marked request treated as live by a new lookup (``marked_q`` in ``candidate_live``),
   for which no case found a port difference,
-- the current-stream flag of a request (``current_q``) and the clear of the kept select
-  (``pred_valid_q``), which move a bubble by one cycle around a fill write, and which the
-  specification does not pin down, since it gives no depth for the fill pipeline.
+- the current-stream flag of a request (``current_q``) stuck, which moves a bubble by one
+  cycle around a fill write, and which the specification does not pin down, since it gives
+  no depth for the fill pipeline.
+
+The clear of the kept select (``pred_valid_q``), a survivor of the earlier mutant run, is
+now caught by ``correction_hazard``.
 
 The runs for the second review have known weaknesses:
 

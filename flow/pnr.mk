@@ -10,6 +10,7 @@ pdn: $(PNR)/3_pdn.odb
 place: $(PNR)/4_place.odb
 cts: $(PNR)/5_cts.odb
 route: $(PNR)/6_2_route.odb
+eco: $(PNR)/6_3_eco.odb
 final: $(PNR)/6_final.gds $(PNR)/dic_routed.png
 picture: $(PNR)/dic_layout.png
 views: $(VIEWS)/dic.lef
@@ -83,8 +84,18 @@ $(PNR)/6_2_route.odb: $(call content,route,flow/dic/setup.tcl flow/dic/route.tcl
 	grep 'Number of violations' $(PNR)/6_2_route.log | tail -1
 	test -f $@
 
+# ECO ON THE ROUTED DATABASE
+# Timing is read on the extracted wires. Where setup or hold is missed, the repair is routed
+# again in place, and otherwise the database passes through unchanged.
+$(PNR)/6_3_eco.odb: $(call content,eco,flow/dic/setup.tcl flow/dic/eco.tcl constraints/func.sdc) $(PNR)/6_2_route.odb
+	rm -f $@
+	$(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_eco.log 2>&1 \
+	  || { grep -E '^eco:|Error' $(PNR)/6_3_eco.log; exit 1; }
+	grep -E '^eco:|Number of violations' $(PNR)/6_3_eco.log | tail -3
+	test -f $@
+
 # FILL, FINAL DATABASE AND GDS
-$(PNR)/6_final.odb: $(call content,finish,flow/dic/setup.tcl flow/dic/finish.tcl) $(PNR)/6_2_route.odb
+$(PNR)/6_final.odb: $(call content,finish,flow/dic/setup.tcl flow/dic/finish.tcl) $(PNR)/6_3_eco.odb
 	rm -f $@ $(PNR)/6_final.def $(PNR)/6_final.spef
 	$(OPENROAD) flow/dic/finish.tcl > $(PNR)/6_final.log 2>&1
 	test -f $@ && test -f $(PNR)/6_final.def && test -f $(PNR)/6_final.spef
@@ -176,5 +187,5 @@ test-check-floorplan: $(BUILD)/kit/kit.tcl
 	  --placed $(PNR)/check_floorplan_restored.def 2>&1) || true; \
 	echo "$$output" | grep -x 'PASS check_floorplan.macros: 21 macros .*'
 
-.PHONY: floorplan pdn place cts route final views place-reports stage-reports picture check-floorplan \
+.PHONY: floorplan pdn place cts route eco final views place-reports stage-reports picture check-floorplan \
         test-check-floorplan check-clocks test-check-clocks

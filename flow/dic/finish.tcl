@@ -1,5 +1,5 @@
 set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
-set stage_input $pnr_dir/6_2_route.odb
+set stage_input $pnr_dir/6_3_eco.odb
 source flow/dic/setup.tcl
 
 # FILLER CELLS
