@@ -13,7 +13,7 @@ route: $(PNR)/6_2_route.odb
 eco: $(PNR)/6_3_eco.odb
 final: $(PNR)/6_final.gds $(PNR)/dic_routed.png
 picture: $(PNR)/dic_layout.png
-views: $(VIEWS)/dic.lef
+views: $(VIEWS)/dic.lef $(VIEWS)/pin_order.txt $(VIEWS)/kit_setup.py
 
 $(PNR)/2_floorplan.odb: $(call content,floorplan,flow/dic/setup.tcl flow/dic/floorplan.tcl flow/dic/pin_order.txt) \
                         $(BUILD)/synth/dic.v $(BUILD)/kit/kit.tcl
@@ -167,6 +167,13 @@ $(VIEWS)/dic.lef: $(call content,views,flow/dic/views.tcl constraints/func.sdc c
 	cp $(PNR)/6_final.gds $(VIEWS)/dic.gds
 	test -s $(VIEWS)/dic.v && test -s $@
 	ls $(VIEWS)
+
+# The pin order and the technology set-up travel with the views.
+$(VIEWS)/pin_order.txt: flow/dic/pin_order.txt $(VIEWS)/dic.lef
+	cp $< $@
+
+$(VIEWS)/kit_setup.py: flow/kit_setup.py $(VIEWS)/dic.lef
+	cp $< $@
 
 # FLOORPLAN AND SCAN CHECK
 # Rows of signoff/pending that name an item let it fail while the work is open.
