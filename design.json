@@ -71,10 +71,7 @@
       "+test=fabric_reset",
       "+test=malformed",
       "+test=registers",
-      "+test=long_operations",
-      "+test=correction_hazard",
-      "+test=invalidate_during_miss",
-      "+test=redirect_edge"
+      "+test=review"
     ]
   },
   "spec": "doc/interface.rst",

@@ -202,7 +202,7 @@ testbench of ``99bff3c`` (``signoff run signoff/dic.toml --only bench,coverage,m
 
    * - Check
      - Result
-   * - bench, 15 runs
+   * - bench, 15 runs (before the review cases were joined into one)
      - all pass, 110 s in all
    * - figures
      - ``delivery_per_kcycle`` 1000, ``fill_per_kcycle`` 1000, ``redirect_cycles`` 4
@@ -211,7 +211,9 @@ testbench of ``99bff3c`` (``signoff run signoff/dic.toml --only bench,coverage,m
    * - mutants
      - pass, with 4 survivors
 
-The sign-off command builds the testbench without the scenario probes, so its runs of the
+The sign-off command takes at most 12 runs, so it runs the four review cases one after the
+other as ``test=review``, while ``make bench`` runs them one by one. It builds the testbench
+without the scenario probes, so its runs of the
 review cases are not confirmed as reached there. ``make bench`` builds them with the probes,
 and CI runs both.
 

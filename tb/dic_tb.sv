@@ -3438,6 +3438,12 @@ module dic_tb;
          "correction_hazard": test_correction_hazard();
          "invalidate_during_miss": test_invalidate_during_miss();
          "redirect_edge": test_redirect_edge();
+         "review": begin
+            test_long_operations();
+            test_correction_hazard();
+            test_invalidate_during_miss();
+            test_redirect_edge();
+         end
          "fill_sustained": test_fill_sustained();
          default: fail($sformatf("no test named %s", test_name));
       endcase
