@@ -68,7 +68,9 @@ if {$setup_wns < 0 || $hold_wns < 0} {
   global_connect
 
   # DETAILED ROUTE OF THE CHANGES
-  detailed_route -droute_end_iter 20 -output_drc $pnr_dir/6_3_eco_drc.rpt -verbose 1
+  # Every pass of the router visits the whole block, about ten minutes here even with a handful
+  # of violations left, so the ECO takes four passes and reports what remains.
+  detailed_route -droute_end_iter 4 -output_drc $pnr_dir/6_3_eco_drc.rpt -verbose 1
 }
 
 write_db $pnr_dir/6_3_eco.odb
