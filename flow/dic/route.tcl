@@ -58,9 +58,13 @@ if {$::env(ROUTE_STEP) eq "global"} {
   source flow/dic/setup.tcl
 
   # DETAILED ROUTE
-  # The routing layers are those of setup.tcl. The iteration cap (ROUTE_END_ITER, 40 unless
-  # given) stops a route that does not converge, and the violations left are then reported.
-  set end_iteration [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 40}]
+  # The router alone runs at 14 threads, since it takes most of the run time. The routing layers
+  # are those of setup.tcl. Each pass visits the whole block, and at eight threads the first full
+  # route fell from 19,040 violations to 34 in five passes (two hours) and then stalled at 14 from
+  # the seventh pass on. The cap (ROUTE_END_ITER, five passes unless given) stops the route there,
+  # and the violations left are reported.
+  set_thread_count 14
+  set end_iteration [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 5}]
   detailed_route -droute_end_iter $end_iteration -output_drc $pnr_dir/6_2_route_drc.rpt -verbose 1
   write_db $pnr_dir/6_2_route.odb
 
