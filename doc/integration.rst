@@ -10,9 +10,8 @@ Hand-off set
 ------------
 
 Everything below is rebuilt from a clean checkout with ``make views`` (which runs the flow
-to the final database first) and lands under ``build/views`` unless named otherwise. No
-routed database has been finished yet, so the GDS, the abstract, the timing models, the
-netlist and the SPEF have not been built and checked end to end (see the runs record).
+to the final database first) and lands under ``build/views``. The first full pass built
+them from a route that still had violations (see the runs record, pass 1).
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +21,8 @@ netlist and the SPEF have not been built and checked end to end (see the runs re
      - Notes
    * - GDS
      - ``make final``
-     - ``build/pnr/6_final.gds``, kit cells kept as instances
+     - ``dic.gds``, a copy of ``build/pnr/6_final.gds``, kit cells kept as instances and
+       the SRAMs as empty cells
    * - LEF abstract
      - ``make views``
      - signal pins on M5, supply pins on M9
@@ -37,13 +37,16 @@ netlist and the SPEF have not been built and checked end to end (see the runs re
      - ``make views``
      - extracted with the kit's rules
    * - SDC, ``func`` and ``shift``
-     - ``constraints/``
-     - in ps and fF
+     - ``make views``
+     - ``dic_func.sdc`` and ``dic_shift.sdc``, written from the layout so that the port
+       budgets carry its clock arrivals, in ps and fF
    * - pin order
-     - ``flow/dic/pin_order.txt``
-     - south and north edges, west to east
+     - ``make views``
+     - ``pin_order.txt``, a copy of ``flow/dic/pin_order.txt``, south and north edges, west
+       to east
    * - technology set-up
-     - ``flow/kit_setup.py`` (``make kit``)
+     - ``make views``
+     - ``kit_setup.py``, a copy of ``flow/kit_setup.py`` (``make kit`` runs it)
      - copies the kit's Liberty, LEF and GDS with every SLVT cell removed, and the SRAM
        views
 

@@ -96,5 +96,39 @@ on placement parasitics with ideal clocks. A dash means the stage did not produc
      - -
      - route_1.rst
 
+   * - place_5
+     - ``a76f125``
+     - clean checkout: padded placement, stitched scan, setup repair
+     - -3.4
+     - -0.004
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - pass_1.rst
+   * - cts_2
+     - ``a76f125``
+     - clock tree with balanced levels, setup and hold repair
+     - -12.2
+     - -0.11
+     - +6.5 (FF)
+     - -
+     - -
+     - 21,034 (with macros)
+     - -
+     - pass_1.rst
+   * - route_2
+     - ``a76f125``
+     - global route with repair; detailed route stalled at 14 violations
+     - +0.1
+     - -
+     - +15.0
+     - 0
+     - 14 (pass 7)
+     - -
+     - 49,477
+     - pass_1.rst
+
 The lane count and the instance count against the planned size are recorded in
 ``lanes.rst``.

@@ -46,6 +46,7 @@ review or failing test that needs it:
 | Commit | Change | Reason |
 |---|---|---|
 | `3a884c7` | slot 0's valid bit and instruction 0's active bit become constants in the RTL | the sign-off `rtl` check on the placed netlist: four RTL registers without a partner, since synthesis had made them constants |
+| `a76f125` | the slot holds the instruction body unchanged from bit 8, so long operations continue into unused register fields | design review R16: operations of up to 56 bits were cut to 41 (failing case in `test=long_operations`) |
 
 Open items stand in `signoff/pending` with their figures. `runs/runs.rst` holds the table of
 runs and a record of each run that decided something.
@@ -62,17 +63,20 @@ installed flow scripts (`$FLOW_HOME/platforms/asap7`). `make model` needs rumur 
 
 The test command is `make test`, which `.ci/run` calls. It runs the sign-off command on
 the lock, the design description, the testbench, coverage and mutants, builds the flow
-through placement, runs the early sign-off on the placed database, and runs the project's
-floorplan, Vt and size checks with their failing cases.
+through placement, runs the early sign-off on the placed database, runs the project's
+floorplan, Vt and size checks with their failing cases, checks the generated cases, runs
+the testbench with its scenario probes (`make bench`), and runs the open testbench cases
+(`make bench-open`), which pass only while those cases still fail.
 
 | Target | Result |
 |---|---|
 | `make kit` | ASAP7 views without SLVT cells, under `build/kit` |
 | `make synth` | netlist and cell report, under `build/synth` |
 | `make floorplan pdn place` | databases under `build/pnr`, one for each stage |
-| `make cts route final` | clock tree, routing, fill and GDS |
+| `make cts route eco final` | clock tree, routing, the ECO on the routed database, fill and GDS |
 | `make views` | the hand-off views under `build/views` |
-| `make bench` | the testbench runs, outside the sign-off command |
+| `make bench` | the testbench runs, outside the sign-off command, with the scenario probes |
+| `make bench-open` | the runs that the design does not pass yet, each expected to fail |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff` and the project's checks |
 | `make model` | the Murphi protocol models |
 
@@ -80,11 +84,11 @@ floorplan, Vt and size checks with their failing cases.
 
 ## Documents
 
-- `doc/plan.rst`: the plan, with the floorplan, clocking and budgets.
-- `doc/interface.rst`: everything seen at the ports and registers.
-- `doc/design_review.rst`: the design review and the runs that cover it.
-- `doc/models.rst`: the protocol models and their findings.
-- `doc/verification.rst`: the testbench and its results.
-- `doc/integration.rst`: the hand-off set and what integration must respect.
+- *Plan of the decoded-instruction cache* (`doc/plan.rst`): the floorplan, clocking and budgets.
+- *Interface of the decoded-instruction cache* (`doc/interface.rst`): everything seen at the ports and registers.
+- *Design review of the decoded-instruction cache* (`doc/design_review.rst`): the review findings and the runs that cover them.
+- *Protocol models* (`doc/models.rst`): the Murphi models and their findings.
+- *Verification of the decoded-instruction cache* (`doc/verification.rst`): the testbench and its results.
+- *Integration notes for the decoded-instruction cache* (`doc/integration.rst`): the hand-off set and what integration must respect.
 
 Flat timing across a hierarchy does not apply, since the block is one flat level.
