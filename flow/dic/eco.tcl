@@ -69,8 +69,10 @@ if {$setup_wns < 0 || $hold_wns < 0} {
 
   # DETAILED ROUTE OF THE CHANGES
   # Every pass of the router visits the whole block, about ten minutes here even with a handful
-  # of violations left, so the ECO takes four passes and reports what remains.
-  detailed_route -droute_end_iter 4 -output_drc $pnr_dir/6_3_eco_drc.rpt -verbose 1
+  # of violations left, so the ECO takes three passes at the router's 14 threads and reports
+  # what remains.
+  set_thread_count 14
+  detailed_route -droute_end_iter 3 -output_drc $pnr_dir/6_3_eco_drc.rpt -verbose 1
 }
 
 write_db $pnr_dir/6_3_eco.odb
