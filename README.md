@@ -11,34 +11,36 @@ LVT cells only (no SLVT), at 860.16 MHz, with 21 SRAM macros, in two modes (`fun
 ![Placed layout (run place_3)](runs/dic_placed.png)
 
 The design is **not signed off**. The table gives each target of the specification against
-the latest measured figure, with the run and commit that produced it.
+the latest measured figure, with the run and commit that produced it. Runs place_5, cts_2
+and route_2 are the first full pass (`runs/pass_1.rst`), built by `make signoff` in a clean
+checkout of `05915b9` (RTL `a76f125`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, setup at SS (func) | 860.16 MHz, WNS >= 0 | +4.4 ps placed (ideal clock); -19.7 ps after the clock tree; -34.9 ps after global route | place_3, cts_1, route_1 at `ec617df` |
-| hold at FF (func) | met | -20.1 ps after the clock tree; +7.8 ps after global route | cts_1, route_1 |
-| fabric clock | 400 MHz | met after the clock tree | cts_1 |
-| scan shift | 100 MHz | setup met; hold -62.1 ps at one endpoint after the clock tree | cts_1 |
-| delivery on hits | 1000 packets per 1000 cycles | 1000 | bench at `3a884c7` |
-| fill | 1000 bundles per 1000 cycles | 1000 | bench at `3a884c7` |
-| redirect to packet on a hit | at most 5 cycles | 4 | bench at `3a884c7` |
-| instances | about 48,000 | 43,528 after the clock tree and hold repair, with 8 lanes | cts_1 |
-| SRAM macros | 21, planned orientations | 21, orientations checked | place_3, `check_floorplan` |
-| outline | 2:1, long edge south, 46 % | die 293.22 x 146.61 µm, core 288.90 x 142.29 µm, 45.9 % | place_4, `a8cbba7` |
-| south pin order | front end's order, bit for bit | matches `flow/dic/pin_order.txt` | `check_floorplan` |
-| routing layers | signals M1-M7, power M8-M9 | signals M2-M7; power straps on M9 only | route_1 |
+| core clock, setup at SS (func) | 860.16 MHz, WNS >= 0 | -3.4 ps placed (ideal clock); -12.2 ps after the clock tree; +0.1 ps after global route | place_5, cts_2, route_2 |
+| hold at FF (func) | met | +6.5 ps after the clock tree; +15.0 ps after global route | cts_2, route_2 |
+| fabric clock | 400 MHz | met after the clock tree | cts_2 |
+| scan shift | 100 MHz | setup met; hold -27.9 ps at `scan_in` after the clock tree, repaired at global route | cts_2, route_2 |
+| delivery on hits | 1000 packets per 1000 cycles | 1000 | bench at `e0b72bb` |
+| fill | 1000 bundles per 1000 cycles | 1000 offered back to back (unrequested, so dropped); 250 for requested bundles on a run of absent bundles, open (R20) | bench at `e0b72bb`, `make bench-open` |
+| redirect to packet on a hit | at most 5 cycles | 4 | bench at `e0b72bb` |
+| instances | about 48,000 | 49,477 after global route, with 8 lanes | route_2 |
+| SRAM macros | 21, planned orientations | 21, orientations checked | place_5, `check_floorplan` |
+| outline | 2:1, long edge south, 46 % | die 292.68 x 146.34 µm, core 288.36 x 142.02 µm, 45.9 % | place_5, `check_floorplan` |
+| south pin order | front end's order, bit for bit | matches `flow/dic/pin_order.txt` | place_5, `check_floorplan` |
+| routing layers | signals M1-M7, power M8-M9 | signals M2-M7; power straps on M9 only | route_2 |
+| detailed route | no violation | 14 after eight passes at 8 threads (stalled); the capped route of five passes was running | route_2 |
+| clock at the port registers | within 5 % of the period of their mean | 55.8 ps at SS against 58.1 ps, after the clock tree | cts_2, `check_clocks` |
 | static IR drop | under 3 % per rail | 2.85 % VDD, 2.15 % VSS (estimate, placed design) | pdn_1 |
-| Vt mix | no SLVT instance | none (`make check-vt`) | synthesis at `3a884c7` |
-| scan | full scan, eight chains | 8 chains (7 x 907 on `clk`, 59 on `hclk`), shift simulation passes | place_3, `make scan-sim` |
+| Vt mix | no SLVT instance | none: 10,308 LVT and 20,041 RVT cells in synthesis | synthesis of `a76f125`, `make check-vt` |
+| scan | full scan, eight chains | 8 chains holding all 7,073 scan flip-flops, shift simulation passes | place_5, `make scan-sim` |
 
-The routed design, its GDS and the hand-off views are not finished: detailed routing was
-still running at the end of this work, on a layout built from RTL `ec617df`, and the layout
-must be rebuilt from `3a884c7` before a whole sign-off run. The die is 293.22 x 146.61 µm
-(core 288.90 x 142.29 µm, inset 2.16 µm), at a starting utilization of 45.9 %. Closed:
-function (bench, coverage, mutants, gate-level simulation, equivalence of synthesis),
-structure, crossings, placement, macros, grid and size, as far as the partial runs in
-`runs/route_1.rst` judged them. Open: setup and hold after routing, the spread of the
-port registers' clock, M8 straps, and everything that needs the routed database.
+The die is 292.68 x 146.34 µm (core 288.36 x 142.02 µm, inset 2.16 µm), at a starting
+utilization of 45.9 %. Closed: function (bench, coverage, mutants), and the floorplan,
+placement and clock-tree figures above. Open: the detailed route's last violations, setup
+and hold on the routed and extracted design, the GDS, the hand-off views and a whole
+sign-off run, which the first full pass had not reached when this was written; M8 straps;
+the sustained fill rate (R20).
 
 RTL freeze is declared at commit `ec617df`. Every later RTL change names the report,
 review or failing test that needs it:
