@@ -89,3 +89,38 @@ stopped in pass 8, before it had written a database, and restarted from the save
 route with the router at 14 threads and a cap of five passes (``5a54e06``), which the flow
 now keeps as its default. Global routing ran again first, since its script had changed,
 and gave the same result.
+
+The capped route at 14 threads repeated the first five passes exactly (19,040, 2,889,
+2,353, 195 and 34 violations) and, since the cap names the last pass, ran one more, pass 5,
+which left 19 violations in 2 hours 4 minutes in all:
+
+.. code-block:: text
+
+   Viol/Layer          M2     M3     M4
+   Metal Spacing        4      2     11
+   Short                1      1      0
+
+The extra threads took the first pass from 24 to 16 minutes but left the later passes,
+which one slow worker bounds, nearly as long. The antenna check found nothing, as it must,
+since the technology LEF has no antenna rules.
+
+ECO on the routed database
+--------------------------
+
+Timing on the extracted wires of the routed database (``flow/dic/eco.tcl``), func mode:
+
+.. code-block:: text
+
+   eco: routed setup WNS -33.1 ps, hold WNS 0.8 ps
+   slack slow  setup WNS    -33.1 ps  TNS      -70.2 ps  failing endpoints 7
+   slack fast  hold  WNS      0.8 ps  TNS        0.0 ps  failing endpoints 0
+
+   max          -33.1      1  u_btb.row_q/QN -> u_btb_data_hi.u_ram/addr_in
+   max          -16.0      1  u_btb.row_q/QN -> u_btb_data_lo.u_ram/addr_in
+   max           -9.8      1  u_btb.row_q/QN -> u_tag_w0.u_ram/addr_in
+   max           -4.6      1  u_fill.write_addr/QN -> u_tag_w0.u_ram/addr_in
+
+Setup lost 33 ps from the global-route estimate on the BTB row register's paths to the BTB
+data and tag bank addresses, the single-cycle loop across the control channel. The ECO
+resized nine cells, added two hold buffers and routed the 45 touched nets again, with
+three router passes.

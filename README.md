@@ -17,8 +17,8 @@ checkout of `05915b9` (RTL `a76f125`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, setup at SS (func) | 860.16 MHz, WNS >= 0 | -3.4 ps placed (ideal clock); -12.2 ps after the clock tree; +0.1 ps after global route | place_5, cts_2, route_2 |
-| hold at FF (func) | met | +6.5 ps after the clock tree; +15.0 ps after global route | cts_2, route_2 |
+| core clock, setup at SS (func) | 860.16 MHz, WNS >= 0 | -3.4 ps placed (ideal clock); -12.2 ps after the clock tree; +0.1 ps after global route; -33.1 ps routed and extracted, before the ECO | place_5, cts_2, route_2 |
+| hold at FF (func) | met | +6.5 ps after the clock tree; +15.0 ps after global route; +0.8 ps routed and extracted, before the ECO | cts_2, route_2 |
 | fabric clock | 400 MHz | met after the clock tree | cts_2 |
 | scan shift | 100 MHz | setup met; hold -27.9 ps at `scan_in` after the clock tree, repaired at global route | cts_2, route_2 |
 | delivery on hits | 1000 packets per 1000 cycles | 1000 | bench at `e0b72bb` |
@@ -29,7 +29,7 @@ checkout of `05915b9` (RTL `a76f125`).
 | outline | 2:1, long edge south, 46 % | die 292.68 x 146.34 µm, core 288.36 x 142.02 µm, 45.9 % | place_5, `check_floorplan` |
 | south pin order | front end's order, bit for bit | matches `flow/dic/pin_order.txt` | place_5, `check_floorplan` |
 | routing layers | signals M1-M7, power M8-M9 | signals M2-M7; power straps on M9 only | route_2 |
-| detailed route | no violation | 14 after eight passes at 8 threads (stalled); the capped route of five passes was running | route_2 |
+| detailed route | no violation | 19 after passes 0 to 5 (11 M4 spacing); 14 after eight passes in an uncapped attempt that stalled | route_2 |
 | clock at the port registers | within 5 % of the period of their mean | 55.8 ps at SS against 58.1 ps, after the clock tree | cts_2, `check_clocks` |
 | static IR drop | under 3 % per rail | 2.85 % VDD, 2.15 % VSS (estimate, placed design) | pdn_1 |
 | Vt mix | no SLVT instance | none: 10,308 LVT and 20,041 RVT cells in synthesis | synthesis of `a76f125`, `make check-vt` |
@@ -38,9 +38,9 @@ checkout of `05915b9` (RTL `a76f125`).
 The die is 292.68 x 146.34 µm (core 288.36 x 142.02 µm, inset 2.16 µm), at a starting
 utilization of 45.9 %. Closed: function (bench, coverage, mutants), and the floorplan,
 placement and clock-tree figures above. Open: the detailed route's last violations, setup
-and hold on the routed and extracted design, the GDS, the hand-off views and a whole
-sign-off run, which the first full pass had not reached when this was written; M8 straps;
-the sustained fill rate (R20).
+on the routed design (the ECO stage repairs it), and, as far as `runs/pass_1.rst` does not
+record them, the GDS, the hand-off views and a whole sign-off run; M8 straps; the
+sustained fill rate (R20).
 
 RTL freeze is declared at commit `ec617df`. Every later RTL change names the report,
 review or failing test that needs it:
