@@ -24,7 +24,14 @@ set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_wns]
 
-if {$setup_wns < 0 || $hold_wns < 0} {
+# REPAIR
+# Off unless ECO_REPAIR is 1. On the first routed database the repair itself went well (nine
+# cells resized, two hold buffers, 45 nets to route again), but the router, started in this new
+# session after the incremental global route, met 789,814 violations in its first pass, so the
+# repaired database was not usable. Until the ECO route is reworked, the routed database passes
+# through with the timing above reported.
+set repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) == 1}]
+if {$repair && ($setup_wns < 0 || $hold_wns < 0)} {
   # PLACEMENT BEFORE REPAIR
   # Every instance is recorded, so that the wires of each net whose pins were added, resized or
   # moved can be destroyed and routed again.
