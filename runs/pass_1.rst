@@ -122,5 +122,70 @@ Timing on the extracted wires of the routed database (``flow/dic/eco.tcl``), fun
 
 Setup lost 33 ps from the global-route estimate on the BTB row register's paths to the BTB
 data and tag bank addresses, the single-cycle loop across the control channel. The ECO
-resized nine cells, added two hold buffers and routed the 45 touched nets again, with
-three router passes.
+repair resized nine cells and added two hold buffers, and 45 touched nets had their wires
+destroyed. The router, started in the same session after the incremental global route,
+then met 789,814 violations in its first pass, so every net was being routed again against
+missing guides. The run was stopped, and the stage now passes the routed database through
+with the timing reported (``ECO_REPAIR`` off, ``6d3b55b``). The make was resumed from
+there.
+
+Final database, GDS and views
+-----------------------------
+
+Fill placed 119,413 physical cells (decaps and fillers of both flavours). Timing on the
+final extracted wires, from the flow's own reports:
+
+.. code-block:: text
+
+   6_final func   slow setup WNS -33.1 ps (7 endpoints)   fast hold WNS +0.8 ps
+   6_final shift  slow setup WNS +594.1 ps                fast hold WNS +4.0 ps
+
+   clock corner group             count      min     mean      max     skew  off the mean
+   clk   slow  port registers     1829    392.4    424.2    500.2    107.8          56.8
+   clk   fast  port registers     1829    227.7    249.1    329.3    101.6          66.5
+
+The GDS (75 MB), the routed picture and every hand-off view were built: the abstract, the
+netlist, Liberty and SPEF for SS, TT and FF (one corner a session), an SDC for each mode,
+the pin-order file and the set-up script. The own checks passed on the final database:
+floorplan (7 of 7, on the placed database), Vt (12,619 LVT and 31,828 RVT cells, no SLVT), scan shift (8 chains,
+226,336 flip-flop comparisons), four-state reset, and size (44,468 instances against
+48,000 within 10 %).
+
+Sign-off
+--------
+
+To end within the session, the sign-off command was started by hand on the make's final
+database and GDS, with the command of the ``signoff`` target, while ``make views`` built the
+views. It took 13 minutes and wrote its figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS design placement size structure bench grid coverage crossings equiv parasitics
+        corners macros gatesim rtl power mutants ir exceptions constrained sdc goals
+   FAIL electrical  slew/func/SS: 54 pins over; worst place11850/A 0.3598 ns (at most 0.32)
+   OPEN slack       setup/func/SS: -0.033085 ns, u_btb.row_q[47]_reg/QN to
+                    u_btb_data_hi.u_ram/addr_in[5]; 8 of 16048 endpoints miss
+   FAIL lvs         shorts: VSS to net11032, _11729_ to _15174_; 4 M2 shapes missing from the GDS
+   OPEN clocks      slew/func/TT: 145.24 ps (at most 60); 47 of 7073 pins over
+                    port_skew/func/FF/clk: 0.066482 ns (at most 0.058129), u_fetch.land_q[511]_reg
+   OPEN drc         rule/V1.M2.EN.2: 15663; rule/M3.S.6: 1433; rule/M2.S.6: 375; rule/M7.W.2: 250
+   FAIL routing     rules/Min_Area/M2: 20788; Corner_Spacing M2 to M6; 2 shorts
+   SIGNOFF FAIL dic (not signed off): 21 passed; failed: routing, lvs, electrical;
+                open: drc, slack, clocks
+
+The routing check also notes that no wire has a patch. The ECO stage extracts the wires and
+then writes its database, and extraction drops the router's patches, so the minimum-area
+faults on M2 to M6 and part of the DRC markers come from the stage order, not from the
+router. The rows of ``signoff/pending`` now name every failing check with its figure. What
+was not run: ``make signoff``'s own sign-off step (started by hand as above), and the ECO
+repair.
+
+Next
+----
+
+- Write the database before any extraction in the ECO stage, and rework its reroute.
+- The BTB row register's loop to the BTB data banks needs 33 ps (useful skew or a cell move
+  toward the control channel).
+- Clock slew behind the fill unit's slot gates, and the one late port register of the
+  landing register.
+- The router's last 19 violations, most on M4 beside SRAM pins.

@@ -120,14 +120,25 @@ on placement parasitics with ideal clocks. A dash means the stage did not produc
      - pass_1.rst
    * - route_2
      - ``a76f125``
-     - global route with repair; detailed route stalled at 14 violations
-     - +0.1
+     - global route with repair; detailed route, passes 0 to 5
+     - +0.1 (global route)
      - -
-     - +15.0
+     - +15.0 (global route)
      - 0
-     - 14 (pass 7)
+     - 19
      - -
      - 49,477
+     - pass_1.rst
+   * - pass_1
+     - ``a76f125``
+     - fill, GDS, views, whole sign-off run (SIGNOFF FAIL)
+     - -33.1
+     - -0.074
+     - +0.8 (FF)
+     - 0
+     - 19 (router)
+     - 5,802
+     - 44,468
      - pass_1.rst
 
 The lane count and the instance count against the planned size are recorded in

@@ -8,39 +8,45 @@ predicts taken branches without a bubble. The block is hardened flat on ASAP7 wi
 LVT cells only (no SLVT), at 860.16 MHz, with 21 SRAM macros, in two modes (`func` and
 `shift`).
 
-![Placed layout (run place_3)](runs/dic_placed.png)
+![Routed layout (run pass_1): SRAM banks in green, cells in blue, M9 straps](runs/dic_routed.png)
 
 The design is **not signed off**. The table gives each target of the specification against
-the latest measured figure, with the run and commit that produced it. Runs place_5, cts_2
-and route_2 are the first full pass (`runs/pass_1.rst`), built by `make signoff` in a clean
-checkout of `05915b9` (RTL `a76f125`).
+the latest measured figure, with the run and commit that produced it. Runs place_5, cts_2,
+route_2 and the sign-off run are the first full pass (`runs/pass_1.rst`), built by
+`make signoff` in a clean checkout of `05915b9` (RTL `a76f125`) and resumed at `6d3b55b`
+after the ECO repair was switched off. Its last sign-off run ended in **SIGNOFF FAIL**
+(failed: routing, lvs, electrical; open: drc, slack, clocks); `runs/signoff.csv` holds its
+figures.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, setup at SS (func) | 860.16 MHz, WNS >= 0 | -3.4 ps placed (ideal clock); -12.2 ps after the clock tree; +0.1 ps after global route; -33.1 ps routed and extracted, before the ECO | place_5, cts_2, route_2 |
-| hold at FF (func) | met | +6.5 ps after the clock tree; +15.0 ps after global route; +0.8 ps routed and extracted, before the ECO | cts_2, route_2 |
-| fabric clock | 400 MHz | met after the clock tree | cts_2 |
-| scan shift | 100 MHz | setup met; hold -27.9 ps at `scan_in` after the clock tree, repaired at global route | cts_2, route_2 |
-| delivery on hits | 1000 packets per 1000 cycles | 1000 | bench at `e0b72bb` |
-| fill | 1000 bundles per 1000 cycles | 1000 offered back to back (unrequested, so dropped); 250 for requested bundles on a run of absent bundles, open (R20) | bench at `e0b72bb`, `make bench-open` |
-| redirect to packet on a hit | at most 5 cycles | 4 | bench at `e0b72bb` |
-| instances | about 48,000 | 49,477 after global route, with 8 lanes | route_2 |
+| core clock, setup at SS (func) | 860.16 MHz, WNS >= 0 | -3.4 ps placed (ideal clock); -12.2 ps after the clock tree; +0.1 ps after global route; -33.1 ps at sign-off, 8 endpoints (BTB row register to BTB bank addresses) | place_5, cts_2, route_2, pass_1 |
+| hold at FF (func) | met | +0.8 ps at sign-off | pass_1 |
+| fabric clock | 400 MHz | met | pass_1 |
+| scan shift | 100 MHz | setup +594.1 ps, hold +4.0 ps on the final wires | pass_1 |
+| delivery on hits | 1000 packets per 1000 cycles | 1000 | pass_1 (bench at `e0b72bb`) |
+| fill | 1000 bundles per 1000 cycles | 1000 offered back to back (unrequested, so dropped); 250 for requested bundles on a run of absent bundles, open (R20) | pass_1, `make bench-open` |
+| redirect to packet on a hit | at most 5 cycles | 4 | pass_1 |
+| instances | about 48,000 | 44,468 in the final database (plus 119,413 fill cells), with 8 lanes | pass_1, `check_size` |
 | SRAM macros | 21, planned orientations | 21, orientations checked | place_5, `check_floorplan` |
 | outline | 2:1, long edge south, 46 % | die 292.68 x 146.34 µm, core 288.36 x 142.02 µm, 45.9 % | place_5, `check_floorplan` |
 | south pin order | front end's order, bit for bit | matches `flow/dic/pin_order.txt` | place_5, `check_floorplan` |
-| routing layers | signals M1-M7, power M8-M9 | signals M2-M7; power straps on M9 only | route_2 |
-| detailed route | no violation | 19 after passes 0 to 5 (11 M4 spacing); 14 after eight passes in an uncapped attempt that stalled | route_2 |
-| clock at the port registers | within 5 % of the period of their mean | 55.8 ps at SS against 58.1 ps, after the clock tree | cts_2, `check_clocks` |
-| static IR drop | under 3 % per rail | 2.85 % VDD, 2.15 % VSS (estimate, placed design) | pdn_1 |
-| Vt mix | no SLVT instance | none: 10,308 LVT and 20,041 RVT cells in synthesis | synthesis of `a76f125`, `make check-vt` |
-| scan | full scan, eight chains | 8 chains holding all 7,073 scan flip-flops, shift simulation passes | place_5, `make scan-sim` |
+| routing layers | signals M1-M7, power M8-M9 | signals M2-M7; power straps on M9 only | pass_1 |
+| detailed route | no violation | 19 router violations after passes 0 to 5; sign-off also finds minimum-area faults from the ECO stage's order (`runs/pass_1.rst`) | pass_1 |
+| clock at the port registers | within 5 % of the period of their mean | 56.8 ps at SS; one register 66 ps at FF, against 58.1 ps | pass_1 |
+| clock-pin slew | 60 ps at TT | 145 ps on 47 of 7,073 pins | pass_1 |
+| static IR drop | under 3 % per rail | sign-off `ir` passes | pass_1 |
+| power | estimate | 121 mW | pass_1 |
+| Vt mix | no SLVT instance | none: 12,619 LVT and 31,828 RVT cells in the final netlist | pass_1, `make check-vt` |
+| scan | full scan, eight chains | 8 chains (7 x 1,002 on `clk`, 59 on `hclk`), shift simulation of the final netlist passes | pass_1, `make scan-sim` |
 
 The die is 292.68 x 146.34 µm (core 288.36 x 142.02 µm, inset 2.16 µm), at a starting
-utilization of 45.9 %. Closed: function (bench, coverage, mutants), and the floorplan,
-placement and clock-tree figures above. Open: the detailed route's last violations, setup
-on the routed design (the ECO stage repairs it), and, as far as `runs/pass_1.rst` does not
-record them, the GDS, the hand-off views and a whole sign-off run; M8 straps; the
-sustained fill rate (R20).
+utilization of 45.9 %. Closed at sign-off: design, bench, coverage, mutants, gate-level
+simulation, equivalence, rtl, structure, crossings, placement, size, macros, grid, IR,
+power, corners, parasitics, exceptions, constraints. Open, each in `signoff/pending`: the
+routing, DRC and LVS faults, setup on the BTB loop, clock slew and one port register, slew
+on 54 pins, M8 straps and the sustained fill rate (R20). The own checks (floorplan, clocks,
+Vt, scan shift, four-state reset, size) pass on the same build.
 
 RTL freeze is declared at commit `ec617df`. Every later RTL change names the report,
 review or failing test that needs it:
