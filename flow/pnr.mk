@@ -85,11 +85,16 @@ $(PNR)/6_2_route.odb: $(call content,route,flow/dic/setup.tcl flow/dic/route.tcl
 	test -f $@
 
 # ECO ON THE ROUTED DATABASE
-# Timing is read on the extracted wires. Where setup or hold is missed, the repair is routed
-# again in place, and otherwise the database passes through unchanged.
+# The wires are extracted in a session of their own, since extraction drops the router's patches
+# from the database in memory. Timing is then read on that SPEF, slew, setup and hold are
+# repaired, and the changed nets are routed again in place (ECO_REPAIR=0 passes the database
+# through unchanged).
 $(PNR)/6_3_eco.odb: $(call content,eco,flow/dic/setup.tcl flow/dic/eco.tcl constraints/func.sdc) $(PNR)/6_2_route.odb
-	rm -f $@
-	$(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_eco.log 2>&1 \
+	rm -f $@ $(PNR)/6_2_route.spef
+	ECO_STEP=extract $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_extract.log 2>&1 \
+	  || { grep -E 'Error' $(PNR)/6_3_extract.log; exit 1; }
+	test -s $(PNR)/6_2_route.spef
+	ECO_STEP=repair $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_eco.log 2>&1 \
 	  || { grep -E '^eco:|Error' $(PNR)/6_3_eco.log; exit 1; }
 	grep -E '^eco:|Number of violations' $(PNR)/6_3_eco.log | tail -3
 	test -f $@

@@ -52,6 +52,80 @@ foreach {pin stand_in} $stand_ins {
 # The SRAM clock pin loads its leaf with about 25 fF, far more than the stand-in did.
 repair_clock_nets
 
+# FAR CLOCK SINKS
+# Where a macro lies between the registers of one gated group, the tree builder moves its
+# buffers off the macro to one side, and leaves the registers on the other side at the end of a
+# long leaf wire. In pass 1, 47 clock pins of the fill unit's slot[3] registers sat 57 um from
+# their leaf buffer, with a clock-pin slew of 145 ps at TT against the specification's 60 ps.
+# Registers more than 45 um from the cell that drives their clock net are grouped by distance
+# (30 um at most from the group's first register), and each group gets a buffer of its own at
+# its centre. The normal leaf spread here is under 42 um, so only such split groups are touched.
+set dbu [$block getDbUnitsPerMicron]
+set far_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match SDF* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > 45 * $dbu} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+  }
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] - seed_x seed_y
+    set group {}
+    set rest {}
+    foreach load $far {
+      lassign $load iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= 30 * $dbu} {
+        lappend group $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set far $rest
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      lappend pins [get_pins [$iterm getName]]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $group]
+    set location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $pins \
+      -location $location -buffer_name clkfar_buf -net_name clkfar_net
+    # The command appends a number to the names, so the new net is found at a load.
+    set new_net [[lindex $group 0 0] getNet]
+    set outputs [lmap iterm [$new_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    set buffer [[lindex $outputs 0] getInst]
+    if {![string match clkfar_buf* [$buffer getName]]} {
+      error "clock: no buffer was put before [[lindex $group 0 0] getName]"
+    }
+    $new_net setSigType CLOCK
+    puts "clock: [$buffer getName] takes $count registers of [$net getName] at $location um"
+    incr far_count
+  }
+}
+puts "clock: $far_count buffers for far clock sinks"
+
 # CONSTRAINTS WITH THE TREE
 # Port delays now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -65,7 +139,10 @@ estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin 15
 
+# Clock buffers get two free sites on each side. In pass 1 the router's last violations and one
+# of its shorts sat among eleven BTB clock buffers placed side by side at x = 175 um.
 set_placement_padding -global -left 1 -right 1
+set_placement_padding -masters {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -left 2 -right 2
 detailed_placement
 check_placement -verbose
 global_connect

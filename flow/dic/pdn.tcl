@@ -26,11 +26,17 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 
 # MACRO GRID
 # The SRAM supply pins are horizontal M4 bars, joined by stacks to the M9 straps above them.
-# The stacks take up to eight cuts a layer, because each macro draws its current through the
-# few bars under one strap.
+# The stacks take up to six cuts a layer, because each macro draws its current through the few
+# bars under one strap. Each cut adds 116 nm to the width of a stack's pads, and the deck bounds
+# that width: eight cuts at 114 nm made M7 pads 830 nm wide (M7.W.2, 640 nm at most, 250
+# markers in pass 1), and five made M5 pads of 480 nm, an even multiple of the M5 minimum width
+# (M5.W.3, 86 markers). At 116 nm, one to six cuts give M5 pads of 24 to 604 nm and M7 pads of
+# 32 to 612 nm, none an even multiple of its layer's minimum width. On the placed design of
+# pass 1, the grid's own analysis read 1.56 % of VDD drop with six cuts, against 1.44 % with
+# eight and 1.80 % with four.
 define_pdn_grid -macro -name sram -cells {fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram7_64x28} \
   -orient {R0 MY} -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid sram -layers {M4 M9} -max_columns 8 -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns 6 -cut_pitch 0.116
 
 pdngen
 check_power_grid -net VDD

@@ -21,6 +21,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # routing spent most of its time on M2 pin access where cells fill 60 to 85 % of the rows in
   # the centre of the south band, and was left with 2,920 violations after four passes.
   set_placement_padding -global -left 1 -right 1
+  set_placement_padding -masters {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -left 2 -right 2
   detailed_placement
 
   # GLOBAL ROUTE
@@ -30,10 +31,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_route -congestion_report_file $pnr_dir/6_1_congestion.rpt -verbose
 
   # REPAIR ON GLOBAL ROUTE PARASITICS
+  # The extracted wires of pass 1 read worse than these estimates: 54 pins over the slew limit
+  # at SS (worst 0.36 ns against 0.32), setup -33.1 ps where global route gave +0.1 ps (BTB row
+  # register to the BTB bank addresses), and hold +0.8 ps at FF from a 15 ps margin. Slew and
+  # capacitance are repaired with margins, setup with a 40 ps margin and hold with 20 ps.
   estimate_parasitics -global_routing
-  repair_design
-  repair_timing -setup
-  repair_timing -hold -hold_margin 15
+  repair_design -slew_margin 20 -cap_margin 10
+  repair_timing -setup -setup_margin 40
+  repair_timing -hold -hold_margin 20
 
   global_route -start_incremental
   detailed_placement
@@ -60,9 +65,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # DETAILED ROUTE
   # The router alone runs at 14 threads, since it takes most of the run time. The routing layers
   # are those of setup.tcl. Each pass visits the whole block, and at eight threads the first full
-  # route fell from 19,040 violations to 34 in five passes (two hours) and then stalled at 14 from
-  # the seventh pass on. The cap (ROUTE_END_ITER, five passes unless given) stops the route there,
-  # and the violations left are reported.
+  # route fell from 19,040 violations to 34 by its fifth pass (two hours) and then stalled at 14
+  # from the seventh pass on. The cap (ROUTE_END_ITER, the last pass run, counted from pass 0;
+  # 5 unless given, so six passes) stops the route there, and the violations left are reported.
   set_thread_count 14
   set end_iteration [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 5}]
   detailed_route -droute_end_iter $end_iteration -output_drc $pnr_dir/6_2_route_drc.rpt -verbose 1
