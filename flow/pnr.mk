@@ -86,9 +86,9 @@ $(PNR)/6_2_route.odb: $(call content,route,flow/dic/setup.tcl flow/dic/route.tcl
 
 # ECO ON THE ROUTED DATABASE
 # The wires are extracted in a session of their own, since extraction drops the router's patches
-# from the database in memory. Timing is then read on that SPEF, slew, setup and hold are
-# repaired, and the changed nets are routed again in place (ECO_REPAIR=0 passes the database
-# through unchanged).
+# from the database in memory. Timing is then read on that SPEF, and setup is mended by
+# threshold-voltage swaps that leave every wire in place (ECO_REPAIR=route also repairs slew
+# and hold and routes the changes again; ECO_REPAIR=0 passes the database through unchanged).
 $(PNR)/6_3_eco.odb: $(call content,eco,flow/dic/setup.tcl flow/dic/eco.tcl constraints/func.sdc) $(PNR)/6_2_route.odb
 	rm -f $@ $(PNR)/6_2_route.spef
 	ECO_STEP=extract $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_extract.log 2>&1 \

@@ -35,17 +35,64 @@ set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_wns]
 
 # REPAIR
-# On unless ECO_REPAIR is 0. In pass 1 the repair itself went well (nine cells resized, two hold
-# buffers, 45 nets to route again), but that session had extracted the wires itself, which drops
-# the router's patches, and its router met 789,814 violations in the first pass. The wires are
-# now extracted in a session of their own. Slew is repaired here too, since the extracted wires
-# of pass 1 left 54 pins over the limit at SS that the estimates had not shown.
-set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) != 0}]
-if {$repair} {
+# ECO_REPAIR picks the repair:
+#   swap (the default) mends setup by threshold-voltage swaps alone. An LVT cell has the RVT
+#     cell's footprint and pins (the LEFs differ only in the implant layer), so no wire changes
+#     and the routed database keeps its wires as they are.
+#   route also repairs slew and hold with new and resized cells, and routes the changed nets
+#     again in place. In pass 1 that session had extracted the wires itself, which drops the
+#     router's patches, and its router met 789,814 violations in the first pass. With the wires
+#     extracted apart, a trial on the pass-1 database met 1,288 in the first pass and then stopped
+#     in the second on DRT-1231 (u_slot_w1_s4.u_ram/rd_out[0] without an access point), on a net
+#     that the repair had not touched. It stays a choice until that is solved.
+#   0 passes the database through.
+set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "swap"}]
+if {$repair ni {swap route 0}} {
+  error "eco: ECO_REPAIR is $repair, not swap, route or 0"
+}
+set block [ord::get_db_block]
+if {$repair eq "swap"} {
+  # Each round swaps every RVT cell on the data path of each setup endpoint with less than 5 ps
+  # of slack (the SDC's unit) for its LVT twin, straight in the database. The resizer's own swap
+  # is not used: it marks the nets for the global router, which then drops their detailed wires.
+  # On the routed database of pass 1, one round swapped 53 cells and took setup from -33.1 to
+  # +0.2 ps, with every net's wires as they were (the DEFs' NETS sections are equal).
+  set swapped {}
+  for {set round 1} {$round <= 5} {incr round} {
+    set twins {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                        -slack_max 5] {
+      foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [[$inst getMaster] getName]
+        if {[string match *_75t_R $master]} {
+          set twin [[ord::get_db] findMaster [string map {_75t_R _75t_L} $master]]
+          if {$twin ne "NULL"} {
+            dict set twins [$inst getName] [list $inst $twin]
+          }
+        }
+      }
+    }
+    if {[dict size $twins] == 0} {
+      break
+    }
+    dict for {name pair} $twins {
+      lassign $pair inst twin
+      $inst swapMaster $twin
+      dict set swapped $name 1
+    }
+    puts [format "eco: swap round %d, %d cells to LVT, setup WNS %.1f ps" $round [dict size $twins] \
+      [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  }
+  puts "eco: [dict size $swapped] cells swapped from RVT to LVT, wires unchanged"
+}
+if {$repair eq "route"} {
   # PLACEMENT BEFORE REPAIR
   # Every instance is recorded, so that the wires of each net whose pins were added, resized or
   # moved can be destroyed and routed again.
-  set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
@@ -110,4 +157,7 @@ if {$repair} {
   }
 }
 
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: after the repair (%s) setup WNS %.1f ps, hold WNS %.1f ps" $repair $setup_wns $hold_wns]
 write_db $pnr_dir/6_3_eco.odb
