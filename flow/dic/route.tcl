@@ -43,6 +43,22 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_route -start_incremental
   detailed_placement
   check_placement -verbose
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+
+  # SECOND REPAIR
+  # Legalising the new cells moves their neighbours. In pass 2 the first repair left setup at
+  # +26.0 ps and hold at its margin, and after legalisation and the incremental global route
+  # setup read -56.2 ps on four endpoints (BTB tag bank to the land registers, through long-wire
+  # buffers) and hold +4.4 ps. A second round on the new global route, with smaller margins,
+  # took that setup to +10.8 ps in 36 seconds on the stopped database.
+  puts [format "route: after the first repair setup WNS %.1f ps, hold WNS %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 10
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  check_placement -verbose
   global_route -end_incremental -congestion_report_file $pnr_dir/6_1_congestion_repaired.rpt
   global_connect
   estimate_parasitics -global_routing
