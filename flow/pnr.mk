@@ -86,9 +86,10 @@ $(PNR)/6_2_route.odb: $(call content,route,flow/dic/setup.tcl flow/dic/route.tcl
 
 # ECO ON THE ROUTED DATABASE
 # The wires are extracted in a session of their own, since extraction drops the router's patches
-# from the database in memory. Timing is then read on that SPEF, and setup is mended by
-# threshold-voltage swaps that leave every wire in place (ECO_REPAIR=route also repairs slew
-# and hold and routes the changes again; ECO_REPAIR=0 passes the database through unchanged).
+# from the database in memory. Timing is then read on that SPEF, and setup is mended, in a
+# session with the slow corner alone as sign-off times it, by threshold-voltage swaps that leave
+# every wire in place (ECO_REPAIR=route instead repairs slew, setup and hold and routes the
+# changes again; ECO_REPAIR=0 passes the database through unchanged).
 $(PNR)/6_3_eco.odb: $(call content,eco,flow/dic/setup.tcl flow/dic/eco.tcl constraints/func.sdc) $(PNR)/6_2_route.odb
 	rm -f $@ $(PNR)/6_2_route.spef
 	ECO_STEP=extract $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_extract.log 2>&1 \
@@ -96,6 +97,9 @@ $(PNR)/6_3_eco.odb: $(call content,eco,flow/dic/setup.tcl flow/dic/eco.tcl const
 	test -s $(PNR)/6_2_route.spef
 	ECO_STEP=repair $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_eco.log 2>&1 \
 	  || { grep -E '^eco:|Error' $(PNR)/6_3_eco.log; exit 1; }
+	[ "$${ECO_REPAIR:-swap}" != swap ] || ECO_STEP=swap $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_swap.log 2>&1 \
+	  || { grep -E '^eco:|Error' $(PNR)/6_3_swap.log; exit 1; }
+	[ "$${ECO_REPAIR:-swap}" != swap ] || grep '^eco:' $(PNR)/6_3_swap.log
 	grep -E '^eco:|Number of violations' $(PNR)/6_3_eco.log | tail -3
 	test -f $@
 
@@ -116,14 +120,16 @@ $(PNR)/dic_routed.png: flow/dic/picture.py $(PNR)/6_final.odb
 
 # STAGE REPORTS
 # From 5_cts on, each mode is timed with propagated clocks at both corners, on placement
-# estimates or, for 6_final, on the extracted wires.
+# estimates or, for 6_final, on the extracted wires. The SPEF is read before the SDC, since the
+# SDC picks the reference register of the port budgets by its clock arrival when it is read.
 stage-reports:
 	for mode in func shift; do \
 	  report=$(PNR)/$(STAGE)_$$mode.rpt; \
 	  rm -f $$report; \
 	  printf '%s\n' 'set stage_input $(PNR)/$(STAGE).odb' 'source flow/dic/setup.tcl' 'set ::clock_tree_built 1' \
+	    'if {[file exists $(PNR)/$(STAGE).spef]} {foreach c {slow fast} {read_spef -corner $$c $(PNR)/$(STAGE).spef}}' \
 	    "read_sdc constraints/$$mode.sdc" \
-	    'if {[file exists $(PNR)/$(STAGE).spef]} {foreach c {slow fast} {read_spef -corner $$c $(PNR)/$(STAGE).spef}} else {estimate_parasitics -placement}' \
+	    'if {![file exists $(PNR)/$(STAGE).spef]} {estimate_parasitics -placement}' \
 	    "report_corner_slacks $$report" \
 	    "report_check_types -max_slew -max_capacitance -max_fanout -violators >> $$report" \
 	    "report_clock_skew >> $$report" \

@@ -1,4 +1,66 @@
 set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+
+# THRESHOLD-VOLTAGE SWAPS AT THE SLOW CORNER (ECO_STEP swap)
+# Setup is mended in a session with the slow corner alone, read as sign-off reads it. In pass 2
+# the session with both corners read +10.2 ps after its swaps, while sign-off's SS session read
+# -22.4 ps (pkt_ready to u_fetch.entry0_q[245]_reg, 38 endpoints). Each round swaps every RVT cell on the data path of each
+# setup endpoint with less than 5 ps of slack (the SDC's unit) for its LVT twin, straight in the
+# database. An LVT cell has its RVT twin's footprint and pins (the LEFs differ only in the
+# implant layer), so no wire changes. The resizer's own swap is not used: it marks the nets for
+# the global router, which then drops their detailed wires. On the routed database of pass 1
+# one round (in the two-corner session) swapped 73 cells and took setup from -33.1 to +6.9 ps,
+# with the DEF's NETS section unchanged.
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "swap"} {
+  source build/kit/kit.tcl
+  define_corners slow
+  foreach lib [concat $::kit(libs,SS) $::kit(macro_libs)] {
+    read_liberty -corner slow $lib
+  }
+  read_db $pnr_dir/6_3_eco.odb
+  set_dont_use $::kit(dont_use)
+  # The SPEF comes before the SDC: the port budgets count from the clock arrival of a reference
+  # register that the SDC picks when it is read, and without the wires it picked one 55 ps
+  # early in pass 2, so that this session read +10.2 ps where sign-off read -22.4 ps.
+  read_spef $pnr_dir/6_2_route.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/func.sdc
+  puts [format "eco: slow corner alone, setup WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  set swapped {}
+  for {set round 1} {$round <= 5} {incr round} {
+    set twins {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                        -slack_max 5] {
+      foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [[$inst getMaster] getName]
+        if {[string match *_75t_R $master]} {
+          set twin [[ord::get_db] findMaster [string map {_75t_R _75t_L} $master]]
+          if {$twin ne "NULL"} {
+            dict set twins [$inst getName] [list $inst $twin]
+          }
+        }
+      }
+    }
+    if {[dict size $twins] == 0} {
+      break
+    }
+    dict for {name pair} $twins {
+      lassign $pair inst twin
+      $inst swapMaster $twin
+      dict set swapped $name 1
+    }
+    puts [format "eco: swap round %d, %d cells to LVT, setup WNS %.1f ps" $round [dict size $twins] \
+      [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  }
+  puts [format "eco: %d cells swapped from RVT to LVT, wires unchanged, setup WNS %.1f ps at the slow corner" \
+    [dict size $swapped] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  write_db $pnr_dir/6_3_eco.odb
+  exit
+}
+
 set stage_input $pnr_dir/6_2_route.odb
 source flow/dic/setup.tcl
 
@@ -36,9 +98,8 @@ puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_
 
 # REPAIR
 # ECO_REPAIR picks the repair:
-#   swap (the default) mends setup by threshold-voltage swaps alone. An LVT cell has the RVT
-#     cell's footprint and pins (the LEFs differ only in the implant layer), so no wire changes
-#     and the routed database keeps its wires as they are.
+#   swap (the default) leaves this session's database as it is, and the swap session that
+#     follows (ECO_STEP swap, above) mends setup by threshold-voltage swaps alone.
 #   route also repairs slew and hold with new and resized cells, and routes the changed nets
 #     again in place. In pass 1 that session had extracted the wires itself, which drops the
 #     router's patches, and its router met 789,814 violations in the first pass. With the wires
@@ -51,44 +112,6 @@ if {$repair ni {swap route 0}} {
   error "eco: ECO_REPAIR is $repair, not swap, route or 0"
 }
 set block [ord::get_db_block]
-if {$repair eq "swap"} {
-  # Each round swaps every RVT cell on the data path of each setup endpoint with less than 5 ps
-  # of slack (the SDC's unit) for its LVT twin, straight in the database. The resizer's own swap
-  # is not used: it marks the nets for the global router, which then drops their detailed wires.
-  # On the routed database of pass 1, one round swapped 53 cells and took setup from -33.1 to
-  # +0.2 ps, with every net's wires as they were (the DEFs' NETS sections are equal).
-  set swapped {}
-  for {set round 1} {$round <= 5} {incr round} {
-    set twins {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                        -slack_max 5] {
-      foreach pin [[$path_end path] pins] {
-        if {[$pin is_top_level_port]} {
-          continue
-        }
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        set master [[$inst getMaster] getName]
-        if {[string match *_75t_R $master]} {
-          set twin [[ord::get_db] findMaster [string map {_75t_R _75t_L} $master]]
-          if {$twin ne "NULL"} {
-            dict set twins [$inst getName] [list $inst $twin]
-          }
-        }
-      }
-    }
-    if {[dict size $twins] == 0} {
-      break
-    }
-    dict for {name pair} $twins {
-      lassign $pair inst twin
-      $inst swapMaster $twin
-      dict set swapped $name 1
-    }
-    puts [format "eco: swap round %d, %d cells to LVT, setup WNS %.1f ps" $round [dict size $twins] \
-      [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-  }
-  puts "eco: [dict size $swapped] cells swapped from RVT to LVT, wires unchanged"
-}
 if {$repair eq "route"} {
   # PLACEMENT BEFORE REPAIR
   # Every instance is recorded, so that the wires of each net whose pins were added, resized or
