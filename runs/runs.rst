@@ -140,6 +140,40 @@ on placement parasitics with ideal clocks. A dash means the stage did not produc
      - 5,802
      - 44,468
      - pass_1.rst
+   * - cts_3
+     - ``a76f125``
+     - clean checkout of ``2575e26``: far clock sinks buffered, setup and hold repair
+     - -23.1
+     - -0.073
+     - -9.5 (FF)
+     - -
+     - -
+     - -
+     - -
+     - pass_2.rst
+   * - route_3
+     - ``a76f125``
+     - global route with two rounds of repair (``217525e``); detailed route, passes 0 to 5
+     - +11.7 (global route)
+     - -
+     - +10.0 (global route)
+     - 0
+     - 13
+     - -
+     - 47,333
+     - pass_2.rst
+   * - pass_2
+     - ``a76f125``
+     - ECO swaps at the slow corner (``0858e81``), fill, GDS, views, whole sign-off run
+       (SIGNOFF OPEN)
+     - -15.4
+     - -0.015
+     - +4.5 (FF)
+     - 0
+     - 13 (router); sign-off drc passes
+     - 6,097
+     - 47,354
+     - pass_2.rst
 
 The lane count and the instance count against the planned size are recorded in
 ``lanes.rst``.

@@ -8,45 +8,55 @@ predicts taken branches without a bubble. The block is hardened flat on ASAP7 wi
 LVT cells only (no SLVT), at 860.16 MHz, with 21 SRAM macros, in two modes (`func` and
 `shift`).
 
-![Routed layout (run pass_1): SRAM banks in green, cells in blue, M9 straps](runs/dic_routed.png)
+![Routed layout (run pass_2): SRAM banks in green, cells in blue, M9 straps](runs/dic_routed.png)
 
 The design is **not signed off**. The table gives each target of the specification against
-the latest measured figure, with the run and commit that produced it. Runs place_5, cts_2,
-route_2 and the sign-off run are the first full pass (`runs/pass_1.rst`), built by
-`make signoff` in a clean checkout of `05915b9` (RTL `a76f125`) and resumed at `6d3b55b`
-after the ECO repair was switched off. Its last sign-off run ended in **SIGNOFF FAIL**
-(failed: routing, lvs, electrical; open: drc, slack, clocks); `runs/signoff.csv` holds its
-figures.
+the latest measured figure, with the run and commit that produced it. Runs cts_3, route_3
+and pass_2 are the second full pass (`runs/pass_2.rst`), built by `make signoff` in a clean
+checkout of `2575e26` (RTL `a76f125`) and carried on, on the same build, from the stage that
+each later flow change touched: global route at `217525e`, the ECO at `0858e81`. Its last
+sign-off run ended in **SIGNOFF OPEN** (22 passed; open: routing, lvs, slack, clocks,
+electrical, each in `signoff/pending`); `runs/signoff.csv` holds its figures. The first full
+pass is recorded in `runs/pass_1.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, setup at SS (func) | 860.16 MHz, WNS >= 0 | -3.4 ps placed (ideal clock); -12.2 ps after the clock tree; +0.1 ps after global route; -33.1 ps at sign-off, 8 endpoints (BTB row register to BTB bank addresses) | place_5, cts_2, route_2, pass_1 |
-| hold at FF (func) | met | +0.8 ps at sign-off | pass_1 |
-| fabric clock | 400 MHz | met | pass_1 |
-| scan shift | 100 MHz | setup +594.1 ps, hold +4.0 ps on the final wires | pass_1 |
-| delivery on hits | 1000 packets per 1000 cycles | 1000 | pass_1 (bench at `e0b72bb`) |
-| fill | 1000 bundles per 1000 cycles | 1000 offered back to back (unrequested, so dropped); 250 for requested bundles on a run of absent bundles, open (R20) | pass_1, `make bench-open` |
-| redirect to packet on a hit | at most 5 cycles | 4 | pass_1 |
-| instances | about 48,000 | 44,468 in the final database (plus 119,413 fill cells), with 8 lanes | pass_1, `check_size` |
-| SRAM macros | 21, planned orientations | 21, orientations checked | place_5, `check_floorplan` |
-| outline | 2:1, long edge south, 46 % | die 292.68 x 146.34 µm, core 288.36 x 142.02 µm, 45.9 % | place_5, `check_floorplan` |
-| south pin order | front end's order, bit for bit | matches `flow/dic/pin_order.txt` | place_5, `check_floorplan` |
-| routing layers | signals M1-M7, power M8-M9 | signals M2-M7; power straps on M9 only | pass_1 |
-| detailed route | no violation | 19 router violations after passes 0 to 5; sign-off also finds minimum-area faults from the ECO stage's order (`runs/pass_1.rst`) | pass_1 |
-| clock at the port registers | within 5 % of the period of their mean | 56.8 ps at SS; one register 66 ps at FF, against 58.1 ps | pass_1 |
-| clock-pin slew | 60 ps at TT | 145 ps on 47 of 7,073 pins | pass_1 |
-| static IR drop | under 3 % per rail | sign-off `ir` passes | pass_1 |
-| power | estimate | 121 mW | pass_1 |
-| Vt mix | no SLVT instance | none: 12,619 LVT and 31,828 RVT cells in the final netlist | pass_1, `make check-vt` |
-| scan | full scan, eight chains | 8 chains (7 x 1,002 on `clk`, 59 on `hclk`), shift simulation of the final netlist passes | pass_1, `make scan-sim` |
+| core clock, setup at SS (func) | 860.16 MHz, WNS >= 0 | 0.0 ps placed (ideal clock); -23.1 ps after the clock tree; +11.7 ps after global route; -15.4 ps at sign-off, 1 endpoint (`pkt_ready` to the front end's entry-0 clock gate) | pass_2 (placement), cts_3, route_3, pass_2 (`0858e81`) |
+| hold at FF (func) | met | +4.5 ps at sign-off | pass_2 |
+| fabric clock | 400 MHz | met | pass_2 |
+| scan shift | 100 MHz | setup +595.0 ps, hold +4.5 ps at sign-off | pass_2 |
+| delivery on hits | 1000 packets per 1000 cycles | 1000 | pass_2 (sign-off bench) |
+| fill | 1000 bundles per 1000 cycles | 1000 offered back to back (unrequested, so dropped); 250 for requested bundles on a run of absent bundles, open (R20) | pass_2, `make bench-open` |
+| redirect to packet on a hit | at most 5 cycles | 4 | pass_2 |
+| instances | about 48,000 | 47,354 in the final database (plus 122,229 fill cells), with 8 lanes | pass_2, `check_size` |
+| SRAM macros | 21, planned orientations | 21, orientations checked | pass_2, `check_floorplan` |
+| outline | 2:1, long edge south, 46 % | die 292.68 x 146.34 µm, core 288.36 x 142.02 µm, 45.9 % | pass_2, `check_floorplan` |
+| south pin order | front end's order, bit for bit | matches `flow/dic/pin_order.txt` | pass_2, `check_floorplan` |
+| routing layers | signals M1-M7, power M8-M9 | signals M2-M7; power straps on M9 only | pass_2 |
+| detailed route | no violation | 13 router violations after passes 0 to 5 (11 M4 spacings at SRAM stack pins, one M3 spacing, one M3 short); sign-off routing finds those and 2 M1 spacings | route_3, pass_2 |
+| DRC | clean | sign-off `drc` passes (no marker outside the rules that stock blocks break) | pass_2 |
+| clock at the port registers | within 5 % of the period of their mean | 82 ps at SS, 91 ps at FF (`u_fetch.land_q[446]`), against 58.1 ps | pass_2 |
+| clock-pin slew | 60 ps at TT | 69 ps on 6 of 7,073 pins | pass_2 |
+| signal slew | Liberty's 0.32 ns | 57 pins over at SS, worst 0.476 ns | pass_2 |
+| static IR drop | under 3 % per rail | 2.50 % | pass_2 |
+| power | estimate | 121 mW | pass_2 |
+| Vt mix | no SLVT instance | none: 13,393 LVT and 33,940 RVT cells in the final netlist | pass_2, `make check-vt` |
+| scan | full scan, eight chains | 8 chains (7 x 1,002 on `clk`, 59 on `hclk`), shift simulation of the final netlist passes | pass_2, `make scan-sim` |
 
 The die is 292.68 x 146.34 µm (core 288.36 x 142.02 µm, inset 2.16 µm), at a starting
 utilization of 45.9 %. Closed at sign-off: design, bench, coverage, mutants, gate-level
 simulation, equivalence, rtl, structure, crossings, placement, size, macros, grid, IR,
-power, corners, parasitics, exceptions, constraints. Open, each in `signoff/pending`: the
-routing, DRC and LVS faults, setup on the BTB loop, clock slew and one port register, slew
-on 54 pins, M8 straps and the sustained fill rate (R20). The own checks (floorplan, clocks,
-Vt, scan shift, four-state reset, size) pass on the same build.
+power, corners, parasitics, exceptions, constraints, DRC. Open, each in `signoff/pending`:
+the router's last faults (11 M4 spacings where stacked SRAMs abut, 3 more spacings and one
+short), setup on one input path (-15.4 ps), the spread of the port registers' clock and
+clock slew on 6 pins, slew on 57 signal pins, M8 straps and the sustained fill rate (R20).
+The own checks (floorplan, clocks, Vt, scan shift, four-state reset, size) pass on the same
+build.
+
+The ECO stage on the routed database (`flow/dic/eco.tcl`) mends setup by swapping RVT cells
+for their LVT twins, which leaves every wire in place. Its routed form, which also resizes
+and buffers, is a choice (`ECO_REPAIR=route`) and not yet usable: its trial stopped on a pin
+without an access point (`runs/pass_2.rst`).
 
 RTL freeze is declared at commit `ec617df`. Every later RTL change names the report,
 review or failing test that needs it:
