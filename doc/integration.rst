@@ -10,8 +10,9 @@ Hand-off set
 ------------
 
 Everything below is rebuilt from a clean checkout with ``make views`` (which runs the flow
-to the final database first) and lands under ``build/views``. The first full pass built
-them from a route that still had violations (see the runs record, pass 1).
+to the final database first) and lands under ``build/views``. The second full pass built
+them from a route that still has 13 router violations, setup 15.4 ps short on one input
+path and 57 pins over the slew limit (see the runs record, pass 2).
 
 .. list-table::
    :header-rows: 1
