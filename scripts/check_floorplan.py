@@ -9,6 +9,7 @@ UTILIZATION = 46.0          # per cent, at the floorplan
 UTILIZATION_TOLERANCE = 1.0
 HALO = 1.08                 # row keep-out around each macro, um
 MIN_ROW = 14.0              # shortest row segment that may remain, um
+STACK_GAP = 0.096           # between stacked macros (two M4 tracks), um
 NORTH_BAND_MAX = 15.0       # bank rows reach within this of the north core edge, um
 SOUTH_BAND_MIN = 40.0       # the south band under the bank rows is at least this tall, um
 TOP_SIGNAL_LEVEL = 7        # M7
@@ -186,7 +187,7 @@ def check_macros(block):
     # bank rows and columns
     for slot in range(8):
         low, high = bb(("slot", 0, slot)), bb(("slot", 1, slot))
-        if abs(low[0] - high[0]) > near or abs(low[3] - high[1]) > near:
+        if abs(low[0] - high[0]) > near or abs(high[1] - low[3] - STACK_GAP) > near:
             problems.append(f"way 1 of slot {slot} does not stand on way 0")
     for way in (0, 1):
         feet = {round(bb(("slot", way, s))[1], 3) for s in range(8)}
@@ -212,11 +213,11 @@ def check_macros(block):
     # centre column
     data_lo, data_hi = bb(("btb_data", "lo")), bb(("btb_data", "hi"))
     tag0, tag1, btb_tag = bb(("tag", 0)), bb(("tag", 1)), bb(("btb_tag",))
-    if abs(data_lo[0] - data_hi[0]) > near or abs(data_lo[3] - data_hi[1]) > near:
+    if abs(data_lo[0] - data_hi[0]) > near or abs(data_hi[1] - data_lo[3] - STACK_GAP) > near:
         problems.append("the BTB data banks are not stacked")
-    if abs(tag0[0] - tag1[0]) > near or abs(tag0[3] - tag1[1]) > near:
+    if abs(tag0[0] - tag1[0]) > near or abs(tag1[1] - tag0[3] - STACK_GAP) > near:
         problems.append("the tag banks are not stacked")
-    if abs(btb_tag[0] - tag0[0]) > near or abs(btb_tag[3] - tag0[1]) > near:
+    if abs(btb_tag[0] - tag0[0]) > near or abs(tag0[1] - btb_tag[3] - STACK_GAP) > near:
         problems.append("the BTB tag bank is not at the foot of the tag banks")
     for name, top in (("BTB data", data_hi[3]), ("tag", tag1[3])):
         if core[3] - top > um(block, m4_pitch) + near:

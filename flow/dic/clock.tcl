@@ -127,11 +127,13 @@ foreach net [$block getNets] {
 puts "clock: $far_count buffers for far clock sinks"
 
 # CONSTRAINTS WITH THE TREE
-# Port delays now count from the registers' mean clock arrival.
+# Port delays now count from the registers' mean clock arrival. The SDC picks its reference
+# register when it is read, so the wires are estimated first. Read without them in pass 2, the
+# reference sat 55 ps early against the extracted tree.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
-estimate_parasitics -placement
 
 # TIMING REPAIR
 # Hold is repaired at the fast corner with a margin for the difference between these estimates and

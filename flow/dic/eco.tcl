@@ -76,16 +76,16 @@ if {$::env(ECO_STEP) eq "extract"} {
   exit
 }
 
+# EXTRACTED WIRES
+# They are read before the SDC, which picks the reference register of its port budgets.
+foreach corner {slow fast} {
+  read_spef -corner $corner $pnr_dir/6_2_route.spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports {scan_in[7]}]
-
-# EXTRACTED WIRES
-foreach corner {slow fast} {
-  read_spef -corner $corner $pnr_dir/6_2_route.spef
-}
 
 set report $pnr_dir/6_3_eco.rpt
 file delete $report

@@ -125,10 +125,15 @@ if {$slot_channel - 2 * $halo < $min_row} {
 # The north band is as tall as the BTB data stack is taller than the bank rows, so the centre
 # column and the bank rows end on one line above the south band. Macro origins sit on the M4
 # pitch, which puts every SRAM pin on an M4 track.
+# Stacked macros stand two M4 tracks apart. An SRAM's lowest read-data pin lies 48 nm above its
+# bottom edge, and the M4 obstruction of an abutting macro below counts as wide metal, which
+# needs 72 nm. Pass 2 left 11 such M4 spacings, one at each abutment, and a trial ECO route of
+# pass 1 found no access point at one of those pins (DRT-1231).
 set m4_pitch [microns [[$tech findLayer M4] getPitch]]
+set stack_gap [expr {2 * $m4_pitch}]
 set north_band [expr {2 * $btb_data_height - 2 * $bank_height}]
 set way1_y [snap_down [expr {$core_top - $north_band - $bank_height}] $m4_pitch]
-set way0_y [expr {$way1_y - $bank_height}]
+set way0_y [expr {$way1_y - $bank_height - $stack_gap}]
 set south_band [expr {$way0_y - $core_bottom}]
 set btb_hi_y [snap_down [expr {$core_top - $btb_data_height}] $m4_pitch]
 set tag_w1_y [snap_down [expr {$core_top - $tag_height}] $m4_pitch]
@@ -146,14 +151,14 @@ set x $core_left
 foreach column {0 1 2 3 btb_data tags 4 5 6 7} {
   if {$column eq "btb_data"} {
     place_bank $btb_data(hi) $x $btb_hi_y MY
-    place_bank $btb_data(lo) $x [expr {$btb_hi_y - $btb_data_height}] MY
+    place_bank $btb_data(lo) $x [expr {$btb_hi_y - $btb_data_height - $stack_gap}] MY
     set centre_left $x
     set control_left [expr {$x + $btb_data_width}]
     set x [expr {$control_left + $control_channel}]
   } elseif {$column eq "tags"} {
     place_bank $tag_bank(1) $x $tag_w1_y R0
-    place_bank $tag_bank(0) $x [expr {$tag_w1_y - $tag_height}] R0
-    place_bank [lindex $btb_tag 0] $x [expr {$tag_w1_y - $tag_height - $btb_tag_height}] R0
+    place_bank $tag_bank(0) $x [expr {$tag_w1_y - $tag_height - $stack_gap}] R0
+    place_bank [lindex $btb_tag 0] $x [expr {$tag_w1_y - $tag_height - $btb_tag_height - 2 * $stack_gap}] R0
     set control_right $x
     set x [expr {$x + $column_width}]
     set centre_right $x

@@ -6,15 +6,18 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set stage_input $pnr_dir/5_cts.odb
   source flow/dic/setup.tcl
   set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
-  unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 
-  # SCAN INPUTS
-  # The functional constraints hold the scan inputs low, so the shift mode's hold budget is
-  # added here. Without it the first flip-flop of three chains missed hold by up to 28 ps in
-  # shift after the clock tree.
-  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-  set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports {scan_in[7]}]
+  # CONSTRAINTS
+  # The SDC picks the reference register of its port budgets when it is read, so it is read
+  # again after each new estimate of the wires. The functional constraints hold the scan inputs
+  # low, so the shift mode's hold budget is added. Without it the first flip-flop of three
+  # chains missed hold by up to 28 ps in shift after the clock tree.
+  proc read_constraints {} {
+    read_sdc constraints/func.sdc
+    unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+    set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports {scan_in[7]}]
+  }
 
   # CELL SPACING
   # One free site beside every cell, kept by every later legalisation. Without it, detailed
@@ -36,6 +39,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # register to the BTB bank addresses), and hold +0.8 ps at FF from a 15 ps margin. Slew and
   # capacitance are repaired with margins, setup with a 40 ps margin and hold with 20 ps.
   estimate_parasitics -global_routing
+  read_constraints
   repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin 40
   repair_timing -hold -hold_margin 20
@@ -51,10 +55,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # +26.0 ps and hold at its margin, and after legalisation and the incremental global route
   # setup read -56.2 ps on four endpoints (BTB tag bank to the land registers, through long-wire
   # buffers) and hold +4.4 ps. A second round on the new global route, with smaller margins,
-  # took that setup to +10.8 ps in 36 seconds on the stopped database.
+  # took that setup to +10.8 ps in 36 seconds on the stopped database. Slew is repaired again
+  # first, because the hold buffers of the first round came after its slew repair. Pass 2 left
+  # 57 pins over the slew limit at SS, hold buffers' outputs among the worst.
+  read_constraints
   puts [format "route: after the first repair setup WNS %.1f ps, hold WNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin 10
   repair_timing -hold -hold_margin 10
   detailed_placement
