@@ -188,7 +188,7 @@ def check_macros(block):
     for slot in range(8):
         low, high = bb(("slot", 0, slot)), bb(("slot", 1, slot))
         if abs(low[0] - high[0]) > near or abs(high[1] - low[3] - STACK_GAP) > near:
-            problems.append(f"way 1 of slot {slot} does not stand on way 0")
+            problems.append(f"way 1 of slot {slot} does not stand {STACK_GAP} um above way 0")
     for way in (0, 1):
         feet = {round(bb(("slot", way, s))[1], 3) for s in range(8)}
         if len(feet) != 1:
@@ -214,11 +214,11 @@ def check_macros(block):
     data_lo, data_hi = bb(("btb_data", "lo")), bb(("btb_data", "hi"))
     tag0, tag1, btb_tag = bb(("tag", 0)), bb(("tag", 1)), bb(("btb_tag",))
     if abs(data_lo[0] - data_hi[0]) > near or abs(data_hi[1] - data_lo[3] - STACK_GAP) > near:
-        problems.append("the BTB data banks are not stacked")
+        problems.append(f"the BTB data banks are not stacked {STACK_GAP} um apart")
     if abs(tag0[0] - tag1[0]) > near or abs(tag1[1] - tag0[3] - STACK_GAP) > near:
-        problems.append("the tag banks are not stacked")
+        problems.append(f"the tag banks are not stacked {STACK_GAP} um apart")
     if abs(btb_tag[0] - tag0[0]) > near or abs(tag0[1] - btb_tag[3] - STACK_GAP) > near:
-        problems.append("the BTB tag bank is not at the foot of the tag banks")
+        problems.append(f"the BTB tag bank is not {STACK_GAP} um below the tag banks")
     for name, top in (("BTB data", data_hi[3]), ("tag", tag1[3])):
         if core[3] - top > um(block, m4_pitch) + near:
             problems.append(f"the {name} stack does not start at the north core edge")
