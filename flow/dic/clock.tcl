@@ -49,12 +49,8 @@ foreach {pin stand_in} $stand_ins {
   puts "clock: [[$pin getInst] getName]/clk on [$net getName]"
 }
 
-# The SRAM clock pin loads its leaf with about 25 fF, far more than the stand-in did. Clock
-# wires longer than 60 um get a buffer. In pass 2 the tree left 49 wires of 70 to 150 um from
-# the last branch buffer of a gated tree to its leaf buffers, and the register at the end of
-# one (u_fetch.land_q[446], the tail of scan chain 6) was clocked 82 ps after the mean of the
-# port registers at SS, 100 ps of it on that wire.
-repair_clock_nets -max_wire_length 60
+# The SRAM clock pin loads its leaf with about 25 fF, far more than the stand-in did.
+repair_clock_nets
 
 # FAR CLOCK SINKS
 # Where a macro lies between the registers of one gated group, the tree builder moves its
