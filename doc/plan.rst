@@ -378,6 +378,10 @@ and its height rounded up to whole rows, ``(2h - 4.32)(h - 4.32) = 18,874 / 0.46
    * - core
      - 288.90 x 142.29
 
+Later netlists moved the outline a little: in pass 3 the floorplan read 3,678 µm² of cells,
+for a die of 292.68 x 146.34 µm and a core of 288.36 x 142.02 µm, and the tables below
+are from that run.
+
 The plan had assumed 5,900 µm² of cells and a die of 308.88 x 154.44 µm. Standard cells
 fill only about a fifth of the free rows, so the block is limited by its wiring, and the
 bands and channels below are sized for the wires.
@@ -392,7 +396,7 @@ foot) across the control channel. The BTB data stack is 93.6 µm tall against 84
 bank rows, so the centre column runs down from the north core edge, and the bank rows end
 9.6 µm below it.
 
-.. list-table:: Macro placement, lower-left corners (run place_4)
+.. list-table:: Macro placement, lower-left corners (run pass_3)
    :header-rows: 1
 
    * - Column
@@ -404,66 +408,69 @@ bank rows, so the centre column runs down from the north core edge, and the bank
      - ``u_slot_w0_s0``, ``u_slot_w1_s0``
      - ``MY``
      - 2.160
-     - 50.832, 92.832
+     - 50.448, 92.544
    * - slot 1
      - ``u_slot_w0_s1``, ``u_slot_w1_s1``
      - ``R0``
-     - 35.944
-     - 50.832, 92.832
+     - 35.890
+     - 50.448, 92.544
    * - slot 2
      - ``u_slot_w0_s2``, ``u_slot_w1_s2``
      - ``MY``
-     - 52.664
-     - 50.832, 92.832
+     - 52.610
+     - 50.448, 92.544
    * - slot 3
      - ``u_slot_w0_s3``, ``u_slot_w1_s3``
      - ``R0``
-     - 86.448
-     - 50.832, 92.832
+     - 86.340
+     - 50.448, 92.544
    * - BTB data
      - ``u_btb_data_lo``, ``u_btb_data_hi``
      - ``MY``
-     - 103.168
-     - 50.832, 97.632
+     - 103.060
+     - 50.448, 97.344
    * - tags
      - ``u_btb_tag``, ``u_tag_w0``, ``u_tag_w1``
      - ``R0``
-     - 175.422
-     - 54.432, 60.432, 102.432
+     - 174.990
+     - 53.952, 60.048, 102.144
    * - slot 4
      - ``u_slot_w0_s4``, ``u_slot_w1_s4``
      - ``MY``
-     - 190.052
-     - 50.832, 92.832
+     - 189.620
+     - 50.448, 92.544
    * - slot 5
      - ``u_slot_w0_s5``, ``u_slot_w1_s5``
      - ``R0``
-     - 223.836
-     - 50.832, 92.832
+     - 223.350
+     - 50.448, 92.544
    * - slot 6
      - ``u_slot_w0_s6``, ``u_slot_w1_s6``
      - ``MY``
-     - 240.556
-     - 50.832, 92.832
+     - 240.070
+     - 50.448, 92.544
    * - slot 7
      - ``u_slot_w0_s7``, ``u_slot_w1_s7``
      - ``R0``
-     - 274.340
-     - 50.832, 92.832
+     - 273.800
+     - 50.448, 92.544
 
 Backs of neighbouring columns abut, and slots 0 and 7 stand on the core edges. Every macro
-sits on the M4 pitch, which puts its pins on M4 tracks. The free width is shared between
+sits on the M4 pitch, which puts its pins on M4 tracks. Macros of one column stand two M4
+tracks (96 nm) apart. The lowest read-data pin of an SRAM lies 48 nm above its bottom edge,
+and the M4 obstruction of a macro abutting below counts as wide metal, which needs 72 nm; in
+pass 2 each of the 11 abutments left one M4 spacing fault. The free width is shared between
 the channels in proportion to the SRAM signal pins that each one faces (552 for a slot
 channel, 1,252 for the control channel):
 
-.. list-table:: Bands and channels (run place_4)
+.. list-table:: Bands and channels (run pass_3)
    :header-rows: 1
 
    * - Region
      - Size (µm)
      - Contents
    * - south band
-     - 48.67 tall
+     - 48.29 tall
      - output queue of each slot above its pins, the lanes, fill registers, miss unit,
        target array and the delivery logic
    * - bank rows
@@ -473,10 +480,10 @@ channel, 1,252 for the control channel):
      - 9.60 tall
      - no rows, since rows under 14 µm beside a macro get no tap; pins and wires only
    * - slot channels
-     - 17.06 wide
+     - 17.01 wide
      - SRAM pin access, hold buffers and repeaters of four banks
    * - control channel
-     - 39.00 wide
+     - 38.68 wide
      - pin access and hold buffers of the centre macros
 
 Rows keep 1.08 µm from every macro, and rows narrower than 14 µm beside a macro are

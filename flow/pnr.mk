@@ -88,19 +88,26 @@ $(PNR)/6_2_route.odb: $(call content,route,flow/dic/setup.tcl flow/dic/route.tcl
 # The wires are extracted in a session of their own, since extraction drops the router's patches
 # from the database in memory. Timing is then read on that SPEF, and setup is mended, in a
 # session with the slow corner alone as sign-off times it, by threshold-voltage swaps that leave
-# every wire in place (ECO_REPAIR=route instead repairs slew, setup and hold and routes the
-# changes again; ECO_REPAIR=0 passes the database through unchanged).
-$(PNR)/6_3_eco.odb: $(call content,eco,flow/dic/setup.tcl flow/dic/eco.tcl constraints/func.sdc) $(PNR)/6_2_route.odb
-	rm -f $@ $(PNR)/6_2_route.spef
+# every wire in place. ECO_REPAIR=route first repairs slew, setup and hold with new cells and
+# routes the changes again, and the swaps then read the wires extracted afresh. ECO_REPAIR=0
+# passes the database through unchanged.
+ECO_REPAIR ?= swap
+$(PNR)/6_3_eco.odb: $(call content,eco,flow/dic/setup.tcl flow/dic/eco.tcl flow/pnr.mk constraints/func.sdc) $(PNR)/6_2_route.odb
+	rm -f $@ $(PNR)/6_2_route.spef $(PNR)/6_3_eco.spef
 	ECO_STEP=extract $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_extract.log 2>&1 \
 	  || { grep -E 'Error' $(PNR)/6_3_extract.log; exit 1; }
 	test -s $(PNR)/6_2_route.spef
-	ECO_STEP=repair $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_eco.log 2>&1 \
+	ECO_STEP=repair ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_eco.log 2>&1 \
 	  || { grep -E '^eco:|Error' $(PNR)/6_3_eco.log; exit 1; }
-	[ "$${ECO_REPAIR:-swap}" != swap ] || ECO_STEP=swap $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_swap.log 2>&1 \
-	  || { grep -E '^eco:|Error' $(PNR)/6_3_swap.log; exit 1; }
-	[ "$${ECO_REPAIR:-swap}" != swap ] || grep '^eco:' $(PNR)/6_3_swap.log
 	grep -E '^eco:|Number of violations' $(PNR)/6_3_eco.log | tail -3
+	if [ "$(ECO_REPAIR)" = route ]; then \
+	  ECO_STEP=extract_repaired $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_extract_repaired.log 2>&1 \
+	    || { grep -E 'Error' $(PNR)/6_3_extract_repaired.log; exit 1; }; \
+	else cp $(PNR)/6_2_route.spef $(PNR)/6_3_eco.spef; fi
+	test -s $(PNR)/6_3_eco.spef
+	[ "$(ECO_REPAIR)" = 0 ] || ECO_STEP=swap $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_swap.log 2>&1 \
+	  || { grep -E '^eco:|Error' $(PNR)/6_3_swap.log; exit 1; }
+	[ "$(ECO_REPAIR)" = 0 ] || grep '^eco:' $(PNR)/6_3_swap.log
 	test -f $@
 
 # FILL, FINAL DATABASE AND GDS

@@ -21,7 +21,7 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "swap"} {
   # The SPEF comes before the SDC: the port budgets count from the clock arrival of a reference
   # register that the SDC picks when it is read, and without the wires it picked one 55 ps
   # early in pass 2, so that this session read +10.2 ps where sign-off read -22.4 ps.
-  read_spef $pnr_dir/6_2_route.spef
+  read_spef $pnr_dir/6_3_eco.spef
   set ::clock_tree_built 1
   read_sdc constraints/func.sdc
   puts [format "eco: slow corner alone, setup WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
@@ -61,7 +61,7 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "swap"} {
   exit
 }
 
-set stage_input $pnr_dir/6_2_route.odb
+set stage_input [expr {$::env(ECO_STEP) eq "extract_repaired" ? "$pnr_dir/6_3_eco.odb" : "$pnr_dir/6_2_route.odb"}]
 source flow/dic/setup.tcl
 
 # EXTRACTION IN A SESSION OF ITS OWN
@@ -69,10 +69,11 @@ source flow/dic/setup.tcl
 # via enclosure) from the database in memory. Pass 1 saved the database after it and met 20,788
 # M2 minimum-area and 15,663 V1 enclosure faults at sign-off. So the wires are extracted here
 # (ECO_STEP extract) and the ECO session reads the SPEF into an untouched database.
-if {$::env(ECO_STEP) eq "extract"} {
+# The repaired database is extracted the same way (ECO_STEP extract_repaired) for the swaps.
+if {$::env(ECO_STEP) in {extract extract_repaired}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $pnr_dir/6_2_route.spef
+  write_spef [file rootname $stage_input].spef
   exit
 }
 
@@ -100,13 +101,14 @@ puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_
 # ECO_REPAIR picks the repair:
 #   swap (the default) leaves this session's database as it is, and the swap session that
 #     follows (ECO_STEP swap, above) mends setup by threshold-voltage swaps alone.
-#   route also repairs slew and hold with new and resized cells, and routes the changed nets
-#     again in place. In pass 1 that session had extracted the wires itself, which drops the
-#     router's patches, and its router met 789,814 violations in the first pass. With the wires
-#     extracted apart, a trial on the pass-1 database met 1,288 in the first pass and then stopped
-#     in the second on DRT-1231 (u_slot_w1_s4.u_ram/rd_out[0] without an access point), on a net
-#     that the repair had not touched. It stays a choice until that is solved.
-#   0 passes the database through.
+#   route first repairs slew, setup and hold with new and resized cells, and routes the changed
+#     nets again in place; the swaps then follow on the wires extracted afresh. In pass 1 that
+#     session had extracted the wires itself, which drops the router's patches, and its router
+#     met 789,814 violations in the first pass. With the wires extracted apart, trials on the
+#     pass-1 and pass-2 databases met about 1,300 in the first pass and then stopped in the
+#     second on DRT-1231 (u_slot_w1_s4.u_ram/rd_out[0] without an access point). That pin lay
+#     48 nm above the abutting SRAM below it, which the floorplan no longer allows.
+#   0 passes the database through, and no swaps follow.
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "swap"}]
 if {$repair ni {swap route 0}} {
   error "eco: ECO_REPAIR is $repair, not swap, route or 0"
