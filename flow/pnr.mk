@@ -88,10 +88,11 @@ $(PNR)/6_2_route.odb: $(call content,route,flow/dic/setup.tcl flow/dic/route.tcl
 # The wires are extracted in a session of their own, since extraction drops the router's patches
 # from the database in memory. Timing is then read on that SPEF, and setup is mended, in a
 # session with the slow corner alone as sign-off times it, by threshold-voltage swaps that leave
-# every wire in place. ECO_REPAIR=route first repairs slew, setup and hold with new cells and
-# routes the changes again, and the swaps then read the wires extracted afresh. ECO_REPAIR=0
-# passes the database through unchanged.
-ECO_REPAIR ?= swap
+# every wire in place. Before them (ECO_REPAIR=route, the default), slow clock loads, bare input
+# ports, slew, setup and hold are repaired with new cells and the changes are routed again, and
+# the swaps then read the wires extracted afresh. ECO_REPAIR=swap runs the swaps alone, and
+# ECO_REPAIR=0 passes the database through unchanged.
+ECO_REPAIR ?= route
 $(PNR)/6_3_eco.odb: $(call content,eco,flow/dic/setup.tcl flow/dic/eco.tcl flow/pnr.mk constraints/func.sdc) $(PNR)/6_2_route.odb
 	rm -f $@ $(PNR)/6_2_route.spef $(PNR)/6_3_eco.spef
 	ECO_STEP=extract $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_extract.log 2>&1 \

@@ -99,17 +99,19 @@ puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_
 
 # REPAIR
 # ECO_REPAIR picks the repair:
-#   swap (the default) leaves this session's database as it is, and the swap session that
-#     follows (ECO_STEP swap, above) mends setup by threshold-voltage swaps alone.
-#   route first repairs slew, setup and hold with new and resized cells, and routes the changed
-#     nets again in place; the swaps then follow on the wires extracted afresh. In pass 1 that
+#   route (the default) first buffers slow clock loads and bare input ports, repairs slew,
+#     setup and hold with new and resized cells, and routes the changed nets and those of the
+#     router's last violations again in place; the swaps then follow on the wires extracted
+#     afresh.
+#   swap leaves this session's database as it is, and the swap session that follows
+#     (ECO_STEP swap, above) mends setup by threshold-voltage swaps alone. In pass 1 that
 #     session had extracted the wires itself, which drops the router's patches, and its router
 #     met 789,814 violations in the first pass. With the wires extracted apart, trials on the
 #     pass-1 and pass-2 databases met about 1,300 in the first pass and then stopped in the
 #     second on DRT-1231 (u_slot_w1_s4.u_ram/rd_out[0] without an access point). That pin lay
 #     48 nm above the abutting SRAM below it, which the floorplan no longer allows.
 #   0 passes the database through, and no swaps follow.
-set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "swap"}]
+set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "route"}]
 if {$repair ni {swap route 0}} {
   error "eco: ECO_REPAIR is $repair, not swap, route or 0"
 }
@@ -123,9 +125,77 @@ if {$repair eq "route"} {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   }
 
+  global_route -start_incremental
+
+  # SLOW CLOCK WIRES
+  # The resizer leaves clock nets alone. The slow loads of each clock net get one buffer at
+  # their centre: clock buffers with more than 90 % of the 320 ps slew limit, and flip-flop
+  # clock pins over 60 ps at SS (the specification's 60 ps at TT reads about 64 ps at SS). In
+  # pass 3 one branch net of the fetch unit's landing clock ran about 120 um to 12 leaf
+  # buffers, whose inputs saw 335 to 344 ps, and 23 BTB entry clock pins saw up to 66 ps at TT.
+  set slow_loads {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock]} {
+        continue
+      }
+      set limit [expr {[string match SDF* [$master getName]] ? 60 : 288}]
+      if {[get_property [get_pins [$iterm getName]] slew_max] > $limit} {
+        dict lappend slow_loads [$net getName] $iterm
+      }
+    }
+  }
+  dict for {name iterms} $slow_loads {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [get_pins [$iterm getName]]
+    }
+    set count [llength $iterms]
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $name] -load_pins $pins \
+      -location $location -buffer_name clkslew_buf -net_name clkslew_net
+    [[lindex $iterms 0] getNet] setSigType CLOCK
+    puts "eco: a buffer at $location um takes $count slow clock loads of $name"
+  }
+
+  # PORT BUFFERS
+  # Every input port drives buffers alone. In pass 3 a repair after placement had removed the
+  # buffer of scan_in[5], which then drove a flip-flop's scan input straight from the port.
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set bare {}
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare $iterm
+      }
+    }
+    if {[llength $bare] == 0} {
+      continue
+    }
+    lassign [[[lindex $bare 0] getInst] getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell [lindex $::kit(buffer) 0] -net [get_nets [$net getName]] \
+      -load_pins [lmap iterm $bare {get_pins [$iterm getName]}] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name port_buf -net_name port_net
+    puts "eco: port [$bterm getName] gets a buffer before [llength $bare] loads"
+  }
+
   # REPAIR ON EXTRACTED WIRES
   # The margins are small, because these are the wires that sign-off reads.
-  global_route -start_incremental
   repair_design -slew_margin 5
   repair_timing -setup -skip_pin_swap
   repair_timing -hold -hold_margin 5
@@ -162,6 +232,33 @@ if {$repair eq "route"} {
       }
     }
   }
+  # NETS OF THE ROUTER'S LAST VIOLATIONS
+  # They are routed again too, among wires that no longer move. In pass 3 the route left 28
+  # violations on nine nets, most of them beside BTB clock gates, three of them shorts to VDD.
+  set violations 0
+  set report [open $pnr_dir/6_2_route_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    incr violations
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      # The report escapes brackets as the database does for names that are not buses.
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: the router's report names net $name, which the database lacks"
+      }
+      if {![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  close $report
+  puts "eco: $violations violations left by the router"
+
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -174,11 +271,11 @@ if {$repair eq "route"} {
 
   # DETAILED ROUTE OF THE CHANGES
   # Every pass of the router visits the whole block, about ten minutes here even with a handful
-  # of violations left, so the ECO takes passes 0 to 3 at the router's 14 threads and reports
+  # of violations left, so the ECO takes passes 0 to 4 at the router's 14 threads and reports
   # what remains.
   if {[dict size $touched] > 0} {
     set_thread_count 14
-    detailed_route -droute_end_iter 3 -output_drc $pnr_dir/6_3_eco_drc.rpt -verbose 1
+    detailed_route -droute_end_iter 4 -output_drc $pnr_dir/6_3_eco_drc.rpt -verbose 1
   }
 }
 
