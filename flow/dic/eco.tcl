@@ -169,8 +169,9 @@ if {$repair eq "route"} {
   }
 
   # PORT BUFFERS
-  # Every input port drives buffers alone. In pass 3 a repair after placement had removed the
-  # buffer of scan_in[5], which then drove a flip-flop's scan input straight from the port.
+  # Every input port drives buffers (BUF, or HB hold cells) alone. The scan stitch joins each
+  # scan_in port straight to the first flip-flop of its chain, and in pass 3 chain 5 got no
+  # hold buffer there.
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
@@ -178,7 +179,7 @@ if {$repair eq "route"} {
     }
     set bare {}
     foreach iterm [$net getITerms] {
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
         lappend bare $iterm
       }
     }
