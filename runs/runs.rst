@@ -174,6 +174,51 @@ on placement parasitics with ideal clocks. A dash means the stage did not produc
      - 6,097
      - 47,354
      - pass_2.rst
+   * - cts_4
+     - ``a76f125``
+     - clean checkout of ``e3466e1``, fanout limit (``519ed1b``); the tree stage at ``6de625f``
+     - -27.4
+     - -0.522
+     - +1.2 (FF)
+     - -
+     - -
+     - -
+     - -
+     - pass_3.rst
+   * - route_4
+     - ``a76f125``
+     - global route with the SDC read after the estimates; detailed route, passes 0 to 5
+     - +14.7 (global route)
+     - -
+     - +14.4 (global route)
+     - 0
+     - 28
+     - -
+     - 46,360
+     - pass_3.rst
+   * - pass_3a
+     - ``a76f125``
+     - ECO swaps alone (no cell swapped), fill, GDS, views, whole sign-off run (SIGNOFF FAIL)
+     - +10.4
+     - 0
+     - -1.6 (FF)
+     - 0
+     - 28 (router); sign-off drc 4
+     - 5,996
+     - 46,360
+     - pass_3.rst
+   * - pass_3
+     - ``a76f125``
+     - routed ECO (``8446a1e``, ``3d6ab97``), fill, GDS, views, whole sign-off run
+       (SIGNOFF OPEN)
+     - +9.9
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 2 shorts (router); sign-off drc passes
+     - 6,001
+     - 46,399
+     - pass_3.rst
 
 The lane count and the instance count against the planned size are recorded in
 ``lanes.rst``.

@@ -8,55 +8,55 @@ predicts taken branches without a bubble. The block is hardened flat on ASAP7 wi
 LVT cells only (no SLVT), at 860.16 MHz, with 21 SRAM macros, in two modes (`func` and
 `shift`).
 
-![Routed layout (run pass_2): SRAM banks in green, cells in blue, M9 straps](runs/dic_routed.png)
+![Routed layout (run pass_3): SRAM banks in green, cells in blue, M9 straps](runs/dic_routed.png)
 
 The design is **not signed off**. The table gives each target of the specification against
-the latest measured figure, with the run and commit that produced it. Runs cts_3, route_3
-and pass_2 are the second full pass (`runs/pass_2.rst`), built by `make signoff` in a clean
-checkout of `2575e26` (RTL `a76f125`) and carried on, on the same build, from the stage that
-each later flow change touched: global route at `217525e`, the ECO at `0858e81`. Its last
-sign-off run ended in **SIGNOFF OPEN** (22 passed; open: routing, lvs, slack, clocks,
-electrical, each in `signoff/pending`); `runs/signoff.csv` holds its figures. The first full
-pass is recorded in `runs/pass_1.rst`.
+the latest measured figure, with the run and commit that produced it. Runs cts_4, route_4,
+pass_3a and pass_3 are the third full pass (`runs/pass_3.rst`), built by `make signoff` in a
+clean checkout of `e3466e1` (RTL `a76f125`) and carried on, on the same build, from the stage
+that each later flow change touched: placement at `519ed1b`, the clock tree at `6de625f`, the
+routed ECO at `8446a1e` and `3d6ab97`. Its last sign-off run ended in **SIGNOFF OPEN**
+(24 passed; open: routing, lvs, clocks, each in `signoff/pending`); `runs/signoff.csv`
+holds its figures. The earlier passes are recorded in `runs/pass_1.rst` and
+`runs/pass_2.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, setup at SS (func) | 860.16 MHz, WNS >= 0 | 0.0 ps placed (ideal clock); -23.1 ps after the clock tree; +11.7 ps after global route; -15.4 ps at sign-off, 1 endpoint (`pkt_ready` to the front end's entry-0 clock gate) | pass_2 (placement), cts_3, route_3, pass_2 (`0858e81`) |
-| hold at FF (func) | met | +4.5 ps at sign-off | pass_2 |
-| fabric clock | 400 MHz | met | pass_2 |
-| scan shift | 100 MHz | setup +595.0 ps, hold +4.5 ps at sign-off | pass_2 |
-| delivery on hits | 1000 packets per 1000 cycles | 1000 | pass_2 (sign-off bench) |
-| fill | 1000 bundles per 1000 cycles | 1000 offered back to back (unrequested, so dropped); 250 for requested bundles on a run of absent bundles, open (R20) | pass_2, `make bench-open` |
-| redirect to packet on a hit | at most 5 cycles | 4 | pass_2 |
-| instances | about 48,000 | 47,354 in the final database (plus 122,229 fill cells), with 8 lanes | pass_2, `check_size` |
-| SRAM macros | 21, planned orientations | 21, orientations checked | pass_2, `check_floorplan` |
-| outline | 2:1, long edge south, 46 % | die 292.68 x 146.34 µm, core 288.36 x 142.02 µm, 45.9 % | pass_2, `check_floorplan` |
-| south pin order | front end's order, bit for bit | matches `flow/dic/pin_order.txt` | pass_2, `check_floorplan` |
-| routing layers | signals M1-M7, power M8-M9 | signals M2-M7; power straps on M9 only | pass_2 |
-| detailed route | no violation | 13 router violations after passes 0 to 5 (11 M4 spacings at SRAM stack pins, one M3 spacing, one M3 short); sign-off routing finds those and 2 M1 spacings | route_3, pass_2 |
-| DRC | clean | sign-off `drc` passes (no marker outside the rules that stock blocks break) | pass_2 |
-| clock at the port registers | within 5 % of the period of their mean | 82 ps at SS, 91 ps at FF (`u_fetch.land_q[446]`), against 58.1 ps | pass_2 |
-| clock-pin slew | 60 ps at TT | 69 ps on 6 of 7,073 pins | pass_2 |
-| signal slew | Liberty's 0.32 ns | 57 pins over at SS, worst 0.476 ns | pass_2 |
-| static IR drop | under 3 % per rail | 2.50 % | pass_2 |
-| power | estimate | 121 mW | pass_2 |
-| Vt mix | no SLVT instance | none: 13,393 LVT and 33,940 RVT cells in the final netlist | pass_2, `make check-vt` |
-| scan | full scan, eight chains | 8 chains (7 x 1,002 on `clk`, 59 on `hclk`), shift simulation of the final netlist passes | pass_2, `make scan-sim` |
+| core clock, setup at SS (func) | 860.16 MHz, WNS >= 0 | 0.0 ps placed (ideal clock); -27.4 ps after the clock tree; +14.7 ps after global route; +9.9 ps at sign-off | pass_3 (placement), cts_4, route_4, pass_3 (`3d6ab97`) |
+| hold at FF (func) | met | +4.7 ps at sign-off | pass_3 |
+| fabric clock | 400 MHz | met | pass_3 |
+| scan shift | 100 MHz | setup +578.5 ps, hold +4.7 ps at sign-off | pass_3 |
+| delivery on hits | 1000 packets per 1000 cycles | 1000 | pass_3 (sign-off bench) |
+| fill | 1000 bundles per 1000 cycles | 1000 offered back to back (unrequested, so dropped); 250 for requested bundles on a run of absent bundles, open (R20) | pass_3, `make bench-open` |
+| redirect to packet on a hit | at most 5 cycles | 4 | pass_3 |
+| instances | about 48,000 | 46,399 in the final database (plus 121,610 fill cells), with 8 lanes | pass_3, `check_size` |
+| SRAM macros | 21, planned orientations | 21, orientations checked | pass_3, `check_floorplan` |
+| outline | 2:1, long edge south, 46 % | die 292.68 x 146.34 µm, core 288.36 x 142.02 µm, 45.9 % | pass_3, `check_floorplan` |
+| south pin order | front end's order, bit for bit | matches `flow/dic/pin_order.txt` | pass_3, `check_floorplan` |
+| routing layers | signals M1-M7, power M8-M9 | signals M2-M7; power straps on M9 only | pass_3 |
+| detailed route | no violation | 28 router violations after passes 0 to 5 (route_4); 2 M3 shorts to VDD via stacks after the routed ECO | route_4, pass_3 |
+| DRC | clean | sign-off `drc` passes | pass_3 |
+| clock at the port registers | within 5 % of the period of their mean | 74.7 ps at SS, 60.7 ps at FF, against 58.1 ps (2 registers over) | pass_3 |
+| clock-pin slew | 60 ps at TT | 54.7 ps | pass_3 |
+| signal slew | Liberty's 0.32 ns | no pin over | pass_3 |
+| static IR drop | under 3 % per rail | 2.50 % | pass_3 |
+| power | estimate | 121 mW | pass_3 |
+| Vt mix | no SLVT instance | none: 13,665 LVT and 32,713 RVT cells in the final netlist | pass_3, `make check-vt` |
+| scan | full scan, eight chains | 8 chains (7 x 1,002 on `clk`, 59 on `hclk`), shift simulation of the final netlist passes | pass_3, `make scan-sim` |
 
 The die is 292.68 x 146.34 µm (core 288.36 x 142.02 µm, inset 2.16 µm), at a starting
 utilization of 45.9 %. Closed at sign-off: design, bench, coverage, mutants, gate-level
 simulation, equivalence, rtl, structure, crossings, placement, size, macros, grid, IR,
-power, corners, parasitics, exceptions, constraints, DRC. Open, each in `signoff/pending`:
-the router's last faults (11 M4 spacings where stacked SRAMs abut, 3 more spacings and one
-short), setup on one input path (-15.4 ps), the spread of the port registers' clock and
-clock slew on 6 pins, slew on 57 signal pins, M8 straps and the sustained fill rate (R20).
-The own checks (floorplan, clocks, Vt, scan shift, four-state reset, size) pass on the same
-build.
+power, corners, parasitics, exceptions, constraints, DRC, slack, electrical. Open, each in
+`signoff/pending`: two M3 shorts to VDD left by the router (routing and LVS), the spread of
+the port registers' clock (74.7 ps at SS against 58.1 ps), M8 straps and the sustained fill
+rate (R20). The own checks (floorplan, clocks, Vt, scan shift, four-state reset, size) pass
+on the same build.
 
-The ECO stage on the routed database (`flow/dic/eco.tcl`) mends setup by swapping RVT cells
-for their LVT twins, which leaves every wire in place. Its routed form, which also resizes
-and buffers, is a choice (`ECO_REPAIR=route`) and not yet usable: its trial stopped on a pin
-without an access point (`runs/pass_2.rst`).
+The ECO stage on the routed database (`flow/dic/eco.tcl`) buffers slow clock loads and bare
+input ports, repairs slew, setup and hold with new cells, routes the changed nets and those of
+the router's last violations again, and then mends setup by swapping RVT cells for their LVT
+twins on freshly extracted wires. `ECO_REPAIR=swap` runs the swaps alone.
 
 RTL freeze is declared at commit `ec617df`. Every later RTL change names the report,
 review or failing test that needs it:
