@@ -230,3 +230,6 @@ Not done in this pass
   was tried.
 - Hold repair at the tree stage took 6,841 buffers (pass 2: 227) for a similar start; the
   cause was not looked into, and the instance count stayed under the plan.
+- The tree builder of this OpenROAD reports ``-balance_levels`` as obsolete (CTS-0132), so
+  the option in ``flow/dic/clock.tcl`` has no effect, whatever its comment says. It was
+  left as it is, since any change to that file redoes the tree stage.
