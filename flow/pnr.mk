@@ -91,16 +91,24 @@ $(PNR)/6_2_route.odb: $(call content,route,flow/dic/setup.tcl flow/dic/route.tcl
 # every wire in place. Before them (ECO_REPAIR=route, the default), slow clock loads, bare input
 # ports, slew, setup and hold are repaired with new cells and the changes are routed again, and
 # the swaps then read the wires extracted afresh. ECO_REPAIR=swap runs the swaps alone, and
-# ECO_REPAIR=0 passes the database through unchanged.
+# ECO_REPAIR=0 passes the database through unchanged. When the routed repair leaves a short
+# between a supply and a signal net, a second round (ECO_STEP=reroute) moves the cells beside
+# that via stack and routes their nets again.
 ECO_REPAIR ?= route
-$(PNR)/6_3_eco.odb: $(call content,eco,flow/dic/setup.tcl flow/dic/eco.tcl flow/pnr.mk constraints/func.sdc) $(PNR)/6_2_route.odb
-	rm -f $@ $(PNR)/6_2_route.spef $(PNR)/6_3_eco.spef
+$(PNR)/6_3_eco.odb: $(call content,eco,flow/dic/setup.tcl flow/dic/clock_arrivals.tcl flow/dic/eco.tcl flow/pnr.mk \
+                      constraints/func.sdc) $(PNR)/6_2_route.odb
+	rm -f $@ $(PNR)/6_2_route.spef $(PNR)/6_3_eco.spef $(PNR)/6_3_eco_drc.rpt $(PNR)/6_3_reroute_drc.rpt
 	ECO_STEP=extract $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_extract.log 2>&1 \
 	  || { grep -E 'Error' $(PNR)/6_3_extract.log; exit 1; }
 	test -s $(PNR)/6_2_route.spef
 	ECO_STEP=repair ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_eco.log 2>&1 \
 	  || { grep -E '^eco:|Error' $(PNR)/6_3_eco.log; exit 1; }
 	grep -E '^eco:|Number of violations' $(PNR)/6_3_eco.log | tail -3
+	if [ "$(ECO_REPAIR)" = route ] && grep -A1 '^violation type: Short' $(PNR)/6_3_eco_drc.rpt | grep -qE 'net:(VDD|VSS)( |$$)'; then \
+	  ECO_STEP=reroute $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_reroute.log 2>&1 \
+	    || { grep -E '^eco:|Error' $(PNR)/6_3_reroute.log; exit 1; }; \
+	  grep -E '^eco:|Number of violations' $(PNR)/6_3_reroute.log | tail -3; \
+	fi
 	if [ "$(ECO_REPAIR)" = route ]; then \
 	  ECO_STEP=extract_repaired $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_extract_repaired.log 2>&1 \
 	    || { grep -E 'Error' $(PNR)/6_3_extract_repaired.log; exit 1; }; \

@@ -37,36 +37,17 @@ foreach clock $clocks {
 }
 
 # CLOCK ARRIVALS
-# The arrival of the rising edge at a clock pin, midway between early and late, by clock and
-# corner, in ps.
-proc arrivals {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
-        if {[regexp {\(clock ideal\)} [$path tag]]} {
-          fail "[get_full_name $pin] has an ideal clock"
-        }
-        continue
-      }
-      set edge [expr {[[sta::find_clock $clock] time rise]}]
-      dict lappend times [list $clock $corner] [sta::time_sta_ui [expr {[$path arrival] - $edge}]]
-    }
-    $paths finish
-  }
-  set found {}
-  dict for {key values} $times {
-    dict set found {*}$key [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
-  }
-  return $found
-}
+# The rising edge at each clock pin, midway between early and late, by clock and corner, in ps.
+source flow/dic/clock_arrivals.tcl
 
 proc collect {name pins} {
   foreach pin $pins {
-    dict for {clock corners} [arrivals $pin] {
+    set found [clock_rise_arrivals $pin]
+    if {[dict exists $found ideal]} {
+      fail "[get_full_name $pin] has an ideal clock"
+      dict unset found ideal
+    }
+    dict for {clock corners} $found {
       dict for {corner time} $corners {
         dict lappend ::groups($name) [list $clock $corner] $time
       }
@@ -77,42 +58,13 @@ proc collect {name pins} {
 report_wns > /dev/null
 
 # REGISTERS
-set flop_pins {}
-set macro_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[[[$pin instance] cell] name] in $::kit(macros)} {
-    lappend macro_pins $pin
-  } else {
-    dict set flop_pins [get_full_name [$pin instance]] $pin
-  }
-}
+lassign [register_clock_pins] flop_pins macro_pins
 array set groups {registers {} port_registers {} sram_pins {}}
 collect registers [dict values $flop_pins]
 
 # PORT REGISTERS
-# Registers that capture a data input or launch an output. The resets reach only synchronisers
-# and the test controls are held by the mode, so they are left out.
-set skip {clk hclk rst_n hresetn scan_en test_mode}
-set inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni $skip} {
-    lappend inputs $port
-  }
-}
-set port_pins {}
-foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set name [get_full_name [[get_property $path_end endpoint] instance]]
-  if {[dict exists $flop_pins $name]} {
-    dict set port_pins $name [dict get $flop_pins $name]
-  }
-}
-foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set name [get_full_name [[get_property $path_end startpoint] instance]]
-  if {[dict exists $flop_pins $name]} {
-    dict set port_pins $name [dict get $flop_pins $name]
-  }
-}
-collect port_registers [dict values $port_pins]
+# Registers that capture a data input or launch an output.
+collect port_registers [lmap name [port_register_names $flop_pins] {dict get $flop_pins $name}]
 
 # SRAM CLOCK PINS
 collect sram_pins $macro_pins

@@ -61,8 +61,9 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "swap"} {
   exit
 }
 
-set stage_input [expr {$::env(ECO_STEP) eq "extract_repaired" ? "$pnr_dir/6_3_eco.odb" : "$pnr_dir/6_2_route.odb"}]
+set stage_input [expr {$::env(ECO_STEP) in {extract_repaired reroute} ? "$pnr_dir/6_3_eco.odb" : "$pnr_dir/6_2_route.odb"}]
 source flow/dic/setup.tcl
+source flow/dic/clock_arrivals.tcl
 
 # EXTRACTION IN A SESSION OF ITS OWN
 # extract_parasitics drops the router's patches (the small shapes that meet minimum area and
@@ -74,6 +75,361 @@ if {$::env(ECO_STEP) in {extract extract_repaired}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef [file rootname $stage_input].spef
+  exit
+}
+
+# ECO PROCEDURES
+# Placement of every instance, by name, so that the nets of added, resized or moved cells can be
+# found after legalisation.
+proc placement_snapshot {} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $before
+}
+
+# Cells that are as they were are locked while the new, resized and moved ones are legalised, so
+# that only those move, with the blockages given in place. Returns the signal nets of every cell
+# that changed, by name.
+proc legalise_changes {before blockages} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  check_placement -verbose
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "eco: [llength $locked] cells kept in place"
+  return $touched
+}
+
+# The router's violations in a report of detailed_route -output_drc, as a list of the type, the
+# nets and the marker's box in um.
+proc router_violations {file} {
+  set block [ord::get_db_block]
+  set violations {}
+  set report [open $file]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set nets {}
+    } elseif {[regexp {^\s*srcs:} $line]} {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        # The report escapes brackets as the database does for names that are not buses.
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          error "eco: the router's report names net $name, which the database lacks"
+        }
+        lappend nets $net
+      }
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+                 -> x1 y1 x2 y2 layer]} {
+      lappend violations [list $type $nets [list $x1 $y1 $x2 $y2] $layer]
+    }
+  }
+  close $report
+  return $violations
+}
+
+# CELLS BESIDE SUPPLY VIA STACKS
+# Each rail meets each M9 strap of the core grid in a via stack from M2 to M9, whose landing pads
+# block about two M3 tracks. The router met a signal net on such a pad in the same place in the
+# route and in the ECO of pass 3 (_05103_ from the QN pin of u_btb.row_q[58]_reg, whose cell
+# ended under the stack), and made one more in the ECO (_20173_ between two AND3 cells on either
+# side of a VDD rail, under a stack). For every short between a supply and a signal net, the
+# signal net's cells in the two rows on either side of the rail are moved clear of the stack, and
+# a placement blockage over the stack keeps them from legalising back. Returns the blockages.
+proc clear_supply_stacks {violations} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set blockages {}
+  foreach violation $violations {
+    lassign $violation type nets box layer
+    set supply {}
+    set signal {}
+    foreach net $nets {
+      if {[$net getSigType] in {POWER GROUND}} {
+        lappend supply $net
+      } else {
+        lappend signal $net
+      }
+    }
+    if {$type ne "Short" || [llength $supply] != 1 || [llength $signal] != 1} {
+      continue
+    }
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2}]
+    set y [expr {($y1 + $y2) / 2}]
+    # The stack: the supply's vias at the marker that are narrower than a strap.
+    set low $x1
+    set high $x2
+    foreach swire [[lindex $supply 0] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] && [$shape xMin] <= $x && [$shape xMax] >= $x && [$shape yMin] <= $y
+            && [$shape yMax] >= $y && [$shape xMax] - [$shape xMin] < $dbu} {
+          set low [expr {min($low, [$shape xMin])}]
+          set high [expr {max($high, [$shape xMax])}]
+        }
+      }
+    }
+    lassign [[lindex [$block getRows] 0] getOrigin] row_x row_y
+    set rail [expr {$row_y + round(double($y - $row_y) / $row_height) * $row_height}]
+    set clear [expr {round(0.3 * $dbu)}]
+    set bottom [expr {$rail - 2 * $row_height}]
+    set top [expr {$rail + 2 * $row_height}]
+    set blockage [odb::dbBlockage_create $block [expr {$low - $clear}] $bottom [expr {$high + $clear}] $top]
+    lappend blockages $blockage
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    foreach iterm [[lindex $signal 0] getITerms] {
+      set inst [$iterm getInst]
+      set bbox [$inst getBBox]
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED}
+          || [$bbox yMax] <= $bottom || [$bbox yMin] >= $top
+          || [$bbox xMax] <= $low - $clear || [$bbox xMin] >= $high + $clear} {
+        continue
+      }
+      lassign [$inst getLocation] ix iy
+      set left [expr {$ix - ([$bbox xMax] - ($low - $clear))}]
+      set right [expr {$ix + (($high + $clear) - [$bbox xMin])}]
+      set left [expr {$left - ($left - $row_x) % $site}]
+      set right [expr {$right + ($site - ($right - $row_x) % $site) % $site}]
+      set to [expr {$ix - $left <= $right - $ix ? $left : $right}]
+      $inst setLocation $to $iy
+      puts [format "eco: %s moved from %.3f to %.3f um, clear of the %s stack at %.3f %.3f um (%s short with %s)" \
+        [$inst getName] [expr {$ix / double($dbu)}] [expr {$to / double($dbu)}] [[lindex $supply 0] getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $layer [[lindex $signal 0] getName]]
+    }
+  }
+  return $blockages
+}
+
+# The wires of the touched nets are destroyed and routed again, globally and then in detail, by
+# passes 0 to 4 at the router's 14 threads: every pass visits the whole block, about ten minutes
+# here even with a handful of violations left.
+proc route_again {touched drc_report} {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  global_connect
+  if {[dict size $touched] > 0} {
+    set_thread_count 14
+    detailed_route -droute_end_iter 4 -output_drc $drc_report -verbose 1
+  }
+}
+
+# PORT REGISTERS FAR FROM THE MEAN CLOCK ARRIVAL
+# The tree builder balances the gated trees only coarsely, and sign-off holds the clock arrival
+# at each port register to within a limit of the mean over all registers. In pass 3 three port
+# registers were far off at the slow corner: u_counters.count_btb_hit +74.7 ps (behind a buffer
+# that the ECO had added for slow clock loads), u_fetch.land_q[436] +56.8 ps (+60.7 at the fast
+# corner) and u_fetch.entry1_q[228] -65.2 ps (on a branch net ahead of the leaf buffers). A port
+# register later than 'late' or earlier than 'early' (ps, at either corner) moves to another net
+# of the same buffered tree, below the same clock gate and so on the same clock: of the nets with
+# a load within 15 um of the register, the one whose nearest load is nearest the mean, if that
+# is within 'target' ps at both corners. In pass 3 every leaf of the landing clock near
+# u_fetch.land_q[436] was later still, and the input of its own leaf buffer about on the mean.
+# Returns the nets that changed.
+proc clock_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+proc clock_tree_nets {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![clock_buffer $driver]} {
+      break
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [clock_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc align_port_registers {late early target} {
+  # A net whose slew at the nearest load exceeds 55 ps at the slow corner would break the 60 ps
+  # clock-pin limit, so the register hangs from it through a BUFx12f at its own place, counted
+  # at about 20 ps slow and 12 ps fast (the delay of a BUFx12f with one flip-flop, after an
+  # input slew of 150 ps).
+  array set buffer_delay {slow 20.0 fast 12.0}
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  report_wns > /dev/null
+  lassign [register_clock_pins] flop_pins macro_pins
+  set arrival {}
+  set sum {slow 0.0 fast 0.0}
+  dict for {name pin} $flop_pins {
+    set found [clock_rise_arrivals $pin]
+    if {![dict exists $found clk slow] || ![dict exists $found clk fast]} {
+      continue
+    }
+    dict set arrival [[[sta::sta_to_db_pin $pin] getInst] getName] [dict get $found clk]
+    foreach corner {slow fast} {
+      dict set sum $corner [expr {[dict get $sum $corner] + [dict get $found clk $corner]}]
+    }
+  }
+  foreach corner {slow fast} {
+    set mean($corner) [expr {[dict get $sum $corner] / [dict size $arrival]}]
+  }
+  puts [format "eco: clk arrives at %d registers, mean %.1f ps slow, %.1f ps fast" [dict size $arrival] \
+    $mean(slow) $mean(fast)]
+  set changed {}
+  foreach sta_name [port_register_names $flop_pins] {
+    set iterm [sta::sta_to_db_pin [dict get $flop_pins $sta_name]]
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![dict exists $arrival $name]} {
+      continue
+    }
+    set offsets [lmap corner {slow fast} {expr {[dict get $arrival $name $corner] - $mean($corner)}}]
+    if {[tcl::mathfunc::max {*}$offsets] <= $late && [tcl::mathfunc::min {*}$offsets] >= -$early} {
+      continue
+    }
+    set net [$iterm getNet]
+    lassign [$inst getLocation] x y
+    set best NULL
+    set best_buffered 0
+    set best_off [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+    foreach candidate [clock_tree_nets $net] {
+      if {$candidate eq $net} {
+        continue
+      }
+      set nearest Inf
+      foreach load [$candidate getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set load_name [[$load getInst] getName]
+        if {[dict exists $arrival $load_name]} {
+          set load_arrival [dict get $arrival $load_name]
+        } else {
+          set found [clock_rise_arrivals [get_pins [$load getName]]]
+          if {![dict exists $found clk slow] || ![dict exists $found clk fast]} {
+            continue
+          }
+          set load_arrival [dict get $found clk]
+        }
+        lassign [[$load getInst] getLocation] load_x load_y
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set predicted $load_arrival
+          set slew [get_property [get_pins [$load getName]] slew_max]
+        }
+      }
+      if {$nearest > 15 * $dbu} {
+        continue
+      }
+      set buffered [expr {$slew > 55}]
+      set off 0.0
+      foreach corner {slow fast} {
+        set time [expr {[dict get $predicted $corner] + ($buffered ? $buffer_delay($corner) : 0)}]
+        set off [expr {max($off, abs($time - $mean($corner)))}]
+      }
+      # A buffer's delay is a guess, so a net without one is preferred by 5 ps.
+      if {$off + 5 * $buffered < $best_off + 5 * $best_buffered} {
+        set best $candidate
+        set best_off $off
+        set best_buffered $buffered
+      }
+    }
+    if {$best eq "NULL" || $best_off > $target} {
+      puts [format "eco: port register %s stays on %s, %+.1f ps slow, %+.1f ps fast: no net nearer the mean" \
+        $name [$net getName] {*}$offsets]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    dict set changed [$net getName] $net
+    dict set changed [$best getName] $best
+    set through ""
+    if {$best_buffered} {
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$best getName]] \
+        -load_pins [get_pins [$iterm getName]] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkalign_buf -net_name clkalign_net
+      [$iterm getNet] setSigType CLOCK
+      set through " through a buffer"
+    }
+    puts [format "eco: port register %s moves from %s (%+.1f ps slow, %+.1f ps fast) to %s%s (%.1f ps off at its nearest load)" \
+      $name [$net getName] {*}$offsets [$best getName] $through $best_off]
+  }
+  return $changed
+}
+
+# SECOND ROUND (ECO_STEP reroute)
+# When the routed repair leaves shorts between a supply and a signal net, the cells beside those
+# stacks are moved and their nets, with the nets of every violation left, routed again.
+if {$::env(ECO_STEP) eq "reroute"} {
+  set violations [router_violations $pnr_dir/6_3_eco_drc.rpt]
+  puts "eco: [llength $violations] violations left by the routed repair"
+  set before [placement_snapshot]
+  global_route -start_incremental
+  set blockages [clear_supply_stacks $violations]
+  set touched [legalise_changes $before $blockages]
+  foreach violation $violations {
+    foreach net [lindex $violation 1] {
+      if {![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  route_again $touched $pnr_dir/6_3_reroute_drc.rpt
+  write_db $pnr_dir/6_3_eco.odb
   exit
 }
 
@@ -120,12 +476,13 @@ if {$repair eq "route"} {
   # PLACEMENT BEFORE REPAIR
   # Every instance is recorded, so that the wires of each net whose pins were added, resized or
   # moved can be destroyed and routed again.
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  }
-
+  set before [placement_snapshot]
   global_route -start_incremental
+
+  # Port registers far from the mean clock arrival, while every wire is still extracted. The
+  # window leaves the registers of the fetch unit's entry buffers, 40 to 46 ps early in pass 3,
+  # where they are.
+  set clock_moves [align_port_registers 40 50 45]
 
   # SLOW CLOCK WIRES
   # The resizer leaves clock nets alone. The slow loads of each clock net get one buffer at
@@ -201,83 +558,24 @@ if {$repair eq "route"} {
   repair_timing -setup -skip_pin_swap
   repair_timing -hold -hold_margin 5
 
-  # Cells that the repair left as they were are locked while the new and resized ones are
-  # legalised, so that only those move.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  # Cells beside supply via stacks where the route left a short are moved clear of them, and
+  # every new, resized or moved cell is legalised among cells that stay where they are.
+  set violations [router_violations $pnr_dir/6_2_route_drc.rpt]
+  set touched [legalise_changes $before [clear_supply_stacks $violations]]
+  set touched [dict merge $touched $clock_moves]
 
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
   # NETS OF THE ROUTER'S LAST VIOLATIONS
   # They are routed again too, among wires that no longer move. In pass 3 the route left 28
   # violations on nine nets, most of them beside BTB clock gates, three of them shorts to VDD.
-  set violations 0
-  set report [open $pnr_dir/6_2_route_drc.rpt]
-  foreach line [split [read $report] "\n"] {
-    if {![regexp {^\s*srcs:} $line]} {
-      continue
-    }
-    incr violations
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      # The report escapes brackets as the database does for names that are not buses.
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "eco: the router's report names net $name, which the database lacks"
-      }
+  foreach violation $violations {
+    foreach net [lindex $violation 1] {
       if {![$net isSpecial]} {
         dict set touched [$net getName] $net
       }
     }
   }
-  close $report
-  puts "eco: $violations violations left by the router"
-
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [llength $locked] cells kept, [dict size $touched] nets routed again"
-  global_route -end_incremental
-  global_connect
-
-  # DETAILED ROUTE OF THE CHANGES
-  # Every pass of the router visits the whole block, about ten minutes here even with a handful
-  # of violations left, so the ECO takes passes 0 to 4 at the router's 14 threads and reports
-  # what remains.
-  if {[dict size $touched] > 0} {
-    set_thread_count 14
-    detailed_route -droute_end_iter 4 -output_drc $pnr_dir/6_3_eco_drc.rpt -verbose 1
-  }
+  puts "eco: [llength $violations] violations left by the router"
+  route_again $touched $pnr_dir/6_3_eco_drc.rpt
 }
 
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
