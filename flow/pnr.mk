@@ -91,9 +91,9 @@ $(PNR)/6_2_route.odb: $(call content,route,flow/dic/setup.tcl flow/dic/route.tcl
 # every wire in place. Before them (ECO_REPAIR=route, the default), slow clock loads, bare input
 # ports, slew, setup and hold are repaired with new cells and the changes are routed again, and
 # the swaps then read the wires extracted afresh. ECO_REPAIR=swap runs the swaps alone, and
-# ECO_REPAIR=0 passes the database through unchanged. When the routed repair leaves a short
-# between a supply and a signal net, a second round (ECO_STEP=reroute) moves the cells beside
-# that via stack and routes their nets again.
+# ECO_REPAIR=0 passes the database through unchanged. When the routed repair leaves any
+# violation, a second round (ECO_STEP=reroute) moves the cells beside the supply via stacks
+# among them and routes the nets of every violation again.
 ECO_REPAIR ?= route
 $(PNR)/6_3_eco.odb: $(call content,eco,flow/dic/setup.tcl flow/dic/clock_arrivals.tcl flow/dic/eco.tcl flow/pnr.mk \
                       constraints/func.sdc) $(PNR)/6_2_route.odb
@@ -104,7 +104,7 @@ $(PNR)/6_3_eco.odb: $(call content,eco,flow/dic/setup.tcl flow/dic/clock_arrival
 	ECO_STEP=repair ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_eco.log 2>&1 \
 	  || { grep -E '^eco:|Error' $(PNR)/6_3_eco.log; exit 1; }
 	grep -E '^eco:|Number of violations' $(PNR)/6_3_eco.log | tail -3
-	if [ "$(ECO_REPAIR)" = route ] && grep -A1 '^violation type: Short' $(PNR)/6_3_eco_drc.rpt | grep -qE 'net:(VDD|VSS)( |$$)'; then \
+	if [ "$(ECO_REPAIR)" = route ] && grep -q '^violation type:' $(PNR)/6_3_eco_drc.rpt; then \
 	  ECO_STEP=reroute $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_reroute.log 2>&1 \
 	    || { grep -E '^eco:|Error' $(PNR)/6_3_reroute.log; exit 1; }; \
 	  grep -E '^eco:|Number of violations' $(PNR)/6_3_reroute.log | tail -3; \

@@ -165,9 +165,10 @@ proc router_violations {file} {
 # block about two M3 tracks. The router met a signal net on such a pad in the same place in the
 # route and in the ECO of pass 3 (_05103_ from the QN pin of u_btb.row_q[58]_reg, whose cell
 # ended under the stack), and made one more in the ECO (_20173_ between two AND3 cells on either
-# side of a VDD rail, under a stack). For every short between a supply and a signal net, the
-# signal net's cells in the two rows on either side of the rail are moved clear of the stack, and
-# a placement blockage over the stack keeps them from legalising back. Returns the blockages.
+# side of a VDD rail, under a stack). For every violation between a supply and a signal net
+# (in pass 4 an M6 spacing between a BTB clock gate's root net and a stack), the signal net's
+# cells in the two rows on either side of the rail are moved clear of the stack, and a placement
+# blockage over the stack keeps them from legalising back. Returns the blockages.
 proc clear_supply_stacks {violations} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -184,7 +185,7 @@ proc clear_supply_stacks {violations} {
         lappend signal $net
       }
     }
-    if {$type ne "Short" || [llength $supply] != 1 || [llength $signal] != 1} {
+    if {[llength $supply] != 1 || [llength $signal] != 1} {
       continue
     }
     lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
@@ -412,8 +413,11 @@ proc align_port_registers {late early target} {
 }
 
 # SECOND ROUND (ECO_STEP reroute)
-# When the routed repair leaves shorts between a supply and a signal net, the cells beside those
-# stacks are moved and their nets, with the nets of every violation left, routed again.
+# When the routed repair leaves violations, the cells beside the supply via stacks among them
+# are moved, and their nets, with the nets of every violation left, are routed again. Those
+# nets lose their non-default rule: in pass 4 the five violations left sat among the root nets
+# of the BTB entry clock gates, whose tree rule doubles the spacing, in the crowded south band.
+# These root nets run a few micrometres from the gate to its first buffers.
 if {$::env(ECO_STEP) eq "reroute"} {
   set violations [router_violations $pnr_dir/6_3_eco_drc.rpt]
   puts "eco: [llength $violations] violations left by the routed repair"
@@ -423,8 +427,14 @@ if {$::env(ECO_STEP) eq "reroute"} {
   set touched [legalise_changes $before $blockages]
   foreach violation $violations {
     foreach net [lindex $violation 1] {
-      if {![$net isSpecial]} {
-        dict set touched [$net getName] $net
+      if {[$net isSpecial]} {
+        continue
+      }
+      dict set touched [$net getName] $net
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL"} {
+        $net setNonDefaultRule NULL
+        puts "eco: [$net getName] leaves its rule [$rule getName]"
       }
     }
   }
