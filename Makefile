@@ -26,7 +26,8 @@ include $(wildcard flow/*.mk tb/*.mk model/*.mk scripts/*.mk)
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them.
 SIGNOFF_CI := lock,design,bench,coverage,mutants
-CI_STEPS   := ci-signoff ci-place ci-early ci-floorplan test-check-floorplan test-check-vt test-check-size bench-cases bench bench-open
+CI_STEPS   := ci-signoff ci-place ci-early ci-floorplan test-check-floorplan test-check-clocks test-check-vt test-check-size \
+              bench-cases bench bench-open
 
 ci:
 	@passed=0; failed=0; \

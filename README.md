@@ -82,7 +82,7 @@ installed flow scripts (`$FLOW_HOME/platforms/asap7`). `make model` needs rumur 
 The test command is `make test`, which `.ci/run` calls. It runs the sign-off command on
 the lock, the design description, the testbench, coverage and mutants, builds the flow
 through placement, runs the early sign-off on the placed database, runs the project's
-floorplan, Vt and size checks with their failing cases, checks the generated cases, runs
+floorplan, clock, Vt and size checks with their failing cases, checks the generated cases, runs
 the testbench with its scenario probes (`make bench`), and runs the open testbench cases
 (`make bench-open`), which pass only while those cases still fail.
 
