@@ -10,10 +10,10 @@ Hand-off set
 ------------
 
 Everything below is rebuilt from a clean checkout with ``make views`` (which runs the flow
-to the final database first) and lands under ``build/views``. The third full pass built
-them from a route that meets setup, hold and the electrical limits at every corner but
-still has two M3 shorts to VDD, and whose port registers are clocked up to 74.7 ps off
-their mean at SS against 58.1 ps (see the runs record, pass 3).
+to the final database first) and lands under ``build/views``. Run pass_4 built them from
+the layout that the sign-off command passes in both modes at every corner, with the port
+registers clocked at most 44.8 ps off their mean at SS against 58.1 ps (see the runs
+record, pass 4).
 
 .. list-table::
    :header-rows: 1

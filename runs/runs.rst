@@ -219,6 +219,30 @@ on placement parasitics with ideal clocks. A dash means the stage did not produc
      - 6,001
      - 46,399
      - pass_3.rst
-
+   * - pass_4a
+     - ``a76f125``
+     - on the route of pass 3: routed ECO with port registers moved to other leaves and a
+       cell moved clear of a via stack (``0d4a88c``), fill, GDS, views, whole sign-off run
+       (SIGNOFF FAIL: two pending rows with nothing under them, one M6 spacing)
+     - +9.8
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 5 (router); sign-off drc 2 (one M6 spacing)
+     - 6,002
+     - 46,400
+     - pass_4.rst
+   * - pass_4
+     - ``a76f125``
+     - on the route of pass 3: the ECO of pass_4a with a second routed round (``ad5450b``),
+       fill, GDS, views, whole sign-off run (SIGNOFF PASS)
+     - +10.0
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 1 (router, tree-rule spacing only); sign-off routing and drc pass
+     - 6,002
+     - 46,400
+     - pass_4.rst
 The lane count and the instance count against the planned size are recorded in
 ``lanes.rst``.

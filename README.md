@@ -8,55 +8,61 @@ predicts taken branches without a bubble. The block is hardened flat on ASAP7 wi
 LVT cells only (no SLVT), at 860.16 MHz, with 21 SRAM macros, in two modes (`func` and
 `shift`).
 
-![Routed layout (run pass_3): SRAM banks in green, cells in blue, M9 straps](runs/dic_routed.png)
+![Routed layout (run pass_4): SRAM banks in green, cells in blue, M9 straps](runs/dic_routed.png)
 
-The design is **not signed off**. The table gives each target of the specification against
-the latest measured figure, with the run and commit that produced it. Runs cts_4, route_4,
-pass_3a and pass_3 are the third full pass (`runs/pass_3.rst`), built by `make signoff` in a
-clean checkout of `e3466e1` (RTL `a76f125`) and carried on, on the same build, from the stage
-that each later flow change touched: placement at `519ed1b`, the clock tree at `6de625f`, the
-routed ECO at `8446a1e` and `3d6ab97`. Its last sign-off run ended in **SIGNOFF OPEN**
-(24 passed; open: routing, lvs, clocks, each in `signoff/pending`); `runs/signoff.csv`
-holds its figures. The earlier passes are recorded in `runs/pass_1.rst` and
-`runs/pass_2.rst`.
+The sign-off command passes the design: run pass_4 ended in **SIGNOFF PASS** (27 checks
+passed in both modes at every corner; not applicable: lock, frozen, antenna, rebuilt, levels,
+faults, record), and the project's own checks passed on the same build. Three items of the
+specification stay open in `signoff/pending` under keys of the project's own (below). The
+table gives each target of the specification against the latest measured figure, with the
+run and commit that produced it. Runs cts_4 and route_4 are the clock tree and route of the
+third full pass (`runs/pass_3.rst`), built by `make signoff` in a clean checkout of `e3466e1`
+(RTL `a76f125`). Runs pass_4a and pass_4 (`runs/pass_4.rst`) redid the ECO stage and every
+stage after it on that route, by `make signoff` on the same build at `0d4a88c` and `ad5450b`;
+`runs/signoff.csv` holds the figures of pass_4. The earlier passes are recorded in
+`runs/pass_1.rst`, `runs/pass_2.rst` and `runs/pass_3.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, setup at SS (func) | 860.16 MHz, WNS >= 0 | 0.0 ps placed (ideal clock); -27.4 ps after the clock tree; +14.7 ps after global route; +9.9 ps at sign-off | pass_3 (placement), cts_4, route_4, pass_3 (`3d6ab97`) |
-| hold at FF (func) | met | +4.7 ps at sign-off | pass_3 |
-| fabric clock | 400 MHz | met | pass_3 |
-| scan shift | 100 MHz | setup +578.5 ps, hold +4.7 ps at sign-off | pass_3 |
-| delivery on hits | 1000 packets per 1000 cycles | 1000 | pass_3 (sign-off bench) |
-| fill | 1000 bundles per 1000 cycles | 1000 offered back to back (unrequested, so dropped); 250 for requested bundles on a run of absent bundles, open (R20) | pass_3, `make bench-open` |
-| redirect to packet on a hit | at most 5 cycles | 4 | pass_3 |
-| instances | about 48,000 | 46,399 in the final database (plus 121,610 fill cells), with 8 lanes | pass_3, `check_size` |
-| SRAM macros | 21, planned orientations | 21, orientations checked | pass_3, `check_floorplan` |
-| outline | 2:1, long edge south, 46 % | die 292.68 x 146.34 µm, core 288.36 x 142.02 µm, 45.9 % | pass_3, `check_floorplan` |
-| south pin order | front end's order, bit for bit | matches `flow/dic/pin_order.txt` | pass_3, `check_floorplan` |
-| routing layers | signals M1-M7, power M8-M9 | signals M2-M7; power straps on M9 only | pass_3 |
-| detailed route | no violation | 28 router violations after passes 0 to 5 (route_4); 2 M3 shorts to VDD via stacks after the routed ECO | route_4, pass_3 |
-| DRC | clean | sign-off `drc` passes | pass_3 |
-| clock at the port registers | within 5 % of the period of their mean | 74.7 ps at SS, 60.7 ps at FF, against 58.1 ps (2 registers over) | pass_3 |
-| clock-pin slew | 60 ps at TT | 54.7 ps | pass_3 |
-| signal slew | Liberty's 0.32 ns | no pin over | pass_3 |
-| static IR drop | under 3 % per rail | 2.50 % | pass_3 |
-| power | estimate | 121 mW | pass_3 |
-| Vt mix | no SLVT instance | none: 13,665 LVT and 32,713 RVT cells in the final netlist | pass_3, `make check-vt` |
-| scan | full scan, eight chains | 8 chains (7 x 1,002 on `clk`, 59 on `hclk`), shift simulation of the final netlist passes | pass_3, `make scan-sim` |
+| core clock, setup at SS (func) | 860.16 MHz, WNS >= 0 | 0.0 ps placed (ideal clock); -27.4 ps after the clock tree; +14.7 ps after global route; +10.0 ps at sign-off | pass_3 (placement), cts_4, route_4, pass_4 (`ad5450b`) |
+| hold at FF (func) | met | +5.7 ps at sign-off | pass_4 |
+| fabric clock | 400 MHz | met | pass_4 |
+| scan shift | 100 MHz | setup +578.5 ps, hold +5.7 ps at sign-off | pass_4 |
+| delivery on hits | 1000 packets per 1000 cycles | 1000 | pass_4 (sign-off bench) |
+| fill | 1000 bundles per 1000 cycles | 1000 offered back to back (unrequested, so dropped); 250 for requested bundles on a run of absent bundles, open (R20) | pass_4, `make bench-open` |
+| redirect to packet on a hit | at most 5 cycles | 4 | pass_4 |
+| instances | about 48,000 | 46,400 in the final database (plus 121,612 fill cells), with 8 lanes | pass_4, `check_size` |
+| SRAM macros | 21, planned orientations | 21, orientations checked | pass_4, `check_floorplan` |
+| outline | 2:1, long edge south, 46 % | die 292.68 x 146.34 µm, core 288.36 x 142.02 µm, 45.9 % | pass_4, `check_floorplan` |
+| south pin order | front end's order, bit for bit | matches `flow/dic/pin_order.txt` | pass_4, `check_floorplan` |
+| routing layers | signals M1-M7, power M8-M9 | signals M2-M7; power straps on M9 only | pass_4 |
+| detailed route | no violation | sign-off `routing` passes (no short, no open); the router's own report keeps one M2 spacing that breaks only the doubled spacing of a clock net's tree rule (18 nm, the layer's minimum) | pass_4 |
+| DRC | clean | sign-off `drc` passes | pass_4 |
+| clock at the port registers | within 5 % of the period of their mean | 44.8 ps at SS, 35.2 ps at TT, 30.1 ps at FF, against 58.1 ps | pass_4 |
+| clock-pin slew | 60 ps at TT | 57.5 ps | pass_4 |
+| signal slew | Liberty's 0.32 ns | no pin over | pass_4 |
+| static IR drop | under 3 % per rail | 2.50 % | pass_4 |
+| power | estimate | 121 mW | pass_4 |
+| Vt mix | no SLVT instance | none: 13,666 LVT and 32,713 RVT cells in the final netlist | pass_4, `make check-vt` |
+| scan | full scan, eight chains | 8 chains (7 x 1,002 on `clk`, 59 on `hclk`), shift simulation of the final netlist passes | pass_4, `make scan-sim` |
 
 The die is 292.68 x 146.34 µm (core 288.36 x 142.02 µm, inset 2.16 µm), at a starting
-utilization of 45.9 %. Closed at sign-off: design, bench, coverage, mutants, gate-level
-simulation, equivalence, rtl, structure, crossings, placement, size, macros, grid, IR,
-power, corners, parasitics, exceptions, constraints, DRC, slack, electrical. Open, each in
-`signoff/pending`: two M3 shorts to VDD left by the router (routing and LVS), the spread of
-the port registers' clock (74.7 ps at SS against 58.1 ps), M8 straps and the sustained fill
-rate (R20). The own checks (floorplan, clocks, Vt, scan shift, four-state reset, size) pass
-on the same build.
+utilization of 45.9 %. Closed at sign-off: every check that the command makes on this
+design (design, bench, coverage, mutants, gate-level simulation, equivalence, rtl,
+structure, crossings, placement, size, macros, grid, IR, power, corners, parasitics,
+exceptions, constraints, SDC, slack, electrical, clocks, routing, DRC, LVS). Open, each in
+`signoff/pending` under a key of the project's own: M8 straps (the grid has straps on M9
+only), the sustained fill rate (R20), and the locked instance limit, which is twice the
+specification's planned size. The own checks (floorplan, clocks, Vt, scan shift, four-state
+reset, size) pass on the same build.
 
-The ECO stage on the routed database (`flow/dic/eco.tcl`) buffers slow clock loads and bare
-input ports, repairs slew, setup and hold with new cells, routes the changed nets and those of
-the router's last violations again, and then mends setup by swapping RVT cells for their LVT
-twins on freshly extracted wires. `ECO_REPAIR=swap` runs the swaps alone.
+The ECO stage on the routed database (`flow/dic/eco.tcl`) first moves any port register
+whose clock arrives far from the mean of all registers to another net of its own clock tree,
+then buffers slow clock loads and bare input ports, repairs slew, setup and hold with new
+cells, moves cells clear of supply via stacks where the router left a violation, and routes
+the changed nets and those of the router's last violations again. When that leaves any
+violation, a second round routes those nets again. It then mends setup by swapping RVT
+cells for their LVT twins on freshly extracted wires. `ECO_REPAIR=swap` runs the swaps alone.
 
 RTL freeze is declared at commit `ec617df`. Every later RTL change names the report,
 review or failing test that needs it:
