@@ -52,9 +52,9 @@ described below, and the second round, given the pass-3 ECO's two shorts, moved
 ECO and sign-off (pass_4a)
 --------------------------
 
-The ECO moved the three port registers, then bought the same 12 clock buffers for slow
-clock loads as in pass 3, a buffer for ``scan_in[5]`` and the same repairs, and moved one
-cell clear of a VDD stack:
+The ECO moved the three port registers, then bought 12 clock buffers for slow clock loads
+(in the same nets as in pass 3) and a buffer for ``scan_in[5]``, repaired slew, setup and
+hold, and moved one cell clear of a VDD stack:
 
 .. code-block:: text
 
