@@ -5,6 +5,7 @@ from pathlib import Path
 
 import odb
 
+DIE = (292.68, 146.34)      # fixed outline, um
 UTILIZATION = 46.0          # per cent, at the floorplan
 UTILIZATION_TOLERANCE = 1.0
 HALO = 1.08                 # row keep-out around each macro, um
@@ -119,8 +120,8 @@ def check_utilization(block):
 def check_outline(block):
     die = box(block, block.getDieArea())
     width, height = die[2] - die[0], die[3] - die[1]
-    ok = height > 0 and abs(width / height - 2.0) < 0.001
-    return ok, f"die {width:.2f} x {height:.2f} um, aspect {width / height if height else 0:.4f} (2:1, long edge south)"
+    ok = abs(width - DIE[0]) < 0.001 and abs(height - DIE[1]) < 0.001
+    return ok, f"die {width:.2f} x {height:.2f} um, {width * height:.0f} um2 (fixed outline {DIE[0]:.2f} x {DIE[1]:.2f})"
 
 
 def macro_roles(block):

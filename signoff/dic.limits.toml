@@ -95,9 +95,14 @@ figure = "bench_delivery_per_kcycle"   # packets per 1000 core cycles on hits
 min = 1000
 
 [[goal]]
-figure = "bench_fill_per_kcycle"       # bundles expanded per 1000 core cycles, offered back to back
+figure = "bench_fill_per_kcycle"       # requested bundles expanded and written per 1000 core cycles, on a run of absent bundles
 min = 1000
 
 [[goal]]
 figure = "bench_max_redirect_cycles"   # worst redirect-to-packet latency on a hit, over every run
 max = 5
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"                # 292.68 x 146.34 um: 2:1, long edge south, 46 % starting utilization
+max = 42900

@@ -27,24 +27,21 @@ foreach inst [$block getInsts] {
 }
 
 # DIE AND CORE
-# The die is twice as wide as it is tall, and the core is inset by the margin on every side,
-# so (2h - 2m)(h - 2m) = core area gives the die height h. The core height is then rounded up
-# to whole rows, which keeps the start a little under 46 %.
-set utilization 0.46
+# The outline is fixed at RTL freeze: 2:1 with the long edge south, sized for 46 % at the
+# frozen netlist. The core is inset by the margin on every side and holds 526 rows.
+set die_width 292.68
+set die_height 146.34
 set margin 2.16
 set site [[[ord::get_db] findMaster $::kit(tap)] getSite]
-set row_height [microns [$site getHeight]]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(6 * $margin + sqrt(36 * $margin ** 2 - 8 * (4 * $margin ** 2 - $core_target))) / 4}]
-set core_height [expr {ceil(($die_height - 2 * $margin) / $row_height - 1e-6) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {2 * $die_height}]
+set core_height [expr {$die_height - 2 * $margin}]
+set core_width [expr {$die_width - 2 * $margin}]
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um" \
-  $cell_area $macro_area $die_width $die_height [expr {$die_width - 2 * $margin}] $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f %%" \
+  $cell_area $macro_area $die_width $die_height $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # MACROS BY ROLE
 # Slot bank (way, slot), tag bank of each way, the two halves of the BTB packet store and the

@@ -31,9 +31,9 @@ stage after it on that route, by `make signoff` on the same build at `0d4a88c` a
 | delivery on hits | 1000 packets per 1000 cycles | 1000 | pass_4 (sign-off bench) |
 | fill | 1000 bundles per 1000 cycles | 1000 offered back to back (unrequested, so dropped); 250 for requested bundles on a run of absent bundles, open (R20) | pass_4, `make bench-open` |
 | redirect to packet on a hit | at most 5 cycles | 4 | pass_4 |
-| instances | about 48,000 | 46,400 in the final database (plus 121,612 fill cells), with 8 lanes | pass_4, `check_size` |
+| instances | about 48,000 | 46,400 in the final database (plus 121,612 fill cells), with 8 lanes; `check_size` holds 48,000 within 10 %, and the locked ceiling is 96,000 | pass_4, `check_size` |
 | SRAM macros | 21, planned orientations | 21, orientations checked | pass_4, `check_floorplan` |
-| outline | 2:1, long edge south, 46 % | die 292.68 x 146.34 µm, core 288.36 x 142.02 µm, 45.9 % | pass_4, `check_floorplan` |
+| outline | 2:1, long edge south, 46 %; fixed at RTL freeze, at most 42,900 µm² | die 292.68 x 146.34 µm (42,831 µm²), core 288.36 x 142.02 µm, 45.9 % | pass_4, `check_floorplan` |
 | south pin order | front end's order, bit for bit | matches `flow/dic/pin_order.txt` | pass_4, `check_floorplan` |
 | routing layers | signals M1-M7, power M8-M9 | signals M2-M7; power straps on M9 only | pass_4 |
 | detailed route | no violation | sign-off `routing` passes (no short, no open); the router's own report keeps one M2 spacing that breaks only the doubled spacing of a clock net's tree rule (18 nm, the layer's minimum) | pass_4 |
@@ -52,8 +52,7 @@ design (design, bench, coverage, mutants, gate-level simulation, equivalence, rt
 structure, crossings, placement, size, macros, grid, IR, power, corners, parasitics,
 exceptions, constraints, SDC, slack, electrical, clocks, routing, DRC, LVS). Open, each in
 `signoff/pending` under a key of the project's own: M8 straps (the grid has straps on M9
-only), the sustained fill rate (R20), and the locked instance limit, which is twice the
-specification's planned size. The own checks (floorplan, clocks, Vt, scan shift, four-state
+only) and the sustained fill rate (R20). The own checks (floorplan, clocks, Vt, scan shift, four-state
 reset, size) pass on the same build.
 
 The ECO stage on the routed database (`flow/dic/eco.tcl`) first moves any port register
