@@ -1,15 +1,12 @@
 set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 
 # THRESHOLD-VOLTAGE SWAPS AT THE SLOW CORNER (ECO_STEP swap)
-# Setup is mended in a session with the slow corner alone, read as sign-off reads it. In pass 2
-# the session with both corners read +10.2 ps after its swaps, while sign-off's SS session read
-# -22.4 ps (pkt_ready to u_fetch.entry0_q[245]_reg, 38 endpoints). Each round swaps every RVT cell on the data path of each
-# setup endpoint with less than 5 ps of slack (the SDC's unit) for its LVT twin, straight in the
-# database. An LVT cell has its RVT twin's footprint and pins (the LEFs differ only in the
-# implant layer), so no wire changes. The resizer's own swap is not used: it marks the nets for
-# the global router, which then drops their detailed wires. On the routed database of pass 1
-# one round (in the two-corner session) swapped 73 cells and took setup from -33.1 to +6.9 ps,
-# with the DEF's NETS section unchanged.
+# Setup is mended in a session with the slow corner alone, read as sign-off reads it, because a
+# session with both corners loaded reads the slow paths too well. Each round swaps every RVT cell
+# on the data path of each setup endpoint with less than 5 ps of slack for its LVT twin, straight
+# in the database. An LVT cell has its RVT twin's footprint and pins (the LEFs differ only in the
+# implant layer), so no wire changes. The resizer's own swap is not used, because it marks the
+# nets for the global router, which then drops their detailed wires.
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "swap"} {
   source build/kit/kit.tcl
   define_corners slow
@@ -18,9 +15,8 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "swap"} {
   }
   read_db $pnr_dir/6_3_eco.odb
   set_dont_use $::kit(dont_use)
-  # The SPEF comes before the SDC: the port budgets count from the clock arrival of a reference
-  # register that the SDC picks when it is read, and without the wires it picked one 55 ps
-  # early in pass 2, so that this session read +10.2 ps where sign-off read -22.4 ps.
+  # The SPEF comes before the SDC. The port budgets count from the clock arrival of a reference
+  # register that the SDC picks when it is read, and without the wires it picks another one.
   read_spef $pnr_dir/6_3_eco.spef
   set ::clock_tree_built 1
   read_sdc constraints/func.sdc
@@ -67,9 +63,9 @@ source flow/dic/clock_arrivals.tcl
 
 # EXTRACTION IN A SESSION OF ITS OWN
 # extract_parasitics drops the router's patches (the small shapes that meet minimum area and
-# via enclosure) from the database in memory. Pass 1 saved the database after it and met 20,788
-# M2 minimum-area and 15,663 V1 enclosure faults at sign-off. So the wires are extracted here
-# (ECO_STEP extract) and the ECO session reads the SPEF into an untouched database.
+# via enclosure) from the database in memory, so a database saved after it fails DRC. The wires
+# are extracted here (ECO_STEP extract) and the ECO session reads the SPEF into an untouched
+# database.
 # The repaired database is extracted the same way (ECO_STEP extract_repaired) for the swaps.
 if {$::env(ECO_STEP) in {extract extract_repaired}} {
   define_process_corner -ext_model_index 0 X
@@ -161,14 +157,11 @@ proc router_violations {file} {
 }
 
 # CELLS BESIDE SUPPLY VIA STACKS
-# Each rail meets each M9 strap of the core grid in a via stack from M2 to M9, whose landing pads
-# block about two M3 tracks. The router met a signal net on such a pad in the same place in the
-# route and in the ECO of pass 3 (_05103_ from the QN pin of u_btb.row_q[58]_reg, whose cell
-# ended under the stack), and made one more in the ECO (_20173_ between two AND3 cells on either
-# side of a VDD rail, under a stack). For every violation between a supply and a signal net
-# (in pass 4 an M6 spacing between a BTB clock gate's root net and a stack), the signal net's
-# cells in the two rows on either side of the rail are moved clear of the stack, and a placement
-# blockage over the stack keeps them from legalising back. Returns the blockages.
+# Each rail meets the straps above it in via stacks, whose landing pads block about two M3 tracks,
+# and a pin under a stack can leave the router no clean way out. For every violation between a
+# supply and a signal net, the signal net's cells in the two rows on either side of the rail are
+# moved clear of the stack, and a placement blockage over the stack keeps them from legalising
+# back. Returns the blockages.
 proc clear_supply_stacks {violations} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -235,8 +228,8 @@ proc clear_supply_stacks {violations} {
 }
 
 # The wires of the touched nets are destroyed and routed again, globally and then in detail, by
-# passes 0 to 4 at the router's 14 threads: every pass visits the whole block, about ten minutes
-# here even with a handful of violations left.
+# passes 0 to 4 at the router's 14 threads. Every pass visits the whole block, however few the
+# violations.
 proc route_again {touched drc_report} {
   dict for {name net} $touched {
     set wire [$net getWire]
@@ -255,16 +248,12 @@ proc route_again {touched drc_report} {
 
 # PORT REGISTERS FAR FROM THE MEAN CLOCK ARRIVAL
 # The tree builder balances the gated trees only coarsely, and sign-off holds the clock arrival
-# at each port register to within a limit of the mean over all registers. In pass 3 three port
-# registers were far off at the slow corner: u_counters.count_btb_hit +74.7 ps (behind a buffer
-# that the ECO had added for slow clock loads), u_fetch.land_q[436] +56.8 ps (+60.7 at the fast
-# corner) and u_fetch.entry1_q[228] -65.2 ps (on a branch net ahead of the leaf buffers). A port
-# register later than 'late' or earlier than 'early' (ps, at either corner) moves to another net
-# of the same buffered tree, below the same clock gate and so on the same clock: of the nets with
-# a load within 15 um of the register, the one whose nearest load is nearest the mean, if that
-# is within 'target' ps at both corners. In pass 3 every leaf of the landing clock near
-# u_fetch.land_q[436] was later still, and the input of its own leaf buffer about on the mean.
-# Returns the nets that changed.
+# at each port register to within a limit of the mean over all registers. This repairs what the
+# tree leaves. A port register later than 'late' or earlier than 'early' (ps, at either corner)
+# moves to another net of the same buffered tree, below the same clock gate and so on the same
+# clock: of the nets with a load within 15 um of the register, the one whose nearest load is
+# nearest the mean, if that is within 'target' ps at both corners. The input of the register's
+# own leaf buffer is one of the candidates. Returns the nets that changed.
 proc clock_buffer {inst} {
   return [regexp {^BUF} [[$inst getMaster] getName]]
 }
@@ -415,9 +404,9 @@ proc align_port_registers {late early target} {
 # SECOND ROUND (ECO_STEP reroute)
 # When the routed repair leaves violations, the cells beside the supply via stacks among them
 # are moved, and their nets, with the nets of every violation left, are routed again. Those
-# nets lose their non-default rule: in pass 4 the five violations left sat among the root nets
-# of the BTB entry clock gates, whose tree rule doubles the spacing, in the crowded south band.
-# These root nets run a few micrometres from the gate to its first buffers.
+# nets lose their non-default rule, whose doubled spacing the router could not keep where they
+# met. Clock nets among them are root nets that run a few micrometres from a gate to its first
+# buffers.
 if {$::env(ECO_STEP) eq "reroute"} {
   set violations [router_violations $pnr_dir/6_3_eco_drc.rpt]
   puts "eco: [llength $violations] violations left by the routed repair"
@@ -470,12 +459,7 @@ puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_
 #     router's last violations again in place; the swaps then follow on the wires extracted
 #     afresh.
 #   swap leaves this session's database as it is, and the swap session that follows
-#     (ECO_STEP swap, above) mends setup by threshold-voltage swaps alone. In pass 1 that
-#     session had extracted the wires itself, which drops the router's patches, and its router
-#     met 789,814 violations in the first pass. With the wires extracted apart, trials on the
-#     pass-1 and pass-2 databases met about 1,300 in the first pass and then stopped in the
-#     second on DRT-1231 (u_slot_w1_s4.u_ram/rd_out[0] without an access point). That pin lay
-#     48 nm above the abutting SRAM below it, which the floorplan no longer allows.
+#     (ECO_STEP swap, above) mends setup by threshold-voltage swaps alone.
 #   0 passes the database through, and no swaps follow.
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "route"}]
 if {$repair ni {swap route 0}} {
@@ -490,16 +474,13 @@ if {$repair eq "route"} {
   global_route -start_incremental
 
   # Port registers far from the mean clock arrival, while every wire is still extracted. The
-  # window leaves the registers of the fetch unit's entry buffers, 40 to 46 ps early in pass 3,
-  # where they are.
+  # window is 40 ps late and 50 ps early, inside the limit of 58.1 ps.
   set clock_moves [align_port_registers 40 50 45]
 
   # SLOW CLOCK WIRES
   # The resizer leaves clock nets alone. The slow loads of each clock net get one buffer at
   # their centre: clock buffers with more than 90 % of the 320 ps slew limit, and flip-flop
-  # clock pins over 60 ps at SS (the specification's 60 ps at TT reads about 64 ps at SS). In
-  # pass 3 one branch net of the fetch unit's landing clock ran about 120 um to 12 leaf
-  # buffers, whose inputs saw 335 to 344 ps, and 23 BTB entry clock pins saw up to 66 ps at TT.
+  # clock pins over 60 ps at SS (the specification's 60 ps at TT reads about 64 ps at SS).
   set slow_loads {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -537,8 +518,7 @@ if {$repair eq "route"} {
 
   # PORT BUFFERS
   # Every input port drives buffers (BUF, or HB hold cells) alone. The scan stitch joins each
-  # scan_in port straight to the first flip-flop of its chain, and in pass 3 chain 5 got no
-  # hold buffer there.
+  # scan_in port straight to the first flip-flop of its chain, which may get no hold buffer.
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
@@ -575,8 +555,7 @@ if {$repair eq "route"} {
   set touched [dict merge $touched $clock_moves]
 
   # NETS OF THE ROUTER'S LAST VIOLATIONS
-  # They are routed again too, among wires that no longer move. In pass 3 the route left 28
-  # violations on nine nets, most of them beside BTB clock gates, three of them shorts to VDD.
+  # They are routed again too, among wires that no longer move.
   foreach violation $violations {
     foreach net [lindex $violation 1] {
       if {![$net isSpecial]} {

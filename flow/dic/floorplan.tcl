@@ -124,8 +124,7 @@ if {$slot_channel - 2 * $halo < $min_row} {
 # pitch, which puts every SRAM pin on an M4 track.
 # Stacked macros stand two M4 tracks apart. An SRAM's lowest read-data pin lies 48 nm above its
 # bottom edge, and the M4 obstruction of an abutting macro below counts as wide metal, which
-# needs 72 nm. Pass 2 left 11 such M4 spacings, one at each abutment, and a trial ECO route of
-# pass 1 found no access point at one of those pins (DRT-1231).
+# needs 72 nm.
 set m4_pitch [microns [[$tech findLayer M4] getPitch]]
 set stack_gap [expr {2 * $m4_pitch}]
 set north_band [expr {2 * $btb_data_height - 2 * $bank_height}]
