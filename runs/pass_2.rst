@@ -239,7 +239,7 @@ LVS shorts fall from 2 to 1 and no shape is missing from the GDS, setup goes fro
 on 8 endpoints to -15.4 ps on one, and clock-pin slew from 145 ps on 47 pins to 69 ps on 6.
 Slew on signal pins did not improve (57 pins at SS, worst 0.476 ns, against 54 and 0.36),
 and the port registers of ``clk`` spread further (82 ps off the mean at SS against 56.8).
-IR drop is 2.50 % (limit 3 %), power 121 mW. What was not run: the routed ECO in the flow
+IR drop is 2.50 % (limit 3 %) and power 121 mW, both estimates. What was not run: the routed ECO in the flow
 (trial only, above).
 
 Next

@@ -214,7 +214,7 @@ clocks), and ``runs/signoff.csv`` holds its figures:
      - 13,651 / 32,688
      - 13,665 / 32,713
 
-IR drop stayed at 2.50 % and power at 121 mW. The own checks passed on the final build:
+IR drop stayed at 2.50 % and power at 121 mW, both estimates. The own checks passed on the final build:
 floorplan, clocks, Vt (no SLVT), scan shift (8 chains), the four-state reset simulation
 and size (46,399 instances).
 

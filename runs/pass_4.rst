@@ -93,7 +93,7 @@ their pending rows had nothing left under them:
 The own checks passed: floorplan, clocks (port registers 45.2 ps off the mean at slow,
 30.5 ps at fast), Vt (13,666 LVT, 32,713 RVT, no SLVT), scan shift (8 chains), the
 four-state reset simulation and size (46,400 instances). IR drop stayed at 2.50 % and
-power at 121 mW.
+power at 121 mW, both estimates.
 
 The worst port registers are now the fetch unit's entry registers on their own leaves,
 which the ECO leaves where they are (40 to 46 ps early at SS in pass 3; the window is 50).

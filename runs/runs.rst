@@ -4,6 +4,11 @@ Runs
 Every figure is func at SS unless a column says otherwise. Timing before the clock tree is
 on placement parasitics with ideal clocks. A dash means the stage did not produce it.
 
+Every timing figure here and in the run records is an estimate where its path meets an SRAM,
+since the SRAMs have a typical view only and take a 10 % derate at every corner. Every IR drop
+and power figure is an estimate, since it rests on the specification's macro power (3 mW for
+each data macro and 1.5 mW for each other macro).
+
 .. list-table::
    :header-rows: 1
 

@@ -24,10 +24,10 @@ stage after it on that route, by `make signoff` on the same build at `0d4a88c` a
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, setup at SS (func) | 860.16 MHz, WNS >= 0 | 0.0 ps placed (ideal clock); -27.4 ps after the clock tree; +14.7 ps after global route; +10.0 ps at sign-off | pass_3 (placement), cts_4, route_4, pass_4 (`ad5450b`) |
-| hold at FF (func) | met | +5.7 ps at sign-off | pass_4 |
+| core clock, setup at SS (func) | 860.16 MHz, WNS >= 0 | 0.0 ps placed (ideal clock); -27.4 ps after the clock tree; +14.7 ps after global route; +10.0 ps at sign-off (estimate) | pass_3 (placement), cts_4, route_4, pass_4 (`ad5450b`) |
+| hold at FF (func) | met | +5.7 ps at sign-off (estimate) | pass_4 |
 | fabric clock | 400 MHz | met | pass_4 |
-| scan shift | 100 MHz | setup +578.5 ps, hold +5.7 ps at sign-off | pass_4 |
+| scan shift | 100 MHz | setup +578.5 ps, hold +5.7 ps at sign-off (estimate) | pass_4 |
 | delivery on hits | 1000 packets per 1000 cycles | 1000 | pass_4 (sign-off bench) |
 | fill | 1000 bundles per 1000 cycles | 1000 offered back to back (unrequested, so dropped); 250 for requested bundles on a run of absent bundles, open (R20) | pass_4, `make bench-open` |
 | redirect to packet on a hit | at most 5 cycles | 4 | pass_4 |
@@ -41,10 +41,15 @@ stage after it on that route, by `make signoff` on the same build at `0d4a88c` a
 | clock at the port registers | within 5 % of the period of their mean | 44.8 ps at SS, 35.2 ps at TT, 30.1 ps at FF, against 58.1 ps | pass_4 |
 | clock-pin slew | 60 ps at TT | 57.5 ps | pass_4 |
 | signal slew | Liberty's 0.32 ns | no pin over | pass_4 |
-| static IR drop | under 3 % per rail | 2.50 % | pass_4 |
-| power | estimate | 121 mW | pass_4 |
+| static IR drop | under 3 % per rail | 2.50 % (estimate) | pass_4 |
+| power | estimate | 121 mW (estimate) | pass_4 |
 | Vt mix | no SLVT instance | none: 13,666 LVT and 32,713 RVT cells in the final netlist | pass_4, `make check-vt` |
 | scan | full scan, eight chains | 8 chains (7 x 1,002 on `clk`, 59 on `hclk`), shift simulation of the final netlist passes | pass_4, `make scan-sim` |
+
+Figures marked as estimates rest on models that the kit gives only in part. The IR drop and
+power take the specification's macro power (3 mW for each data macro, 1.5 mW for each other
+macro), and the timing figures take the SRAMs' typical-only views with a 10 % derate at every
+corner, since the kit has no SS or FF view of them.
 
 The die is 292.68 x 146.34 µm (core 288.36 x 142.02 µm, inset 2.16 µm), at a starting
 utilization of 45.9 %. Closed at sign-off: every check that the command makes on this
