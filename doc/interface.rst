@@ -218,9 +218,9 @@ BTB target ``T`` when the BTB holds an entry for ``P`` and ``CTRL.btb_enable`` i
 the bundle most recently written for that address.
 
 On a hit with ``pkt_ready`` high the block delivers one packet per cycle, predicted taken
-branches included. When the next packet's bundle is not resident, the block requests it on
-``miss_*`` and delivers it once the fill has been written. Delivery then continues with no
-further redirect.
+branches included. When the next packet's bundle is not resident, the block requests it and
+the bundles after it on ``miss_*`` and delivers each from its fill. Delivery then continues
+with no further redirect.
 
 .. list-table:: Delivery limits
    :header-rows: 1
@@ -230,7 +230,9 @@ further redirect.
    * - packets per 1000 cycles on hits with ``pkt_ready`` high, no fill written and no
        update allocated
      - 1000
-   * - bundles accepted on ``fill_*`` per 1000 cycles with fills offered back to back
+   * - requested bundles accepted, written and delivered per 1000 cycles on a run of
+       absent sequential bundles, with the L1 answering each request in order within 11
+       cycles, ``miss_ready`` and ``pkt_ready`` high and no taken branch
      - 1000
    * - redirect to target packet on a hit
      - at most 5 cycles (4 by design)
@@ -256,24 +258,45 @@ update accepted at the edge at which an invalidation starts is dropped.
 Bundle requests and fills
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block keeps up to four outstanding bundle requests: the missed bundle and up to three
-of its sequential successors that it found absent. Each is sent once on ``miss_*``, and no
-address is outstanding twice. The L1 may answer in any order and with any latency. A fill
-whose address matches an outstanding request is expanded and written into the
-round-robin victim way of its set, and the request is retired. A fill that matches none is
-accepted and dropped, so a bundle is never held in both ways of a set.
+The block keeps up to 16 outstanding bundle requests, and no address is outstanding twice.
+Each request is sent once on ``miss_*``. When the stream misses on bundle ``A``, the block
+requests ``A``, ``A + 32``, ``A + 64`` and onwards, one per cycle, ahead of delivery and
+without checking whether those bundles are resident. The front end sees each of them as a
+packet when its fill arrives. The requests ahead stop at a redirect, an invalidation, a
+core reset, a predicted taken branch on a packet delivered from a fill, a fill of the
+awaited bundle that cannot be delivered at once because the output queue is full, and any
+other fill written while the block waits for a bundle (the next bundle is then read from
+the banks). They pause while 16 requests are
+outstanding, while the run is 16 bundles ahead of the awaited bundle, and while
+``miss_ready`` is low. A request may therefore name a bundle that is already resident, or
+one that the program never reaches.
 
-A fill write takes the slot banks for one cycle. A fill that the current stream requested
-(since the last redirect) is written at once. A fill of an older stream is written in the
-first cycle that delivery leaves idle, but waits no more than two delivery cycles and then
-takes one cycle from delivery. A restart outranks it, and cycles taken by restarts do not
-count as waiting.
-Every accepted fill whose request was not withdrawn is therefore written, and its bundle
-resident, within 16 cycles of its acceptance unless a redirect, a reset or a sweep
-intervenes. A redirect accepted while its target's fill waits in the fill write stage lets
-that fill be written first, and the target is presented as on a hit. A target whose fill
-is earlier in the fill pipeline is delivered once that fill is written, as after a miss,
-and is not requested again.
+The L1 may answer in any order and with any latency. A fill whose address matches an
+outstanding request is expanded and written into the round-robin victim way of its set,
+and the request is retired. A fill that matches none is accepted and dropped. A bundle may
+be held in both ways of its set, with the same content. The content that the L1 returns
+for an address must therefore not change within a core reset period except across an
+invalidation, which software writes after it changes code.
+
+The delivery rate holds for an L1 that answers each request within 11 cycles, counted from
+the edge that transfers the request to the edge that transfers its fill, with answers in
+request order and ``fill_valid`` offered at once. Requests leave in address order while
+``miss_ready`` stays high. After ``miss_ready`` has been low, the order of the requests held
+back is free. With an answer latency ``L`` above 11 cycles the run is limited by the 16
+outstanding requests to ``16 / (L + 5)`` bundles per cycle. An answer out of order is
+written, and delivery later reads that bundle from the banks.
+
+A fill of the bundle that delivery waits for is written and delivered from the fill in the
+same cycle. A fill that the current stream requested (since the last redirect) is written
+at once. A fill of an older stream is written in the first cycle that delivery leaves idle,
+but waits no more than two delivery cycles and then takes one cycle from delivery. A
+restart outranks it, and cycles taken by restarts do not count as waiting. Every accepted
+fill whose request was not withdrawn is therefore written, and its bundle resident, within
+16 cycles of its acceptance unless a redirect, a reset or a sweep intervenes. A redirect
+accepted while its target's fill waits in the fill write stage lets that fill be written
+first, and the target is presented as on a hit. A target whose fill is earlier in the fill
+pipeline is delivered once that fill is written, as after a miss, and is not requested
+again.
 
 The fill port carries no tag, so the L1 must answer a request only in the core reset
 period in which it was accepted, must withdraw a fill that it presents when ``rst_n`` falls
@@ -372,8 +395,8 @@ a queued update is dropped, and the packets not yet accepted are discarded. Unti
 sweep ends, ``fill_ready``, ``redir_ready`` and ``upd_ready`` are low and ``pkt_valid`` and
 ``miss_valid`` are low. A request already presented on ``miss_*`` is withdrawn. Delivery is
 then idle until the next redirect, which the front end sends when ``redir_ready`` rises
-(see Redirect). A lookup after the sweep that misses on the address of a marked request
-does not send a second request while the marked one is outstanding. It is sent once the
+(see Redirect). Neither a lookup after the sweep that misses on the address of a marked
+request nor a request ahead sends a second request while the marked one is outstanding. It is sent once the
 marked request's fill has been dropped, so an old fill can never be taken for the new
 request. ``invalidate_busy`` clears once the sweep has ended and the handshake has returned to the
 fabric, about two ``clk`` and four ``hclk`` cycles later.

@@ -22,16 +22,28 @@ testbench follow these rules.
 Outstanding requests
 ~~~~~~~~~~~~~~~~~~~~
 
-- An entry is allocated when a lookup finds a bundle absent and no entry holds its
-  address, whatever that entry's state. It is sent once on ``miss_*``, matched by the first
-  fill of its address, and freed in the cycle in which that fill writes the tag bank. An
-  entry freed when its fill is accepted lets a lookup in the fill pipeline's shadow request
-  the bundle again, and the second fill lands in the other way.
+- An entry is allocated by the run ahead for an address that no entry holds, whatever
+  that entry's state. It is sent once on ``miss_*``, matched by the first fill of its
+  address, and freed when that fill leaves the write stage. An entry freed when its fill is
+  accepted lets a lookup in the fill pipeline's shadow request the bundle again.
+- The run ahead starts at the missed address at every stream miss, so each wait walks its
+  own run again. It passes over an address with an unmarked entry, whatever stream made
+  it, and waits at one with a marked entry. When a hand-over reaches an address that the
+  run has not passed yet, the run moves on with it and never points behind the stream.
+- Every fill written while the stream waits, for any other address, ends the wait at the
+  next hand-over, which then restarts one bundle further on. Counting only fills of the
+  current stream leaves the stream waiting forever (finding 8).
+- A bundle may be held in both ways. Both copies hold the same content, because content
+  changes only at an invalidation or a core reset, and a read of both ways takes way 0.
 - An invalidation command withdraws every entry not yet sent and marks every sent one. A
   marked entry stays in the table until its fill arrives and is dropped. A miss on its
   address waits for that and then requests again. Freeing marked entries at the command
   lets the old fill match the new request and write pre-command content after the sweep.
 - A fill already inside the fill pipeline at the command is dropped, and its entry freed.
+- A fill of the bundle that the stream waits for is handed to delivery as it is written.
+  Without room for the hand-over it is only written, and the stream restarts on it as after
+  a miss. A BTB hit on a packet handed over ends the wait, and the fall-through fill is
+  written without a hand-over.
 - The L1 and the front end share ``rst_n`` with the block. The L1 answers a request only in
   the reset period in which it accepted it, and withdraws a fill that it presents when
   ``rst_n`` falls. The fill port carries no tag, so a fill from before a core reset could
@@ -71,6 +83,10 @@ Delivery
 - A miss found by a read in the cycle in which the fill write of that bundle takes the
   banks restarts as if the fill had come later. The RTL registers the lookup and restarts
   one cycle after it.
+- A hand-over needs an empty read stage, no BTB write and two free places in the queue,
+  one for its packet and one for a target that its BTB lookup brings in the next cycle. The
+  select of that target's successor counts the target's place like a packet in the read
+  stage (finding 9).
 - An update waits behind a restart, a fill write and a correction. A replay never drops
   it. Its allocation read reads both ways of the target's set and drops the update when
   the target is absent. The BTB write in the next cycle needs no delivery stall, because
@@ -81,8 +97,10 @@ Message model
 
 The block side holds the outstanding table, one set of two ways with its round-robin
 bit, one BTB entry, the queued update, a fill pipeline of one stage, the stream state
-(idle, running at an address, or waiting for a fill) and the sweep, which clears way 0,
-way 1 and the BTB in three steps. The environment holds the L1 (it accepts up to two
+(idle, running at an address, or waiting for a fill), the distance of the run ahead, the
+flag of a fill written during the wait, and the sweep, which clears way 0, way 1 and the
+BTB in three steps. A fill of the awaited bundle is handed over or not, at the model's
+choice, and after a hand-over the BTB may send the stream to any address. The environment holds the L1 (it accepts up to two
 requests and answers each once, in any order), the front end (redirects and updates to
 any address, and a check of every packet against the program path since the last
 redirect) and the AHB side (an invalidation command whenever no sweep runs). A core reset
@@ -91,13 +109,17 @@ can happen at any step.
 Content is a version bit that changes at every invalidation command and every core reset,
 conservatively, since software may change the code in either case. A request carries the
 version current when the L1 accepts it. Three addresses in one set and two entries are the
-smallest size at which a miss and its successor fill the table, a redirect then waits for
-an entry, and a fill must choose between two ways. The table of four entries is not checked.
+smallest size at which a miss and its successor fill the table, a run ahead meets an entry
+of an older stream, a request names a resident bundle, and a fill must choose between two
+ways. The run ahead stops two addresses ahead of the stream, the model's table size, as the
+RTL stops 16 ahead with 16 entries. The table of 16 entries is not checked.
 
 The model checks:
 
 - no address requested twice while the L1 holds a request for it,
-- no bundle in both ways, and no two entries for one address,
+- no two entries for one address, and two copies of a bundle always agree,
+- a waiting stream waits for a bundle with an unmarked entry, or for the next request of
+  its run, or has seen a fill written during the wait,
 - no stale line or BTB entry once a sweep has ended, and no stale fill or copy written,
 - every packet is the next one on the program path, with current content,
 - a waiting stream can always be served again (liveness), and no state is stuck.
@@ -117,22 +139,24 @@ the start state.
 Every cycle the front end chooses ``pkt_ready``, a redirect to any address or none, and an
 update of the program's branch. A fill of any absent bundle can enter the write stage in
 any cycle, which covers every order in which the miss unit's requests can be answered. A
+fill of the bundle that the stream waits for is handed over when the plan allows it. A
 waiting update may steal a delivery cycle or wait for an idle one.
 
 The model checks:
 
-- one way per bundle and per set, and tag and slots always agree,
+- tag and slots always agree,
 - every packet's content is the bundle at its address,
 - the front end sees the program path from its last redirect with no duplicate or skipped
   packet, and a fall-through after an unpredicted branch only until its own redirect,
 - the target of a redirect that hits is the first packet presented and is presented at
   the third edge after acceptance (the specification's limit is five),
-- no queue overflow, and a waiting stream always waits for an absent bundle,
+- no queue overflow,
 - delivery never idles for more than eight cycles while the front end is ready and nothing is
   missing or being filled.
 
 Cover points confirm that replays, corrections, BTB hits, one-packet loop hits, a full
-queue, misses and BTB writes are all reached.
+queue, misses, BTB writes, hand-overs with their BTB lookup, a predicted branch on a packet
+handed over and a hand-over that ends the wait are all reached.
 
 Results
 -------
@@ -145,13 +169,13 @@ Results
      - States
      - Time
    * - message
-     - 3 addresses, 1 set of 2 ways, 2 entries, L1 of 2
-     - 3,595,072
-     - 45 s
+     - 3 addresses, 1 set of 2 ways, 2 entries, run ahead of 2, L1 of 2
+     - 16,705,024
+     - 206 s
    * - delivery
      - 4 addresses, 2 sets of 2 ways, 1 BTB entry, queue of 3
-     - 1,893,901
-     - 135 s
+     - 2,088,797
+     - 100 s
 
 Both end with ``No error found``. The delivery model with five addresses (three in set 0)
 explored more than 4.4 million states without finishing in five minutes, so it is not part
@@ -160,8 +184,8 @@ of ``make model``.
 Findings and bench cases
 ------------------------
 
-Each counterexample below is given as the bench case that covers it. The first four come
-from the message model, the rest from the delivery model.
+Each counterexample below is given as the bench case that covers it. Findings 1 to 4 and
+8 come from the message model, the others from the delivery model.
 
 #. Fill across a core reset. A request for A is sent, a command marks it and a core reset
    clears the table while the L1 still holds it. After the sweep a redirect to A requests
@@ -200,20 +224,44 @@ from the message model, the rest from the delivery model.
    one-packet loop runs with ``pkt_ready`` low, three packets reach the queue and the one in
    the read stage overflows it. Bench: the one-packet loop with ``pkt_ready`` dropped for
    one to four cycles at every phase, checking order and count.
+#. Older request passed over by the run ahead (message model). A request for C is
+   outstanding when a redirect to A = C - 32 misses. The run ahead requests A and passes
+   over C, which has an unmarked entry. The L1 answers C first, written as an older
+   stream's fill, and then A, which is handed over. The stream then waits for C, whose
+   entry is gone, and no fill of C comes. With the first rule only fills of the current
+   stream ended the wait. Fixed by counting every fill written during the wait. Bench case,
+   not yet in the testbench: that order of answers, expecting C from the banks after A and
+   no further request for C.
+#. Target after a hand-over overflows the queue (delivery model). Bundle 2 is handed over
+   with one packet in the queue, and the BTB predicts 2 taken to 0. The target's packet
+   enters the queue with no read in flight, which the credit did not count, and the select
+   of 1 in the same cycle brought a fourth packet with ``pkt_ready`` low. Fixed by counting
+   the target's place in that select's credit, which in the RTL is the second place that
+   a hand-over takes. Bench case, not yet in the testbench: a BTB entry on a bundle that is
+   then evicted and filled again in a run, with ``pkt_ready`` low from its hand-over on.
 
 Not covered
 -----------
 
 The message model leaves out cycle timing, the fill pipeline's depth and two-pass fills,
-packet contents beyond the version bit, the BTB lookup, more than one set, and the fabric
-domain (a fabric reset and the crossings are not modelled). The delivery model leaves out
+packet contents beyond the version bit, the BTB lookup other than a jump after a
+hand-over, more than one set, the queue credit of a hand-over (it is taken or refused at
+the model's choice), ``miss_ready`` (the L1 takes a pending request at any step) and the
+fabric domain (a fabric reset and the crossings are not modelled). Its run ahead is two
+addresses long, against 16 in the RTL, so the rate and the table size are not checked. The delivery model leaves out
 resets and sweeps, the miss requests themselves, the slot count field, the tag width and
 BTB index aliasing (entries compare whole addresses), a second taken branch (so no chain
 of two different predicted branches), and the skid buffers (``redir_ready`` is always
 high). Its front end takes a fall-through after any branch that the BTB did not predict,
 without checking that the BTB held no entry. At four addresses no set holds three
 bundles, so findings 5 and 6 are not reached by ``make model``. Their fixes stay in the
-model.
+model. Its fills are of absent bundles only. With fills of resident bundles as well, so
+that a bundle can be held in both ways with pointers and corrections around it, the model
+passed 6 million states without finishing in five minutes, so the way 0 rule on a double
+hit is checked only in the message model, which has no pointers, and in the testbench.
+The hand-over's credit is counted in the model's own three-stage terms. The RTL's
+registered count over the land stage, with a place reserved by one hand-over for the
+next, is covered only by the testbench.
 
 The RTL adds a land stage between the read stage and the output queue, which the delivery
 model does not hold. The stage delays every packet and BTB hand-over by one cycle and adds

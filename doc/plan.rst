@@ -135,7 +135,8 @@ Delivery runs in four stages, and one packet enters the output queue per cycle:
 1. Select. The index select drives the address of all 16 slot banks and both tag banks.
 2. Read. The banks return the packet and its tag entry. The tag is checked against the
    address expected for the packet, and the way is chosen.
-3. Land. The packet, or the target's packet on a BTB hit, is loaded into the 542-bit
+3. Land. The packet, the target's packet on a BTB hit, or a fill handed over by the
+   write stage (section Miss unit), is loaded into the 542-bit
    landing register (address, slot count and slots).
 4. Out. The packet enters the output queue, whose head register drives ``pkt_*``.
 
@@ -195,7 +196,9 @@ in which it is chosen. The sources rank in this fixed priority:
 
 A fill write takes the banks for one cycle. A fill that the current stream requested is
 written at once, and a fill of an older stream waits for an idle delivery cycle for at
-most two cycles. A fill of the restart's own bundle is written before the restart select,
+most two cycles. A fill of the bundle that the stream waits for is also handed to the
+landing register in the cycle of its write, so a run of absent bundles is delivered
+without reading the banks (section Miss unit). A fill of the restart's own bundle is written before the restart select,
 so its target is presented as on a hit. A redirect flushes every packet of the old stream that the front end
 has not accepted, and it outranks a pending fill write, which holds its bundle while
 ``fill_ready`` falls through the skid buffer. A redirect that hits therefore presents its
@@ -211,7 +214,14 @@ stages. One packet per cycle needs four places, so three entries of 546 bits (51
 bits, the valid bits of slots 7 to 1 and the 27 address bits; slot 0 always holds an
 instruction, so its valid bit is a constant) and the landing register are enough, and the
 head entry is the output register. An allocation read takes a place like a packet, and the
-BTB is written from the landing register in the cycle after the read.
+BTB is written from the landing register in the cycle after the read. A hand-over takes
+two places, one for its own packet and one for the target's packet that its BTB lookup
+may bring in the next cycle. A hand-over that follows a hand-over in the previous cycle
+uses the place reserved there and needs only one more.
+
+A bundle may be held in both ways of its set (section Miss unit). A read of both ways that
+hits in both takes way 0, for the packet, for an allocation read and for the way that a
+pointer correction writes.
 
 Fill pipeline
 -------------
@@ -227,8 +237,12 @@ section Bundle format. The fill pipeline has four stages:
 4. the write stage, which writes eight slot banks and the tag bank of the victim way in
    one cycle.
 
-Before the write, the miss unit matches the address against its outstanding requests, and
-a bundle that matches none leaves the write stage without being written. The write stage
+The miss unit matches the address against its outstanding requests while the bundle is
+in the decode and lane stage, and the write stage receives the result with the bundle as
+flip-flops: the matched entry, whether the request is live and wanted by the stream, the
+victim way and the pointer way. A bundle is therefore written in its first cycle in the
+write stage, and the pipeline takes one bundle per cycle. A bundle that matches no live
+request leaves the write stage in its first cycle without being written. The write stage
 holds while a restart takes the banks.
 
 The lane count is the parameter ``LANES`` of ``dic``, from 4 to 8, and we plan 8. With 8
@@ -243,12 +257,56 @@ so a smaller count needs that limit changed first.
 Miss unit
 ---------
 
-The miss unit keeps up to four outstanding bundle requests, the missed bundle and up to
-three sequential successors that a lookup found absent. It sends them on ``miss_*`` one
-per cycle, each once, and never holds one address twice. The result of a lookup is
-registered, and the allocation and the table compares run in the next cycle, which keeps
-the tag compare out of the table's logic. A request therefore reaches ``miss_valid`` two
-edges after its lookup. Three rules keep the registered lookup safe:
+The miss unit keeps a table of 16 outstanding bundle requests. An entry holds the bundle
+address (27 bits), its state (free, pending or sent), a mark that an invalidation sets, and
+a bit that says whether it was made since the last redirect. The table never holds one
+address twice, whatever the states of its entries.
+
+Requests run ahead of delivery on a sequential run of absent bundles. When a lookup finds
+the stream's next bundle ``A`` absent, the stream waits for ``A``, and the miss unit makes
+requests for ``A``, ``A + 32``, ``A + 64`` and onwards, one address per cycle and without a
+tag lookup. A request is sent on ``miss_*`` once. While ``miss_ready`` stays high it goes
+out in the cycle after it is made, so requests leave in address order. Requests held back
+by ``miss_ready`` go out lowest entry first, in no fixed order. The run ahead passes over an
+address that already has an unmarked entry and waits at one whose entry is marked, until
+that entry's old fill has been dropped. It holds while the table is full and while it is
+16 addresses ahead of the bundle that the stream waits for, and ``miss_ready`` low holds
+the requests in the table.
+
+A fill of the bundle that the stream waits for is written and, in the same cycle, handed
+to the landing register as the stream's next packet. Its BTB lookup is made in that cycle,
+and the stream then waits for the next address. The stream therefore takes a run from the
+fills at one packet per cycle and never reads the banks while it waits. A hand-over needs
+room in the queue (section Delivery pipeline), no packet or allocation in the read stage,
+no BTB write, no restart pending and no redirect in the cycle before. When one of these is
+missing, the fill is only written, and a restart resumes delivery there as after a miss.
+
+The stream stops waiting, and the run ahead ends, when:
+
+- a redirect, an invalidation command or a core reset arrives,
+- the BTB predicts a taken branch for a packet handed over. The target's packet follows
+  from the BTB as on a hit, delivery goes on from the banks, and the fall-through fill in
+  the write stage is written without a hand-over,
+- a fill that the stream waits for is written without a hand-over,
+- a fill for any other address has been written while the stream waited. That bundle may
+  be one that the stream will wait for later, an answer out of order or a request of an
+  older stream that the run ahead passed over, and no second fill of it will come. At the
+  next hand-over the stream therefore does not wait again but restarts one bundle further
+  on, from the banks, in the cycle after the BTB result.
+
+Requests already made stay outstanding when the run ends, and their fills are written.
+
+A request ahead may name a bundle that is already resident, because no lookup is made. Its
+fill is written into the victim way like any other, so a bundle can be held in both ways
+of its set. Both copies hold the same expansion, since the L1 content at an address changes
+only across an invalidation or a core reset and both sweep the tag banks. A read of both
+ways takes way 0 when both hit (section Delivery pipeline). Checking the other way before
+a fill write would need a tag read, which costs a bank cycle per bundle.
+
+The lookup result is registered, and the allocation and the table compares run in the
+next cycle, which keeps the tag compare out of the table's logic. A request that a lookup
+finds therefore reaches ``miss_valid`` two edges after its lookup. Three rules keep the
+registered lookup safe:
 
 - it is also compared with the fill written in its own cycle, so a bundle written in
   either cycle restarts delivery instead of being requested again,
@@ -257,11 +315,43 @@ edges after its lookup. Three rules keep the registered lookup safe:
 - an invalidation command and a core reset cancel an allocation in flight, and a redirect
   does not.
 
-The L1 may answer in any order. A fill that matches an outstanding request is written into the round-robin victim way of its
-set and retires the request. When it is the bundle that delivery waits for, a restart
-resumes delivery there. A fill that matches no request is accepted and dropped, which
-keeps a bundle out of the second way. A redirect leaves the outstanding requests in place.
-An invalidation marks each of them so that its fill is dropped.
+A fill is compared with the table in the decode stage and takes the first sent entry of
+its address that no bundle in the write stage holds, so a second fill of one address finds
+no entry. The entry is freed when its bundle leaves the write stage, written or, when the
+entry is marked, dropped. The L1 may answer in any order. A matched fill is written into
+the round-robin victim way of its set. A fill that matches no request is accepted and
+dropped. A redirect leaves the outstanding requests in place. An invalidation marks each
+sent request so that its fill is dropped, and frees the others.
+
+The table is sized for one request per cycle over the whole round trip. A request made in
+cycle ``c`` is on ``miss_*`` in cycle ``c + 1`` and transferred at its end. The L1 answer
+latency ``L`` counts from that edge to the edge that transfers the fill. The bundle then
+spends one cycle in the skid buffer's main entry, one in the decode stage, where it is
+matched, and one in the write stage, where it is written and its entry freed at the end of
+cycle ``c + L + 4``. The entry can be chosen again in cycle ``c + L + 5``, so one request
+per cycle needs ``L + 5`` entries:
+
+.. list-table:: Request table size
+   :header-rows: 1
+
+   * - L1 answer latency ``L`` (cycles)
+     - Entries for one bundle per cycle
+     - Rate with 16 entries (bundles per cycle)
+   * - 1
+     - 6
+     - 1
+   * - 11
+     - 16
+     - 1
+   * - 16
+     - 21
+     - 16 / 21 = 0.76
+
+We take 16 entries, which hold the rate for an L1 that answers within 11 cycles. When the
+stream waits for the bundle of the request made in cycle ``c``, the run is ``L + 5``
+addresses ahead of it, so the distance limit of 16 and the table give the same bound. The
+table costs 16 x 31 flip-flops and two sets of 16 address comparators (the request
+candidate and the fill in the decode stage), about 2,000 cells.
 
 An update allocates a BTB entry in two steps. The first reads the target's packet from
 both ways of the slot banks through the delivery pipeline, in a cycle that delivery leaves
@@ -648,13 +738,13 @@ Instance budget
      - 11,000
    * - delivery, the landing register and the three-entry output queue
      - 2,183
-     - 5,000
+     - 5,600
    * - BTB with the target array and its successor sets
      - 2,304
      - 3,500
-   * - miss unit, redirect and update inputs, replacement bits
-     - 800
-     - 2,000
+   * - miss unit with 16 request entries, redirect and update inputs, replacement bits
+     - 1,000
+     - 3,500
    * - AHB slave, crossings, counters, sweep
      - 500
      - 1,300
@@ -674,10 +764,10 @@ Instance budget
      -
      - 600
    * - total
-     - 7,287
-     - 37,800
+     - 7,487
+     - 39,900
 
-Synthesis gives the first five rows, 29,500 instances. The last five are added in
+Synthesis gives the first five rows, 31,800 instances. The last five are added in
 placement, clock tree synthesis and repair. We count the SRAM inputs from the macros' pins
 (address, chip enable, write enable and write data), and leave out the clock pins, which
 belong to the clock tree:
@@ -711,7 +801,8 @@ belong to the clock tree:
      - 1,832
 
 At about five hold buffers each, the 1,832 inputs take 9,160 cells, the largest addition
-after placement. The plan sums to 44,500 instances against the target of about 48,000. Well
+after placement. The plan sums to 46,800 instances against the target of about 48,000,
+of which the request table and the fill hand-over take about 2,300. Well
 taps and end caps are physical cells and are counted apart. The size is judged on the
 placed and hold-repaired design, since synthesis holds none of the last five rows. If it
 still falls short, the planned size is corrected, and nothing is added to reach it.

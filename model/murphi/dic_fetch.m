@@ -70,7 +70,10 @@ var
   restart_has_from : boolean;
   redirect_in : boolean;
   redirect_addr : address_t;
-  missing     : boolean;
+  missing     : boolean;          -- the stream waits for a fill of miss_addr
+  gap         : boolean;          -- another bundle was written during the wait
+  resume_next : boolean;          -- a hand-over ended the wait, restart unless the BTB hits
+  resume_addr : address_t;
   miss_addr   : address_t;
   fill        : boolean;          -- bundle waiting in the write stage
   fill_addr   : address_t;
@@ -190,6 +193,10 @@ begin
   end;
   if !missing then
     undefine miss_addr;
+    undefine gap;
+  end;
+  if !resume_next then
+    undefine resume_addr;
   end;
   if !fill then
     undefine fill_addr;
@@ -241,6 +248,7 @@ ruleset b : choice_t do
       restart := RESTART_NONE;
       redirect_in := false;
       missing := false;
+      resume_next := false;
       fill := false;
       correct := false;
       update := UPDATE_NONE;
@@ -283,6 +291,7 @@ ruleset steal : boolean do
     victim      : way_t;
     writing     : boolean;
     fill_set    : set_t;
+    handover    : boolean;
     popped      : boolean;
     head        : packet_r;
   begin
@@ -291,16 +300,24 @@ ruleset steal : boolean do
     hit := false;
     enqueue := false;
     replay := false;
+    handover := false;
     clear_select(candidate);
     btb_hit := lookup & btb_valid & btb_branch = lookup_addr;
+
+    -- A predicted branch on a packet handed over ends the wait. The fill of the
+    -- fall-through is still written, without a hand-over.
+    if btb_hit & missing then
+      missing := false;
+    end;
 
     if read.kind = READ_POINTER then
       hit_way := read.way;
       hit := tags[set_of(read.expect)][read.way].valid
              & tags[set_of(read.expect)][read.way].addr = read.expect;
     elsif read.kind = READ_BOTH then
+      -- a bundle may be in both ways, and way 0 wins
       for w : way_t do
-        if tags[set_of(read.expect)][w].valid & tags[set_of(read.expect)][w].addr = read.expect then
+        if !hit & tags[set_of(read.expect)][w].valid & tags[set_of(read.expect)][w].addr = read.expect then
           hit := true;
           hit_way := w;
         end;
@@ -329,6 +346,7 @@ ruleset steal : boolean do
     elsif read.kind = READ_BOTH then
       missing := true;
       miss_addr := read.expect;
+      gap := false;
     end;
 
     -- ALLOCATION READ RESULT
@@ -350,7 +368,8 @@ ruleset steal : boolean do
     if !enqueue & !replay then
       candidate := kept;
     end;
-    credit := queue_count + (read.kind = READ_POINTER | read.kind = READ_BOTH ? 1 : 0) + 1 <= QUEUE;
+    -- A target from a lookup after a hand-over enters the queue with no read in flight.
+    credit := queue_count + (read.kind = READ_POINTER | read.kind = READ_BOTH | btb_hit ? 1 : 0) + 1 <= QUEUE;
 
     take_restart := restart != RESTART_NONE & credit;
     -- A redirect waiting for the restart register holds the fill write, which could
@@ -380,16 +399,34 @@ ruleset steal : boolean do
     elsif take_fill then
       fill_set := set_of(fill_addr);
       victim := round_robin[fill_set];
-      assert !resident(fill_addr) "bundle written into both ways";
       tags[fill_set][victim].valid := true;
       tags[fill_set][victim].addr := fill_addr;
       tags[fill_set][victim].pointer := round_robin[set_of(next_address(fill_addr))];
       slots[fill_set][victim] := fill_addr;
       round_robin[fill_set] := (victim + 1) % WAYS;
       if missing & miss_addr = fill_addr then
-        missing := false;
-        restart := RESTART_FILL;
-        restart_addr := fill_addr;
+        -- Hand-over: the packet enters the queue now, and a place is kept for the
+        -- target that its BTB lookup may bring in the next cycle.
+        if read.kind = READ_NONE & !writing & !btb_hit & queue_count + 2 <= QUEUE then
+          handover := true;
+          packet.addr := fill_addr;
+          packet.data := slots[fill_set][victim];
+          next_lookup := true;
+          next_lookup_addr := fill_addr;
+          if gap then
+            missing := false;
+            resume_next := true;
+            resume_addr := next_address(fill_addr);
+          else
+            miss_addr := next_address(fill_addr);
+          end;
+        else
+          missing := false;
+          restart := RESTART_FILL;
+          restart_addr := fill_addr;
+        end;
+      elsif missing then
+        gap := true;
       end;
       fill := false;
     elsif take_correct then
@@ -492,7 +529,7 @@ ruleset steal : boolean do
         error "redirect target not presented first";
       end;
     end;
-    if enqueue then
+    if enqueue | handover then
       assert queue_count < QUEUE "output queue overflow";
       queue[queue_count] := packet;
       queue_count := queue_count + 1;
@@ -503,6 +540,13 @@ ruleset steal : boolean do
     end;
 
     -- PIPELINE REGISTERS
+    if resume_next & !handover then
+      if !btb_hit then
+        restart := RESTART_FILL;
+        restart_addr := resume_addr;
+      end;
+      resume_next := false;
+    end;
     read := next_read;
     lookup := next_lookup;
     if next_lookup then
@@ -528,6 +572,7 @@ ruleset steal : boolean do
       pending := false;
       restart := RESTART_NONE;
       missing := false;
+      resume_next := false;
       redirect_in := true;
       redirect_addr := redirect_choice;
       fe := FE_ON;
@@ -563,10 +608,6 @@ ruleset steal : boolean do
 end; end; end; end; end;
 
 -- PROPERTIES
-invariant "one way per bundle"
-  forall s : set_t do
-    !(tags[s][0].valid & tags[s][1].valid & tags[s][0].addr = tags[s][1].addr)
-  end;
 
 invariant "tag and slots agree"
   forall s : set_t do forall w : way_t do
@@ -576,8 +617,6 @@ invariant "tag and slots agree"
 invariant "BTB copy is its target"
   btb_valid -> btb_data = btb_target;
 
-invariant "a stalled stream waits for an absent bundle"
-  missing -> !resident(miss_addr);
 
 -- REACHED CASES
 cover "replay pending" restart = RESTART_REPLAY;
@@ -587,4 +626,7 @@ cover "BTB hit" lookup & btb_valid & btb_branch = lookup_addr;
 cover "one-packet loop hit" lookup & btb_valid & btb_branch = lookup_addr & branch_at = branch_to;
 cover "output queue full" queue_count = QUEUE;
 cover "stream waits for a fill" missing;
+cover "a hand-over followed by its BTB lookup" missing & lookup;
+cover "a hand-over ended by a fill out of order" resume_next;
+cover "a predicted branch on a packet handed over" lookup & btb_valid & btb_branch = lookup_addr & missing;
 cover "BTB write" update = UPDATE_WRITE;

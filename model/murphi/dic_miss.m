@@ -4,24 +4,26 @@ const
   ENTRIES   : 2;                  -- outstanding requests
   WAYS      : 2;
   L1_DEPTH  : 2;                  -- requests the L1 can hold
-  LOOKAHEAD : 3;                  -- sequential successors looked up on a miss
+  AHEAD     : 2;                  -- run ahead limit, the table size as in the RTL
 
 type
   address_t : 0..ADDRESSES-1;
+  choice_t  : 0..ADDRESSES;       -- ADDRESSES stands for none
   entry_t   : 0..ENTRIES-1;
   way_t     : 0..WAYS-1;
   l1_t      : 0..L1_DEPTH-1;
+  ahead_t   : 0..AHEAD;
   version_t : 0..1;               -- memory content, changes at invalidate and reset
   sweep_t   : 0..WAYS;            -- ways of the tag bank, then the BTB
 
   entry_state_t : enum { FREE, PENDING, SENT, FILLING };
-  stream_t      : enum { IDLE, RUN, MISS };
+  stream_t      : enum { IDLE, RUN, WAIT };
   update_t      : enum { UPDATE_EMPTY, UPDATE_QUEUED, UPDATE_WRITE };
 
   entry_r : record
-    state  : entry_state_t;
-    addr   : address_t;
-    marked : boolean;
+    state   : entry_state_t;
+    addr    : address_t;
+    marked  : boolean;
   end;
 
   line_r : record
@@ -48,7 +50,9 @@ var
   fill_stage : message_r;
   fill_entry : entry_t;
   stream     : stream_t;
-  pc         : address_t;
+  pc         : address_t;         -- next packet, or the bundle the stream waits for
+  ahead      : ahead_t;           -- next request ahead is pc + ahead
+  gap        : boolean;           -- a fill for another address was written in the wait
   sweeping   : boolean;
   sweep_pos  : sweep_t;
 
@@ -62,9 +66,9 @@ var
   fe_expect  : address_t;
 
 -- HELPERS
-function next_address(a : address_t) : address_t;
+function address_plus(a : address_t; k : ahead_t) : address_t;
 begin
-  return (a + 1) % ADDRESSES;
+  return (a + k) % ADDRESSES;
 end;
 
 function resident(a : address_t) : boolean;
@@ -75,6 +79,11 @@ end;
 function has_entry(a : address_t) : boolean;
 begin
   return exists e : entry_t do table[e].state != FREE & table[e].addr = a end;
+end;
+
+function has_live_entry(a : address_t) : boolean;
+begin
+  return exists e : entry_t do table[e].state != FREE & table[e].addr = a & !table[e].marked end;
 end;
 
 function has_free_entry() : boolean;
@@ -100,6 +109,19 @@ begin
     end;
   end;
   assert done "allocate without a free entry";
+end;
+
+procedure deliver(a : address_t);
+begin
+  assert fe_active "packet without a redirect";
+  assert fe_expect = a "packet off the program path";
+  fe_expect := address_plus(a, 1);
+end;
+
+procedure stop_wait();
+begin
+  stream := RUN;
+  gap := false;
 end;
 
 -- Idle fields are undefined so that equal states compare equal.
@@ -134,6 +156,10 @@ begin
   end;
   if stream = IDLE then
     undefine pc;
+  end;
+  if stream != WAIT then
+    undefine ahead;
+    undefine gap;
   end;
   if !sweeping then
     undefine sweep_pos;
@@ -227,6 +253,7 @@ ruleset i : l1_t do
   end;
 end;
 
+-- A fill takes the sent entry of its address that no fill in the write stage holds.
 rule "fill accepted"
   ports_ready() & fill_in.valid & !fill_stage.valid
 ==>
@@ -250,67 +277,97 @@ begin
   tidy();
 end;
 
-rule "fill written"
-  fill_stage.valid
-==>
-begin
-  assert table[fill_entry].state = FILLING & table[fill_entry].addr = fill_stage.addr
-    "fill write without its entry";
-  assert !resident(fill_stage.addr) "bundle written into both ways";
-  assert fill_stage.version = memory "stale bundle written";
-  lines[victim].valid := true;
-  lines[victim].addr := fill_stage.addr;
-  lines[victim].version := fill_stage.version;
-  victim := (victim + 1) % WAYS;
-  table[fill_entry].state := FREE;
-  if stream = MISS & pc = fill_stage.addr then
-    stream := RUN;
+-- The write may hand the bundle to delivery when the stream waits for it. Without room
+-- for the hand-over the stream restarts on the written bundle. After a hand-over the
+-- BTB may predict a taken branch to any address, which ends the wait.
+ruleset handover : boolean do
+ruleset jump : choice_t do
+  rule "fill written"
+    fill_stage.valid
+    & (jump = ADDRESSES | (handover & stream = WAIT & pc = fill_stage.addr))
+  ==>
+  begin
+    assert table[fill_entry].state = FILLING & table[fill_entry].addr = fill_stage.addr
+      "fill write without its entry";
+    assert fill_stage.version = memory "stale bundle written";
+    for w : way_t do
+      if lines[w].valid & lines[w].addr = fill_stage.addr then
+        assert lines[w].version = fill_stage.version "two copies of a bundle differ";
+      end;
+    end;
+    lines[victim].valid := true;
+    lines[victim].addr := fill_stage.addr;
+    lines[victim].version := fill_stage.version;
+    victim := (victim + 1) % WAYS;
+    if stream = WAIT & pc = fill_stage.addr then
+      if handover then
+        deliver(pc);
+        if jump != ADDRESSES then
+          stop_wait();
+          pc := jump;
+          fe_expect := jump;
+        elsif gap then
+          -- the next bundle may have been written already: read on from the banks
+          stop_wait();
+          pc := address_plus(pc, 1);
+        else
+          -- a run ahead that has not passed pc yet starts at the next bundle
+          pc := address_plus(pc, 1);
+          if ahead > 0 then
+            ahead := ahead - 1;
+          end;
+        end;
+      else
+        stop_wait();
+      end;
+    elsif stream = WAIT then
+      -- an older request passed over by the run ahead may be the next one, so every
+      -- fill written in the wait counts, not only those of the current stream
+      gap := true;
+    end;
+    table[fill_entry].state := FREE;
+    fill_stage.valid := false;
+    tidy();
   end;
-  fill_stage.valid := false;
-  tidy();
-end;
+end; end;
 
 -- DELIVERY AND MISSES
 rule "packet delivered"
   !sweeping & stream = RUN & resident(pc)
 ==>
 begin
-  assert fe_active "packet without a redirect";
-  assert fe_expect = pc "packet off the program path";
   for w : way_t do
     if lines[w].valid & lines[w].addr = pc then
       assert lines[w].version = memory "stale packet delivered";
     end;
   end;
-  pc := next_address(pc);
-  fe_expect := pc;
+  deliver(pc);
+  pc := address_plus(pc, 1);
 end;
 
 rule "lookup misses"
   !sweeping & stream = RUN & !resident(pc)
 ==>
 begin
-  stream := MISS;
+  stream := WAIT;
+  ahead := 0;
+  gap := false;
   tidy();
 end;
 
-rule "miss requested"
-  !sweeping & stream = MISS & !resident(pc) & !has_entry(pc) & has_free_entry()
+-- One request per step at pc + ahead, with no lookup. An unmarked entry of that address
+-- is passed over, a marked one waits for its old fill.
+rule "request ahead"
+  !sweeping & stream = WAIT & ahead < AHEAD
+  & (has_live_entry(address_plus(pc, ahead))
+     | (!has_entry(address_plus(pc, ahead)) & has_free_entry()))
 ==>
 begin
-  allocate(pc);
-  tidy();
-end;
-
-ruleset k : 1..LOOKAHEAD do
-  rule "successor requested"
-    !sweeping & stream = MISS & has_entry(pc) & has_free_entry()
-    & !resident((pc + k) % ADDRESSES) & !has_entry((pc + k) % ADDRESSES)
-  ==>
-  begin
-    allocate((pc + k) % ADDRESSES);
-    tidy();
+  if !has_entry(address_plus(pc, ahead)) then
+    allocate(address_plus(pc, ahead));
   end;
+  ahead := ahead + 1;
+  tidy();
 end;
 
 -- FRONT END
@@ -445,8 +502,9 @@ begin
 end;
 
 -- PROPERTIES
-invariant "one way per bundle"
-  !(lines[0].valid & lines[1].valid & lines[0].addr = lines[1].addr);
+invariant "two copies of a bundle agree"
+  !(lines[0].valid & lines[1].valid & lines[0].addr = lines[1].addr
+    & lines[0].version != lines[1].version);
 
 invariant "one entry per address"
   forall e : entry_t do forall f : entry_t do
@@ -459,5 +517,15 @@ invariant "no stale line after the sweep"
 invariant "no stale BTB entry after the sweep"
   sweeping | (btb.valid -> btb.version = memory);
 
-liveness "a miss is served"
-  stream != MISS;
+-- Without this a hand-over could leave the stream waiting for a bundle that was written
+-- out of order and will never be filled again.
+invariant "the awaited bundle is requested or next to be"
+  stream = WAIT -> (ahead = 0 | has_live_entry(pc) | gap);
+
+liveness "a waiting stream is served"
+  stream != WAIT;
+
+-- REACHED CASES
+cover "a bundle in both ways" lines[0].valid & lines[1].valid & lines[0].addr = lines[1].addr;
+cover "a run ahead at its limit" stream = WAIT & ahead = AHEAD;
+cover "a fill written out of order" stream = WAIT & gap;
