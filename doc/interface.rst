@@ -262,13 +262,13 @@ The block keeps up to 16 outstanding bundle requests, and no address is outstand
 Each request is sent once on ``miss_*``. When the stream misses on bundle ``A``, the block
 requests ``A``, ``A + 32``, ``A + 64`` and onwards, one per cycle, ahead of delivery and
 without checking whether those bundles are resident. The front end sees each of them as a
-packet when its fill arrives. The requests ahead stop at a redirect, an invalidation, a
-core reset, a predicted taken branch on a packet delivered from a fill, a fill of the
-awaited bundle that cannot be delivered at once because the output queue is full, and any
-other fill written while the block waits for a bundle (the next bundle is then read from
-the banks). They pause while 16 requests are
-outstanding, while the run is 16 bundles ahead of the awaited bundle, and while
-``miss_ready`` is low. A request may therefore name a bundle that is already resident, or
+packet when its fill arrives. The requests ahead end at a redirect, an invalidation, a core
+reset and a predicted taken branch on a packet delivered from a fill. They pause while 16
+requests are outstanding, while the run is 16 bundles ahead of the awaited bundle, while
+``miss_ready`` is low, and while the block reads resident bundles of the run from its
+banks, which it does after a fill of the awaited bundle that cannot be delivered at once
+because the output queue is full and after any other fill written during the run. They go
+on at the next miss within the run. A request may therefore name a bundle that is already resident, or
 one that the program never reaches.
 
 The L1 may answer in any order and with any latency. A fill whose address matches an

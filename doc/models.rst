@@ -26,13 +26,17 @@ Outstanding requests
   that entry's state. It is sent once on ``miss_*``, matched by the first fill of its
   address, and freed when that fill leaves the write stage. An entry freed when its fill is
   accepted lets a lookup in the fill pipeline's shadow request the bundle again.
-- The run ahead starts at the missed address at every stream miss, so each wait walks its
-  own run again. It passes over an address with an unmarked entry, whatever stream made
-  it, and waits at one with a marked entry. When a hand-over reaches an address that the
-  run has not passed yet, the run moves on with it and never points behind the stream.
-- Every fill written while the stream waits, for any other address, ends the wait at the
-  next hand-over, which then restarts one bundle further on. Counting only fills of the
-  current stream leaves the stream waiting forever (finding 8).
+- A stream miss opens a new run at the missed address, unless it lies inside the open run
+  on a bundle with an unmarked entry. The run is then kept, so bundles that it has
+  already brought in are not requested again. The run passes over an address with an
+  unmarked entry, whatever stream made it, and waits at one with a marked entry. When a
+  hand-over reaches an address that the run has not passed yet, the run moves on with it
+  and never points behind the stream. A redirect, an invalidation, a core reset and a
+  BTB hit close the run.
+- Every fill written while the run is open, for any address but the awaited one, ends
+  the wait at each later hand-over, which then restarts one bundle further on. Counting
+  only fills of the current stream, or only those written during a wait, leaves the
+  stream waiting forever (finding 8).
 - A bundle may be held in both ways. Both copies hold the same content, because content
   changes only at an invalidation or a core reset, and a read of both ways takes way 0.
 - An invalidation command withdraws every entry not yet sent and marks every sent one. A
@@ -97,8 +101,8 @@ Message model
 
 The block side holds the outstanding table, one set of two ways with its round-robin
 bit, one BTB entry, the queued update, a fill pipeline of one stage, the stream state
-(idle, running at an address, or waiting for a fill), the distance of the run ahead, the
-flag of a fill written during the wait, and the sweep, which clears way 0, way 1 and the
+(idle, running at an address, or waiting for a fill), whether a run is open with its
+distance ahead of the stream, the flag of a fill written during the run, and the sweep, which clears way 0, way 1 and the
 BTB in three steps. A fill of the awaited bundle is handed over or not, at the model's
 choice, and after a hand-over the BTB may send the stream to any address. The environment holds the L1 (it accepts up to two
 requests and answers each once, in any order), the front end (redirects and updates to
@@ -118,8 +122,8 @@ The model checks:
 
 - no address requested twice while the L1 holds a request for it,
 - no two entries for one address, and two copies of a bundle always agree,
-- a waiting stream waits for a bundle with an unmarked entry, or for the next request of
-  its run, or has seen a fill written during the wait,
+- a waiting stream has an open run and waits for a bundle with an unmarked entry, or for
+  the next request of its run, or has seen a fill written during the run,
 - no stale line or BTB entry once a sweep has ended, and no stale fill or copy written,
 - every packet is the next one on the program path, with current content,
 - a waiting stream can always be served again (liveness), and no state is stuck.
@@ -170,8 +174,8 @@ Results
      - Time
    * - message
      - 3 addresses, 1 set of 2 ways, 2 entries, run ahead of 2, L1 of 2
-     - 16,705,024
-     - 206 s
+     - 18,750,592
+     - 223 s
    * - delivery
      - 4 addresses, 2 sets of 2 ways, 1 BTB entry, queue of 3
      - 2,088,797

@@ -281,20 +281,25 @@ room in the queue (section Delivery pipeline), no packet or allocation in the re
 no BTB write, no restart pending and no redirect in the cycle before. When one of these is
 missing, the fill is only written, and a restart resumes delivery there as after a miss.
 
-The stream stops waiting, and the run ahead ends, when:
+The stream stops waiting when:
 
 - a redirect, an invalidation command or a core reset arrives,
 - the BTB predicts a taken branch for a packet handed over. The target's packet follows
   from the BTB as on a hit, delivery goes on from the banks, and the fall-through fill in
   the write stage is written without a hand-over,
 - a fill that the stream waits for is written without a hand-over,
-- a fill for any other address has been written while the stream waited. That bundle may
-  be one that the stream will wait for later, an answer out of order or a request of an
-  older stream that the run ahead passed over, and no second fill of it will come. At the
-  next hand-over the stream therefore does not wait again but restarts one bundle further
-  on, from the banks, in the cycle after the BTB result.
+- a hand-over is made after any other fill has been written while the run was open. That
+  bundle may be one that the stream will wait for later, an answer out of order or a
+  request of an older stream that the run passed over, and no second fill of it will
+  come. The stream therefore does not wait again but restarts one bundle further on, from
+  the banks, in the cycle after the BTB result.
 
-Requests already made stay outstanding when the run ends, and their fills are written.
+The first two close the run. In the other cases the run stays open, but no request is
+made while the stream reads from the banks. A stream miss on a bundle that has an unmarked
+request and lies 1 to 16 bundles behind the run's next address takes the run up again
+where it stopped, so the bundles that it has brought in are not requested again. Any
+other stream miss opens a new run at the missed bundle. Requests already made stay
+outstanding when a run closes, and their fills are written.
 
 A request ahead may name a bundle that is already resident, because no lookup is made. Its
 fill is written into the victim way like any other, so a bundle can be held in both ways

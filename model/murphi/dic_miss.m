@@ -51,8 +51,9 @@ var
   fill_entry : entry_t;
   stream     : stream_t;
   pc         : address_t;         -- next packet, or the bundle the stream waits for
-  ahead      : ahead_t;           -- next request ahead is pc + ahead
-  gap        : boolean;           -- a fill for another address was written in the wait
+  run        : boolean;           -- a run ahead is open for the stream
+  ahead      : ahead_t;           -- next request of the run is pc + ahead
+  gap        : boolean;           -- another bundle was written while the run was open
   sweeping   : boolean;
   sweep_pos  : sweep_t;
 
@@ -121,7 +122,25 @@ end;
 procedure stop_wait();
 begin
   stream := RUN;
-  gap := false;
+end;
+
+procedure end_run();
+begin
+  stream := RUN;
+  run := false;
+end;
+
+-- The stream moves one bundle on, and a run ahead that has not passed pc yet moves
+-- with it. In the RTL a run left behind fails the distance test at the next miss.
+procedure step_run();
+begin
+  if run then
+    if ahead > 0 then
+      ahead := ahead - 1;
+    elsif stream = RUN then
+      run := false;
+    end;
+  end;
 end;
 
 -- Idle fields are undefined so that equal states compare equal.
@@ -157,7 +176,7 @@ begin
   if stream = IDLE then
     undefine pc;
   end;
-  if stream != WAIT then
+  if !run then
     undefine ahead;
     undefine gap;
   end;
@@ -195,6 +214,7 @@ begin
   update := UPDATE_EMPTY;
   fill_stage.valid := false;
   stream := IDLE;
+  run := false;
 end;
 
 -- START
@@ -303,26 +323,23 @@ ruleset jump : choice_t do
       if handover then
         deliver(pc);
         if jump != ADDRESSES then
-          stop_wait();
+          end_run();
           pc := jump;
           fe_expect := jump;
-        elsif gap then
-          -- the next bundle may have been written already: read on from the banks
-          stop_wait();
-          pc := address_plus(pc, 1);
         else
-          -- a run ahead that has not passed pc yet starts at the next bundle
           pc := address_plus(pc, 1);
-          if ahead > 0 then
-            ahead := ahead - 1;
+          step_run();
+          if gap then
+            -- the next bundle may have been written already: read on from the banks
+            stop_wait();
           end;
         end;
       else
         stop_wait();
       end;
-    elsif stream = WAIT then
-      -- an older request passed over by the run ahead may be the next one, so every
-      -- fill written in the wait counts, not only those of the current stream
+    elsif run then
+      -- an older request passed over by the run may be one the stream reaches later,
+      -- so every other fill written while the run is open counts
       gap := true;
     end;
     table[fill_entry].state := FREE;
@@ -343,15 +360,21 @@ begin
   end;
   deliver(pc);
   pc := address_plus(pc, 1);
+  step_run();
+  tidy();
 end;
 
+-- A miss inside the open run on a bundle that is still requested keeps the run.
 rule "lookup misses"
   !sweeping & stream = RUN & !resident(pc)
 ==>
 begin
   stream := WAIT;
-  ahead := 0;
-  gap := false;
+  if !(run & ahead > 0 & has_live_entry(pc)) then
+    run := true;
+    ahead := 0;
+    gap := false;
+  end;
   tidy();
 end;
 
@@ -396,6 +419,7 @@ rule "redirect accepted"
 ==>
 begin
   stream := RUN;
+  run := false;
   pc := redirect.addr;
   fe_active := true;
   fe_expect := redirect.addr;
@@ -460,6 +484,7 @@ begin
   fill_stage.valid := false;
   update := UPDATE_EMPTY;
   stream := IDLE;
+  run := false;
   fe_active := false;
   sweeping := true;
   sweep_pos := 0;
@@ -520,7 +545,7 @@ invariant "no stale BTB entry after the sweep"
 -- Without this a hand-over could leave the stream waiting for a bundle that was written
 -- out of order and will never be filled again.
 invariant "the awaited bundle is requested or next to be"
-  stream = WAIT -> (ahead = 0 | has_live_entry(pc) | gap);
+  stream = WAIT -> (run & (ahead = 0 | has_live_entry(pc) | gap));
 
 liveness "a waiting stream is served"
   stream != WAIT;
@@ -529,3 +554,4 @@ liveness "a waiting stream is served"
 cover "a bundle in both ways" lines[0].valid & lines[1].valid & lines[0].addr = lines[1].addr;
 cover "a run ahead at its limit" stream = WAIT & ahead = AHEAD;
 cover "a fill written out of order" stream = WAIT & gap;
+cover "a run kept open while the stream reads on" stream = RUN & run & ahead > 0;
