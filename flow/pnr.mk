@@ -13,7 +13,7 @@ route: $(PNR)/6_2_route.odb
 eco: $(PNR)/6_3_eco.odb
 final: $(PNR)/6_final.gds $(PNR)/dic_routed.png
 picture: $(PNR)/dic_layout.png
-views: $(VIEWS)/dic.lef $(VIEWS)/pin_order.txt $(VIEWS)/kit_setup.py
+views: $(VIEWS)/dic.sha256
 
 $(PNR)/2_floorplan.odb: $(call content,floorplan,flow/dic/setup.tcl flow/dic/floorplan.tcl flow/dic/pin_order.txt) \
                         $(BUILD)/synth/dic.v $(BUILD)/kit/kit.tcl
@@ -175,32 +175,63 @@ test-check-clocks: $(PNR)/3_pdn.odb
 	[[ "$$output" == *"FAIL check_clocks: clk drives "*" without a clock tree"* ]]
 
 # HAND-OFF VIEWS
-# One session for each corner's timing model and SPEF, with the SS session also writing the
-# abstract and the netlist, then one for each mode's constraints.
-$(VIEWS)/dic.lef: $(call content,views,flow/dic/views.tcl constraints/func.sdc constraints/shift.sdc) $(PNR)/6_final.odb \
-                  $(PNR)/6_final.gds
+# One session for each corner's timing model, with the SS session also writing the abstract, the
+# netlist and the SRAM list, then one for each mode's constraints. The set is then checked, and
+# the checksum list is written last, so that it only ever stands for a checked set. VIEWS_FINAL
+# names the final database, whose GDS and SPEF sit beside it and the scan chain list in its folder.
+VIEWS_FINAL ?= $(PNR)/6_final
+VIEWS_SET   := dic.gds dic_srams.txt dic.lef dic.v scan_chains.txt dic_SS.lib dic_TT.lib dic_FF.lib \
+               dic_SS.spef dic_TT.spef dic_FF.spef dic_func.sdc dic_shift.sdc clock_latency_SS.txt \
+               clock_latency_TT.txt clock_latency_FF.txt pin_order.txt kit_setup.py
+VIEWS_TCL   := VIEWS_DIR=$(VIEWS) VIEWS_FINAL=$(VIEWS_FINAL) $(OPENROAD) flow/dic/views.tcl
+
+$(VIEWS)/dic.sha256: $(call content,views,flow/dic/views.tcl flow/dic/clock_arrivals.tcl flow/dic/stream.py \
+                       flow/dic/pin_order.txt flow/kit_setup.py constraints/func.sdc constraints/shift.sdc) \
+                     $(VIEWS_FINAL).odb $(VIEWS_FINAL).gds
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
+	for file in $(VIEWS_FINAL).odb $(VIEWS_FINAL).gds $(VIEWS_FINAL).spef $(dir $(VIEWS_FINAL))scan_chains.txt; do \
+	  test -s $$file || { echo "views: missing $$file"; exit 1; }; \
+	done
+	cp $(VIEWS_FINAL).gds $(VIEWS)/dic.gds
+	for corner in SS TT FF; do cp $(VIEWS_FINAL).spef $(VIEWS)/dic_$$corner.spef; done
+	cp $(dir $(VIEWS_FINAL))scan_chains.txt flow/dic/pin_order.txt flow/kit_setup.py $(VIEWS)/
 	sed '/^set_driving_cell/d' constraints/func.sdc > $(VIEWS)/func_undriven.sdc
 	! grep -q set_driving_cell $(VIEWS)/func_undriven.sdc
 	for corner in SS TT FF; do \
-	  VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner VIEW_MODE=model $(OPENROAD) flow/dic/views.tcl > $(VIEWS)/$${corner}_model.log 2>&1; \
-	  test -s $(VIEWS)/dic_$$corner.lib && test -s $(VIEWS)/dic_$$corner.spef; \
+	  VIEW_STEP=model VIEW_CORNER=$$corner $(VIEWS_TCL) > $(VIEWS)/model_$$corner.log 2>&1 \
+	    || { grep -E 'Error' $(VIEWS)/model_$$corner.log; exit 1; }; \
 	done
 	for mode in func shift; do \
-	  VIEWS_DIR=$(VIEWS) VIEW_CORNER=SS VIEW_MODE=$$mode $(OPENROAD) flow/dic/views.tcl > $(VIEWS)/$${mode}_sdc.log 2>&1; \
-	  test -s $(VIEWS)/dic_$$mode.sdc; \
+	  VIEW_STEP=constraints VIEW_MODE=$$mode $(VIEWS_TCL) > $(VIEWS)/constraints_$$mode.log 2>&1 \
+	    || { grep -E 'Error' $(VIEWS)/constraints_$$mode.log; exit 1; }; \
 	done
-	cp $(PNR)/6_final.gds $(VIEWS)/dic.gds
-	test -s $(VIEWS)/dic.v && test -s $@
-	ls $(VIEWS)
+	$(MAKE) --no-print-directory check-views VIEWS=$(VIEWS) VIEWS_FINAL=$(VIEWS_FINAL)
+	cd $(VIEWS) && sha256sum $(VIEWS_SET) > dic.sha256
 
-# The pin order and the technology set-up travel with the views.
-$(VIEWS)/pin_order.txt: flow/dic/pin_order.txt $(VIEWS)/dic.lef
-	cp $< $@
-
-$(VIEWS)/kit_setup.py: flow/kit_setup.py $(VIEWS)/dic.lef
-	cp $< $@
+# VIEWS CHECK
+# Every file of the set must be there. The GDS must hold the SRAMs as placed, the abstract every
+# pin, supply strap and occupied layer of the database, the pins on each edge in the order of the
+# pin order, and the fast model a clock to output below the slow one. The netlist, the SPEF and
+# each mode's SDC are read in a session of their own without any warning, and the netlist must
+# hold every flip-flop of the scan chains. The technology set-up is the script that made the kit,
+# and the kit holds no SLVT cell.
+check-views:
+	for file in $(VIEWS_SET); do test -s $(VIEWS)/$$file || { echo "views: missing $$file"; exit 1; }; done
+	$(PYTHON_EXE) flow/dic/stream.py check $(VIEWS)/dic.gds $(VIEWS)/dic_srams.txt
+	VIEW_STEP=check $(VIEWS_TCL) > $(VIEWS)/check.log 2>&1 || { grep -E '^FAIL|Error' $(VIEWS)/check.log; exit 1; }
+	grep '^views:' $(VIEWS)/check.log
+	for corner in SS TT FF; do grep -q '^\*DESIGN "dic"' $(VIEWS)/dic_$$corner.spef; done
+	for mode in func shift; do \
+	  log=$(VIEWS)/read_$$mode.log; \
+	  VIEW_STEP=read VIEW_MODE=$$mode $(VIEWS_TCL) > $$log 2>&1 || { grep -E '^FAIL|Error' $$log; exit 1; }; \
+	  ! sed -n '/^views: reading dic.v/,/^views: read dic_/p' $$log | grep -E 'WARNING|ERROR|Error'; \
+	  grep -E '^views:|^worst' $$log; \
+	done
+	cmp flow/kit_setup.py $(VIEWS)/kit_setup.py
+	$(PYTHON_EXE) -c 'import ast, sys; ast.parse(open(sys.argv[1]).read())' $(VIEWS)/kit_setup.py
+	! grep -lE '^\s*cell\s*\(\s*"?\w+_SL"?\s*\)' $(BUILD)/kit/lib/*.lib
+	echo "views: $(VIEWS) passes"
 
 # FLOORPLAN AND SCAN CHECK
 # Rows of signoff/pending that name an item let it fail while the work is open.
@@ -222,4 +253,4 @@ test-check-floorplan: $(BUILD)/kit/kit.tcl
 	echo "$$output" | grep -x 'PASS check_floorplan.macros: 21 macros .*'
 
 .PHONY: floorplan pdn place cts route eco final views place-reports stage-reports picture check-floorplan \
-        test-check-floorplan check-clocks test-check-clocks
+        test-check-floorplan check-clocks test-check-clocks check-views

@@ -1,9 +1,10 @@
-set_thread_count 8
+set startup_globals [info globals]
+set_thread_count 4
 source build/kit/kit.tcl
-set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+set final $::env(VIEWS_FINAL)
 set views_dir $::env(VIEWS_DIR)
-set corner $::env(VIEW_CORNER)
-set mode $::env(VIEW_MODE)
+set step $::env(VIEW_STEP)
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "SS"}]
 
 # ONE CORNER
 # Each session loads one corner only. With several corners loaded, every timing model would get
@@ -11,32 +12,409 @@ set mode $::env(VIEW_MODE)
 foreach lib [concat $::kit(libs,$corner) $::kit(macro_libs)] {
   read_liberty $lib
 }
-read_db $pnr_dir/6_final.odb
 
-set ::clock_tree_built 1
-if {$mode eq "model"} {
-  # PARASITICS
-  # ASAP7 has one set of extraction rules, so the corners differ in their cells only.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $views_dir/dic_$corner.spef
+# BARE READ OF THE HAND-OFF
+# The netlist, the SPEF and one mode's SDC, read on the kit's views with no script of the flow. Every global that
+# this script has set is removed before the SDC is read, so that the SDC cannot lean on one.
+if {$step eq "read"} {
+  read_lef $::kit(tech_lef)
+  foreach lef [concat $::kit(cell_lefs) $::kit(macro_lefs)] {
+    read_lef $lef
+  }
+  puts "views: reading dic.v"
+  read_verilog $views_dir/dic.v
+  link_design dic
   read_spef $views_dir/dic_$corner.spef
+  apply {{keep} {
+    foreach name [info globals] {
+      if {$name ni $keep} {
+        uplevel #0 [list unset $name]
+      }
+    }
+  }} $startup_globals
+  puts "views: reading dic_$::env(VIEW_MODE).sdc"
+  read_sdc $::env(VIEWS_DIR)/dic_$::env(VIEW_MODE).sdc
+  puts "views: read dic_$::env(VIEW_MODE).sdc"
 
-  # TIMING MODEL
-  # The functional constraints without the port driver, which would otherwise be counted into
-  # every arc of the model.
+  set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+  puts "views: clocks $clocks"
+  if {$clocks ne {clk hclk}} {
+    puts "FAIL views: dic_$::env(VIEW_MODE).sdc defines clocks {$clocks}, not {clk hclk}"
+    exit 1
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+
+  # SCAN CHAINS
+  # Every flip-flop of the chain list is a scan flip-flop of the netlist, and no other is.
+  set file [open $::env(VIEWS_DIR)/scan_chains.txt]
+  set chained {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\d+) \d+ (\S+)$} $line -> chain name]} {
+      dict incr chained $chain
+      set cell [get_cells -quiet $name]
+      if {$cell eq "" || ![string match SDF* [get_property $cell ref_name]]} {
+        puts "FAIL views: chain $chain holds $name, which is no scan flip-flop of dic.v"
+        exit 1
+      }
+    }
+  }
+  close $file
+  set scan_flops [llength [get_cells -filter "ref_name =~ SDF*"]]
+  set lengths [join [lmap {chain length} $chained {expr {"$chain:$length"}}]]
+  puts "views: $scan_flops scan flip-flops in dic.v, chains $lengths"
+  if {$scan_flops != [tcl::mathop::+ {*}[dict values $chained]]} {
+    puts "FAIL views: dic.v has $scan_flops scan flip-flops, the chains [tcl::mathop::+ {*}[dict values $chained]]"
+    exit 1
+  }
+  exit 0
+}
+
+read_db $final.odb
+set block [ord::get_db_block]
+set failures 0
+
+proc fail {message} {
+  puts "FAIL views: $message"
+  incr ::failures
+}
+
+# TIMING MODEL
+# The functional constraints without the port driver, which would otherwise be counted into
+# every arc of the model. ASAP7 has one set of extraction rules, so the final SPEF serves every
+# corner and the corners differ in their cells only.
+if {$step eq "model"} {
+  set ::clock_tree_built 1
+  read_spef $final.spef
   read_sdc $views_dir/func_undriven.sdc
   write_timing_model -library_name dic_$corner -cell_name dic $views_dir/dic_$corner.lib
-} else {
-  # CONSTRAINTS OF THE MODE
-  # Written from a session on this layout, so that the port delays carry its reference pins.
-  read_spef $views_dir/dic_$corner.spef
-  read_sdc constraints/$mode.sdc
-  write_sdc $views_dir/dic_$mode.sdc
+
+  # CLOCK LATENCY
+  # Rising edge at the register clock pins, midway between early and late, in ps, first with an
+  # ideal edge at the clock ports as in the timing model, then with the port driver of sign-off.
+  source flow/dic/clock_arrivals.tcl
+  report_wns > /dev/null
+  lassign [register_clock_pins] flop_pins macro_pins
+  set groups [list registers [dict values $flop_pins] \
+                   "port registers" [lmap name [port_register_names $flop_pins] {dict get $flop_pins $name}] \
+                   "SRAM clock pins" $macro_pins]
+  set file [open $views_dir/clock_latency_$corner.txt w]
+  puts $file [format "%-5s %-6s %-8s %-16s %6s %8s %8s %8s" clock corner port group count min mean max]
+  foreach drive {ideal BUFx2_R} {
+    if {$drive ne "ideal"} {
+      set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk hclk}]
+      report_wns > /dev/null
+    }
+    foreach clock {clk hclk} {
+      foreach {group pins} $groups {
+        set times {}
+        foreach pin $pins {
+          dict for {pin_clock corners} [clock_rise_arrivals $pin] {
+            if {$pin_clock eq $clock} {
+              lappend times {*}[dict values $corners]
+            }
+          }
+        }
+        if {$times eq {}} {
+          continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts $file [format "%-5s %-6s %-8s %-16s %6d %8.1f %8.1f %8.1f" $clock $corner $drive $group [llength $times] \
+          [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+      }
+    }
+  }
+  close $file
+
+  # ABSTRACT, NETLIST AND SRAM PLACEMENT
+  if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/dic.lef
+    write_verilog -remove_cells [concat $::kit(tap) $::kit(fill) [string map {75t_L 75t_R} $::kit(fill)]] \
+      $views_dir/dic.v
+
+    # The origin is where the macro's own (0, 0) lands, which is what a GDS instance carries.
+    set file [open $views_dir/dic_srams.txt w]
+    puts $file "# instance, master, orientation, origin x and y, outline x0 y0 x1 y1, in um"
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+      if {[[$inst getMaster] isBlock]} {
+        set outline [$inst getBBox]
+        set numbers [lmap value [list {*}[$inst getOrigin] [$outline xMin] [$outline yMin] [$outline xMax] \
+                                  [$outline yMax]] {expr {double($value) / $dbu}}]
+        puts $file [format "%s %s %s %.3f %.3f %.3f %.3f %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+          [$inst getOrient] {*}$numbers]
+      }
+    }
+    close $file
+  }
+  exit 0
 }
 
-# ABSTRACT AND NETLIST
-if {$corner eq "SS" && $mode eq "model"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/dic.lef
-  write_verilog -remove_cells [concat $::kit(tap) $::kit(fill) [string map {75t_L 75t_R} $::kit(fill)]] $views_dir/dic.v
+# CONSTRAINTS OF THE MODE
+# Written from a session on this layout, so that the port delays carry its reference pins.
+if {$step eq "constraints"} {
+  set ::clock_tree_built 1
+  read_spef $final.spef
+  read_sdc constraints/$::env(VIEW_MODE).sdc
+  write_sdc $views_dir/dic_$::env(VIEW_MODE).sdc
+  exit 0
 }
+
+# CHECK OF THE ABSTRACT AND THE MODELS
+if {$step ne "check"} {
+  fail "unknown step $step"
+  exit 1
+}
+read_lef -library $views_dir/dic.lef
+set master [[ord::get_db] findMaster dic]
+if {$master eq "NULL"} {
+  fail "dic.lef holds no macro dic"
+  exit 1
+}
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
+  fail "dic.lef is [expr {[$master getWidth] / double($dbu)}] x [expr {[$master getHeight] / double($dbu)}] um, the die\
+    [expr {[$die dx] / double($dbu)}] x [expr {[$die dy] / double($dbu)}] um"
+}
+
+# OBSTRUCTIONS
+# Every routing layer that carries a shape in the database, in a wire, a supply strap or via, or
+# a placed master, must be obstructed in the abstract.
+set occupied {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        foreach via_box [$via getBoxes] {
+          dict set occupied [[$via_box getTechLayer] getName] 1
+        }
+      } else {
+        dict set occupied [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+      dict set occupied [[$decoder getLayer] getName] 1
+    }
+    rename $decoder ""
+  }
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+}
+dict for {name placed} $masters {
+  foreach box [$placed getObstructions] {
+    dict set occupied [[$box getTechLayer] getName] 1
+  }
+  foreach mterm [$placed getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        dict set occupied [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+}
+set obstructed {}
+foreach box [$master getObstructions] {
+  dict incr obstructed [[$box getTechLayer] getName]
+}
+set routing_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend routing_layers [$layer getName]
+  }
+}
+set line "views: obstructions"
+foreach layer $routing_layers {
+  set count [expr {[dict exists $obstructed $layer] ? [dict get $obstructed $layer] : 0}]
+  append line " $layer:$count"
+  if {[dict exists $occupied $layer] && $count == 0} {
+    fail "dic.lef has no obstruction on $layer, which the database occupies"
+  }
+}
+puts $line
+
+# PINS
+# Every block pin of the database must come back with its layer and rectangle, and the supply
+# pins with every strap.
+proc pin_shapes {pins method} {
+  set shapes {}
+  foreach pin $pins {
+    foreach box [$pin $method] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+set signal_pins 0
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set mterm [$master findMTerm $name]
+  if {$mterm eq "NULL"} {
+    fail "dic.lef has no pin $name"
+    continue
+  }
+  set expected [pin_shapes [$bterm getBPins] getBoxes]
+  set written [pin_shapes [$mterm getMPins] getGeometry]
+  if {$expected ne $written} {
+    fail "pin $name is [llength $written] shapes [lsort -unique [lmap s $written {lindex $s 0}]] in dic.lef,\
+      [llength $expected] shapes [lsort -unique [lmap s $expected {lindex $s 0}]] in the database"
+  }
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    if {[$mterm getSigType] ne [$bterm getSigType]} {
+      fail "pin $name is [$mterm getSigType] in dic.lef"
+    }
+    foreach shape $written {
+      dict incr supply_layers "$name:[lindex $shape 0]"
+    }
+  } else {
+    incr signal_pins
+  }
+}
+if {[llength [$master getMTerms]] != [llength [$block getBTerms]]} {
+  fail "dic.lef has [llength [$master getMTerms]] pins, the database [llength [$block getBTerms]]"
+}
+puts "views: $signal_pins signal pins, supply pin shapes [dict get $supply_layers]"
+
+# PIN ORDER
+# The abstract's pins on each edge, west to east, against the pin order that travels with it.
+set order {south {} north {}}
+set file [open $views_dir/pin_order.txt]
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  set ports [lassign $line edge column]
+  foreach port $ports {
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $port -> base from to]} {
+      set step_by [expr {$to >= $from ? 1 : -1}]
+      for {set bit $from} {$bit != $to + $step_by} {incr bit $step_by} {
+        dict lappend order $edge "$base\[$bit\]"
+      }
+    } else {
+      dict lappend order $edge $port
+    }
+  }
+}
+close $file
+set placed_order {south {} north {}}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [[lindex [$mterm getMPins] 0] getBBox]
+  set edge [expr {[$box yMin] == 0 ? "south" : [$box yMax] == [$master getHeight] ? "north" : "side"}]
+  dict lappend placed_order $edge [list [expr {[$box xMin] + [$box xMax]}] [$mterm getName]]
+}
+foreach edge {south north} {
+  set written [lmap item [lsort -integer -index 0 [dict get $placed_order $edge]] {lindex $item 1}]
+  set expected [dict get $order $edge]
+  if {$written ne $expected} {
+    set index 0
+    while {[lindex $written $index] eq [lindex $expected $index]} {
+      incr index
+    }
+    fail "$edge edge differs from pin_order.txt at position $index: [lindex $written $index] in dic.lef,\
+      [lindex $expected $index] in the pin order"
+  } else {
+    puts "views: $edge edge matches pin_order.txt, [llength $written] pins"
+  }
+}
+if {[dict exists $placed_order side]} {
+  fail "pins off the south and north edges: [lmap item [dict get $placed_order side] {lindex $item 1}]"
+}
+
+# TIMING MODELS
+# The clock to output of every output at the smallest load, by corner. The fast model must be
+# below the slow one on every output, or it was written with the slow corner loaded.
+proc clock_to_output {lib} {
+  set arcs {}
+  set pin ""
+  set related ""
+  set type ""
+  set file [open $lib]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set related ""
+    } elseif {[regexp {^\s*related_pin : "(\w+)"} $line -> related]} {
+      set type ""
+    } elseif {[regexp {^\s*timing_type : (\w+)} $line -> type]} {
+    } elseif {[regexp {^\s*cell_rise} $line] && $type eq "rising_edge"} {
+      gets $file
+      gets $file line
+      if {[regexp {values\("([-0-9.]+)} $line -> value]} {
+        dict set arcs "$related $pin" $value
+      }
+    }
+  }
+  close $file
+  return $arcs
+}
+
+set models {}
+foreach model {SS TT FF} {
+  dict set models $model [clock_to_output $views_dir/dic_$model.lib]
+}
+foreach model {SS TT FF} {
+  set arcs [dict get $models $model]
+  if {[lsort [dict keys $arcs]] ne [lsort [dict keys [dict get $models SS]]] || [dict size $arcs] == 0} {
+    fail "dic_$model.lib has [dict size $arcs] clock-to-output arcs, not those of dic_SS.lib"
+    continue
+  }
+  set values [dict values $arcs]
+  puts [format "views: dic_%s.lib %d arcs, clock to output %.1f to %.1f ps at the smallest load" $model \
+    [dict size $arcs] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# An output without an arc must be driven by a tie cell, through buffers at most.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set timed_outputs [lmap arc [dict keys [dict get $models SS]] {lindex $arc 1}]
+set constants {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getName] in $timed_outputs} {
+    continue
+  }
+  set driver [net_driver [$bterm getNet]]
+  while {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    set input [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set driver [net_driver [$input getNet]]
+  }
+  if {$driver eq "NULL" || ![string match TIE* [[$driver getMaster] getName]]} {
+    fail "output [$bterm getName] has no clock-to-output arc and is not driven by a tie cell"
+  }
+  lappend constants [$bterm getName]
+}
+puts "views: [llength $constants] outputs without an arc, each driven by a tie cell: $constants"
+
+set slower 0
+dict for {arc fast} [dict get $models FF] {
+  if {![dict exists $models SS $arc] || $fast >= [dict get $models SS $arc]} {
+    incr slower
+  }
+}
+if {$slower} {
+  fail "$slower clock-to-output arcs of dic_FF.lib are not below dic_SS.lib"
+}
+
+if {$failures} {
+  puts "views: $failures failures"
+  exit 1
+}
+puts "views: abstract, pin order and timing models pass"
