@@ -85,7 +85,8 @@ Checks of the set
   SS Liberty, ``dic.v`` and ``dic_SS.spef``. The session defines no variable or procedure of
   the flow, and any warning fails the check. With the views alone, ``func`` gives +9.98 ps
   setup and +21.23 ps hold at SS, and ``shift`` gives +578.48 ps and +8.85 ps, as at
-  sign-off.
+  sign-off. These slacks are estimates, since paths through the SRAMs are timed on their
+  typical-only views with a 10 % derate.
 - Scan: the netlist holds 7,073 scan flip-flops, and every entry of ``scan_chains.txt`` is
   one of them.
 - Technology set-up: the copy equals the script that built the kit, and no Liberty file of

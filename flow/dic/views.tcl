@@ -14,8 +14,9 @@ foreach lib [concat $::kit(libs,$corner) $::kit(macro_libs)] {
 }
 
 # BARE READ OF THE HAND-OFF
-# The netlist, the SPEF and one mode's SDC, read on the kit's views with no script of the flow. Every global that
-# this script has set is removed before the SDC is read, so that the SDC cannot lean on one.
+# The netlist, the SPEF and one mode's SDC, read on the kit's views with no script of the flow.
+# Every global that this script has set is removed before the SDC is read, so that the SDC
+# cannot lean on one.
 if {$step eq "read"} {
   read_lef $::kit(tech_lef)
   foreach lef [concat $::kit(cell_lefs) $::kit(macro_lefs)] {
