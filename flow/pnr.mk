@@ -22,10 +22,12 @@ $(PNR)/2_floorplan.odb: $(call content,floorplan,flow/dic/setup.tcl flow/dic/flo
 	$(OPENROAD) flow/dic/floorplan.tcl 2>&1 | tee $(PNR)/2_floorplan.log | grep '^floorplan:'
 	test -f $@
 
+# A stack that pdngen removes (PDN-0195) or a rail left unconnected (PDN-0178) fails the stage.
 $(PNR)/3_pdn.odb: $(call content,pdn,flow/dic/setup.tcl flow/dic/pdn.tcl) $(PNR)/2_floorplan.odb
 	rm -f $@
 	$(OPENROAD) flow/dic/pdn.tcl > $(PNR)/3_pdn.log 2>&1
 	test $$(grep -c 'PSM-0040' $(PNR)/3_pdn.log) -eq 2
+	! grep -E 'PDN-0(178|179|195)' $(PNR)/3_pdn.log
 	test -f $@
 
 $(PNR)/4_place.odb: $(call content,place,flow/dic/setup.tcl flow/dic/place.tcl flow/scan_swap.tcl constraints/func.sdc \

@@ -317,6 +317,39 @@ def check_layers(block, setup_layers):
     return True, f"signals on M{min(setup_layers)} to M{max(setup_layers)}, no supply strap between the rails and M8"
 
 
+def check_grid(block):
+    problems = []
+    counts = []
+    for name in ("VDD", "VSS"):
+        net = block.findNet(name)
+        if net is None:
+            problems.append(f"no net {name}")
+            continue
+        straps = {"M8": 0, "M9": 0}
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if shape.isVia():
+                    continue
+                layer = shape.getTechLayer().getName()
+                if layer not in straps:
+                    continue
+                along = shape.getDX() if layer == "M8" else shape.getDY()
+                across = shape.getDY() if layer == "M8" else shape.getDX()
+                if um(block, along) > 2.0 and along > across:
+                    straps[layer] += 1
+        pins = sum(1 for bterm in net.getBTerms() for bpin in bterm.getBPins()
+                   for pin_box in bpin.getBoxes() if pin_box.getTechLayer().getName() == "M9")
+        for layer, count in straps.items():
+            if count == 0:
+                problems.append(f"{name} has no {layer} strap")
+        if pins == 0:
+            problems.append(f"{name} has no pin on M9")
+        counts.append(f"{name} {straps['M8']} on M8 and {straps['M9']} on M9 ({pins} pins)")
+    if problems:
+        return False, "; ".join(problems)
+    return True, "supply straps " + ", ".join(counts)
+
+
 def _wire_layers(wire):
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
@@ -402,6 +435,7 @@ def main():
         ("keepouts", lambda: check_keepouts(placed)),
         ("pins", lambda: check_pins(placed, order)),
         ("layers", lambda: check_layers(placed, setup_layers)),
+        ("grid", lambda: check_grid(placed)),
         ("scan", lambda: check_scan(placed)),
     ]
     passed = failed = 0
