@@ -249,5 +249,40 @@ each data macro and 1.5 mW for each other macro).
      - 6,002
      - 46,400
      - pass_4.rst
+   * - pdn_2
+     - ``a76f125``
+     - power grid attempts on the placed design of ``c1debee``, IR estimate at SS: M9 only
+       3.09 % VDD, 2.26 % VSS; M8 between the rails with the new M9 straps 1.32 % and 2.00 %
+     - 0.0
+     - 0.0
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - pdn_2.rst
+   * - cts_5
+     - ``a76f125``
+     - build of ``c1debee`` with the grid of ``cb8dc4c``: clock tree, setup and hold repair
+     - -48.6
+     - -0.90
+     - +1.7 (FF)
+     - -
+     - -
+     - -
+     - -
+     - pdn_2.rst
+   * - route_5
+     - ``a76f125``
+     - global route with repair on cts_5 (``6_1_grt``); no detailed route
+     - +6.1 (global route)
+     - -
+     - +15.0 (global route)
+     - 0
+     - -
+     - -
+     - -
+     - pdn_2.rst
+
 The lane count and the instance count against the planned size are recorded in
 ``lanes.rst``.
