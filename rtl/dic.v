@@ -193,6 +193,8 @@ module dic #(
    wire [31:5]  wr_addr;
    wire [2:0]   wr_count;
    wire [511:0] wr_slots;
+   wire         dec_done;
+   wire [31:5]  dec_addr;
 
    dic_fill #(
       .LANES (LANES)
@@ -205,6 +207,8 @@ module dic #(
       .fill_ready   (fill_ready),
       .fill_addr    (fill_addr),
       .fill_data    (fill_data),
+      .dec_done     (dec_done),
+      .dec_addr     (dec_addr),
       .wr_valid     (wr_valid),
       .wr_ready     (wr_ready),
       .wr_addr      (wr_addr),
@@ -225,9 +229,11 @@ module dic #(
    wire        alloc_read;
    wire        alloc_write;
    wire [31:5] alloc_write_target;
-   wire        wr_match;
    wire        wr_live;
    wire        wr_wanted;
+   wire        wr_follow;
+   wire        handover;
+   wire        btb_hit;
    wire        wr_victim;
    wire        wr_next_way;
    wire        fill_write;
@@ -260,24 +266,27 @@ module dic #(
       .miss_valid     (miss_valid),
       .miss_ready     (miss_ready),
       .miss_addr      (miss_addr),
+      .dec_done       (dec_done),
+      .dec_addr       (dec_addr),
       .wr_valid       (wr_valid),
       .wr_ready       (wr_ready),
       .wr_addr        (wr_addr),
-      .wr_match       (wr_match),
       .wr_live        (wr_live),
       .wr_wanted      (wr_wanted),
+      .wr_follow      (wr_follow),
       .wr_victim      (wr_victim),
       .wr_next_way    (wr_next_way),
       .fill_write     (fill_write),
+      .handover       (handover),
       .request_valid  (request_valid),
       .request_wait   (request_wait),
       .request_addr   (request_addr),
+      .btb_hit        (btb_hit),
       .ev_miss        (ev_miss),
       .ev_redirect    (ev_redirect)
    );
 
    // BTB
-   wire         btb_hit;
    wire [31:5]  btb_target;
    wire [7:0]   btb_next_set;
    wire [2:0]   btb_count;
@@ -379,14 +388,16 @@ module dic #(
       .wr_valid           (wr_valid),
       .wr_addr            (wr_addr),
       .wr_count           (wr_count),
+      .wr_slots           (wr_slots),
       .wr_malformed       (wr_malformed),
-      .wr_match           (wr_match),
       .wr_live            (wr_live),
       .wr_wanted          (wr_wanted),
+      .wr_follow          (wr_follow),
       .wr_victim          (wr_victim),
       .wr_next_way        (wr_next_way),
       .wr_ready           (wr_ready),
       .fill_write         (fill_write),
+      .handover           (handover),
       .ev_malformed       (ev_malformed),
       .request_valid      (request_valid),
       .request_wait       (request_wait),

@@ -18,14 +18,16 @@ module dic_fetch (
    input          wr_valid,
    input  [31:5]  wr_addr,
    input  [2:0]   wr_count,
+   input  [511:0] wr_slots,
    input          wr_malformed,
-   input          wr_match,         // an outstanding request waits for this bundle
-   input          wr_live,          // wr_match registered in the bundle's first cycle
+   input          wr_live,          // a live request waits for this bundle
    input          wr_wanted,        // requested by the stream, or its missed bundle
+   input          wr_follow,        // the stream waits for exactly this bundle
    input          wr_victim,
    input          wr_next_way,      // pointer way guessed for the successor
    output         wr_ready,
    output         fill_write,
+   output         handover,         // the bundle written is landed as the stream's next packet
    output         ev_malformed,
 
    // LOOKUP RESULTS FOR THE MISS UNIT
@@ -84,7 +86,6 @@ module dic_fetch (
    reg         rd_valid_q;        // a packet read
    reg         rd_alloc_q;        // an allocation read, landed for the BTB write
    reg         alloc_write_q;     // the BTB is written from the landing register
-   reg         rd_probe_q;        // a lookup of a successor after a miss
    reg [1:0]   rd_ce_q;           // slot ways that were read
    reg         rd_seq_q;          // the read followed its predecessor's pointer
    reg [31:5]  check_q;           // address the read stage checks
@@ -108,10 +109,9 @@ module dic_fetch (
    reg         correct_way_q;
    reg [30:0]  correct_wd_q;
 
-   // PROBES
-   reg         probe_q;
-   reg [31:5]  probe_addr_q;
-   reg [1:0]   probe_left_q;
+   // HAND-OVER
+   reg         handed_q;          // a hand-over in the last cycle, its BTB result is due
+   reg         admit_two_q;       // two places free, for a hand-over and its BTB target
 
    // A redirect clears the output queue at the edge that accepts it, and the rest
    // of the old stream one cycle later, while the restart select is made.
@@ -121,7 +121,8 @@ module dic_fetch (
    wire tag_hit0 = tag_rd0[31] & (tag_rd0[30:12] == check_q[31:13]);
    wire tag_hit1 = tag_rd1[31] & (tag_rd1[30:12] == check_q[31:13]);
    wire both_read = rd_ce_q[0] & rd_ce_q[1];
-   wire way1 = both_read ? tag_hit1 : rd_ce_q[1];
+   // A bundle may sit in both ways, with the same content, and way 0 then wins.
+   wire way1 = both_read ? tag_hit1 & ~tag_hit0 : rd_ce_q[1];
 
    wire packet_ok   = rd_valid_q & ((tag_hit0 & rd_ce_q[0]) | (tag_hit1 & rd_ce_q[1]));
    wire packet_stop = rd_valid_q & ~btb_hit & ~packet_ok;
@@ -156,7 +157,7 @@ module dic_fetch (
    // the restart read hits, and it cannot replace the target, which is absent.
    wire stream_has     = rd_valid_q | resume_q;
    wire delivery_idle  = ~admit_q | (~replay_q & (~stream_has | alloc_write_q));
-   wire fill_can       = wr_valid & (wr_age_q != 2'd0) & wr_live;
+   wire fill_can       = wr_valid & wr_live;
    wire fill_urgent    = wr_wanted | (wr_age_q == 2'd2);
    wire restart_select = restart_valid & admit_q;
    wire fill_first     = restart_valid & (wr_addr == restart_addr);
@@ -164,9 +165,26 @@ module dic_fetch (
    wire restart_go     = (restart_valid | replay_q) & admit_q & ~fill_go;
    wire correct_go     = correct_q & ~restart_go & ~fill_go;
    wire alloc_go       = alloc_pending & admit_q & ~rd_alloc_q & ~restart_go & ~fill_go & ~correct_q;
-   wire probe_go       = probe_q & ~restart_go & ~fill_go & ~correct_q & ~alloc_go;
    wire stream_go      = stream_has & admit_q & ~restart_go & ~fill_go & ~correct_q & ~alloc_go & ~alloc_write_q;
    wire btb_take       = btb_hit & stream_go;
+
+   // HAND-OVER
+   // The bundle that the stream waits for is landed straight from the write stage
+   // in the cycle of its write, and its BTB lookup is made then. It takes a place
+   // for its packet and keeps one for a BTB target in the next cycle, and a
+   // hand-over right after another uses the place kept by the first. A BTB hit in
+   // that next cycle lands the target in place of the next bundle.
+   wire handover_room = handed_q ? admit_q : admit_two_q;
+
+   assign handover = fill_go & wr_follow & handover_room & ~rd_valid_q & ~rd_alloc_q & ~alloc_write_q
+                   & ~restart_valid & ~replay_q & ~kill;
+
+   always @(posedge clk) begin
+      if (rst | kill)
+         handed_q <= 1'b0;
+      else
+         handed_q <= handover;
+   end
 
    wire [31:5] restart_address = restart_valid ? restart_addr : tail_q;
    wire [1:0]  restart_ce      = restart_valid ? 2'b11 : replay_ce_q;
@@ -177,7 +195,6 @@ module dic_fetch (
                        : fill_go      ? wr_addr[12:5]
                        : correct_q    ? correct_set_q
                        : alloc_go     ? alloc_target[12:5]
-                       : probe_q      ? probe_addr_q[12:5]
                        : tail_next_set_q;
 
    wire pointer_on0 = stream_go & rd_valid_q & rd_ce_q[0];
@@ -192,7 +209,7 @@ module dic_fetch (
    assign slot_ce[1] = base_ce[1] | btb_take | (pointer_on0 & tag_rd0[0]) | (pointer_on1 & tag_rd1[0]);
    assign slot_we    = fill_go;
 
-   wire tag_read = restart_go | alloc_go | probe_go | stream_go;
+   wire tag_read = restart_go | alloc_go | stream_go;
    assign tag_ce[0] = sweep_active | tag_read | (fill_go & ~wr_victim) | (correct_go & ~correct_way_q);
    assign tag_ce[1] = sweep_active | tag_read | (fill_go & wr_victim) | (correct_go & correct_way_q);
    assign tag_we    = sweep_active | fill_go | correct_go;
@@ -206,7 +223,7 @@ module dic_fetch (
 
    // FILL HANDSHAKE
    // A bundle that no request waits for leaves in its first cycle without the banks.
-   assign wr_ready     = wr_valid & ((wr_age_q == 2'd0) ? ~wr_match : ~wr_live | fill_go);
+   assign wr_ready     = wr_valid & (~wr_live | fill_go);
    assign fill_write   = fill_go;
    assign ev_malformed = wr_ready & wr_malformed;
 
@@ -220,13 +237,10 @@ module dic_fetch (
    // The restart select always follows a redirect, so redirect_flush leaves the
    // read stage to it.
    always @(posedge clk) begin
-      if (rst | flush) begin
+      if (rst | flush)
          rd_valid_q <= 1'b0;
-         rd_probe_q <= 1'b0;
-      end else begin
+      else
          rd_valid_q <= restart_go | stream_read;
-         rd_probe_q <= probe_go;
-      end
    end
 
    always @(posedge clk) begin
@@ -236,10 +250,9 @@ module dic_fetch (
          rd_alloc_q <= alloc_go;
    end
 
-   wire        check_own  = restart_go | alloc_go | probe_go;
+   wire        check_own  = restart_go | alloc_go;
    wire [31:5] check_base = restart_go ? restart_address
                           : alloc_go   ? alloc_target
-                          : probe_go   ? probe_addr_q
                           : tail_q + 27'd1;
 
    always @(posedge clk) begin
@@ -309,14 +322,16 @@ module dic_fetch (
    reg  [2:0] queue_valid_q;
    reg        land_valid_q;
    wire       pop     = queue_valid_q[0] & pkt_ready;
-   wire       push    = enter & ~kill;
-   wire       reading = restart_go | stream_read;
+   wire       push    = (enter | handover) & ~kill;
+   wire       reading = restart_go | stream_read | handover;
 
    wire [1:0] queue_count = {1'b0, queue_valid_q[0]} + {1'b0, queue_valid_q[1]} + {1'b0, queue_valid_q[2]};
    wire [2:0] places_hold = {1'b0, queue_count} + {2'b00, land_valid_q} + {2'b00, push} + {2'b00, reading};
    wire [2:0] places_pop  = places_hold - {2'b00, queue_valid_q[0]};
    wire       admit_hold  = places_hold <= 3'd3;
    wire       admit_pop   = places_pop <= 3'd3;
+   wire       two_hold    = places_hold <= 3'd2;
+   wire       two_pop     = places_pop <= 3'd2;
 
    // The landing register moves into the queue whenever an entry is free after the pop.
    wire       land_stay   = land_valid_q & queue_valid_q[2] & ~pkt_ready;
@@ -326,10 +341,13 @@ module dic_fetch (
    wire [2:0] valid_pop   = {count_pop == 2'd3, count_pop >= 2'd2, count_pop != 2'd0};
 
    always @(posedge clk) begin
-      if (rst | kill | redirect_take)
-         admit_q <= 1'b1;
-      else
-         admit_q <= pkt_ready ? admit_pop : admit_hold;
+      if (rst | kill | redirect_take) begin
+         admit_q     <= 1'b1;
+         admit_two_q <= 1'b1;
+      end else begin
+         admit_q     <= pkt_ready ? admit_pop : admit_hold;
+         admit_two_q <= pkt_ready ? two_pop : two_hold;
+      end
    end
 
    always @(posedge clk) begin
@@ -365,7 +383,7 @@ module dic_fetch (
    // POINTER CORRECTION
    // The predecessor's entry is rebuilt from the fields kept at its read and
    // written in one stolen cycle. A fill into its set cancels the rewrite.
-   wire        found_way     = tag_hit1;
+   wire        found_way     = tag_hit1 & ~tag_hit0;
    wire        correct_need  = rd_valid_q & ~btb_hit & (tag_hit0 | tag_hit1) & rd_seq_q & pred_valid_q & (pred_pointer_q != found_way) & ~fill_go & ~redirect_flush;
    wire [31:5] pred_addr     = check_q - 27'd1;
    wire        correct_clash = fill_go & (wr_addr[12:5] == correct_set_q);
@@ -387,30 +405,7 @@ module dic_fetch (
       end
    end
 
-   // PROBES
-   // After a miss the next three bundles are looked up, and the absent ones requested.
-   always @(posedge clk) begin
-      if (rst | kill | restart_go)
-         probe_q <= 1'b0;
-      else if (absent)
-         probe_q <= 1'b1;
-      else if (probe_go)
-         probe_q <= probe_left_q != 2'd1;
-   end
-
-   // Every read reloads the start, so only the probe flag waits for the tag compare.
-   // Probes stop the stream, so no read overlaps a probe run.
-   always @(posedge clk) begin
-      if (rd_valid_q) begin
-         probe_addr_q <= check_q + 27'd1;
-         probe_left_q <= 2'd3;
-      end else if (probe_go) begin
-         probe_addr_q <= probe_addr_q + 27'd1;
-         probe_left_q <= probe_left_q - 2'd1;
-      end
-   end
-
-   assign request_valid = (absent | (rd_probe_q & ~tag_hit0 & ~tag_hit1)) & ~redirect_flush;
+   assign request_valid = absent & ~redirect_flush;
    assign request_wait  = absent;
    assign request_addr  = check_q;
 
@@ -436,23 +431,28 @@ module dic_fetch (
    assign alloc_hit   = alloc_hit_q;
 
    // BTB LOOKUP
-   assign look_go    = stream_go;
-   assign look_valid = stream_go & tail_ok;
-   assign look_addr  = tail_q;
+   // A target found after a hand-over is looked up again when the stream resumes.
+   assign look_go    = stream_go | handover;
+   assign look_valid = (stream_go & tail_ok) | (handover & ~btb_hit);
+   assign look_addr  = wr_follow & ~stream_has ? wr_addr : tail_q;
 
    // LANDING REGISTER
-   // The tag compare and the BTB hit select only this register. A BTB hit always
-   // has a slot read beside it, so the clock gate opens on the read flags alone.
+   // The tag compare and the BTB hit select only this register. A BTB hit has a
+   // slot read or a hand-over in the cycle before it, so the clock gate opens on
+   // those flags alone. A hand-over comes only with an empty read stage, so the
+   // fill is selected by the read flags, and the register takes no other word then.
    wire [2:0]   slot_count = way1 ? tag_rd1[11:9] : tag_rd0[11:9];
    wire [511:0] slot_word  = way1 ? slot_rd1 : slot_rd0;
-   wire [541:0] in_word    = btb_hit ? {btb_target, btb_count, btb_data} : {check_q, slot_count, slot_word};
+   wire         land_fill  = ~rd_valid_q & ~rd_alloc_q;
+   wire [541:0] base_word  = land_fill ? {wr_addr, wr_count, wr_slots} : {check_q, slot_count, slot_word};
+   wire [541:0] in_word    = btb_hit ? {btb_target, btb_count, btb_data} : base_word;
 
    wire         land_clk;
    reg  [541:0] land_q;           // address [541:515], count - 1 [514:512], slots [511:0]
 
    dic_clock_gate u_gate_land (
       .clk         (clk),
-      .enable      (rd_valid_q | rd_alloc_q),
+      .enable      (rd_valid_q | rd_alloc_q | handover | handed_q),
       .test_enable (scan_en),
       .gated_clk   (land_clk)
    );

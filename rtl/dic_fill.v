@@ -10,6 +10,8 @@ module dic_fill #(
    output         fill_ready,
    input  [31:0]  fill_addr,
    input  [255:0] fill_data,
+   output         dec_done,         // the decoded bundle moves into the write stage
+   output [31:5]  dec_addr,
    output         wr_valid,
    input          wr_ready,
    output [31:5]  wr_addr,
@@ -290,6 +292,9 @@ module dic_fill #(
          assign wr_slots[64*i +: 64] = slot_q;
       end
    endgenerate
+
+   assign dec_done = decode_done;
+   assign dec_addr = decode_addr;
 
    assign wr_valid = wr_valid_q;
    assign wr_addr = write_addr;

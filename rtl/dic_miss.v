@@ -31,29 +31,41 @@ module dic_miss (
    input          miss_ready,
    output [31:0]  miss_addr,
 
+   // DECODE STAGE
+   input          dec_done,         // the decoded bundle moves into the write stage at this edge
+   input  [31:5]  dec_addr,
+
    // FILL WRITE STAGE
    input          wr_valid,
    input          wr_ready,
    input  [31:5]  wr_addr,
-   output         wr_match,         // for the first cycle of a bundle only
-   output         wr_live,          // registered match of the bundle, from its second cycle
-   output         wr_wanted,        // the stream waits for this bundle, from its second cycle
-   output         wr_victim,        // registered, from its second cycle
-   output         wr_next_way,      // registered, from its second cycle
+   output         wr_live,          // a live request waits for the bundle
+   output         wr_wanted,        // the stream waits for this bundle or requested it
+   output         wr_follow,        // the stream waits for exactly this bundle
+   output         wr_victim,
+   output         wr_next_way,
    input          fill_write,
+   input          handover,         // the bundle written is also landed as a packet
 
    // LOOKUP RESULTS
    input          request_valid,
    input          request_wait,
    input  [31:5]  request_addr,
+   input          btb_hit,
 
    output         ev_miss,
    output         ev_redirect
 );
 
+   localparam       ENTRIES     = 16;
+   localparam [4:0] AHEAD_LIMIT = ENTRIES;
+
    localparam [1:0] FREE    = 2'd0;
    localparam [1:0] PENDING = 2'd1;
    localparam [1:0] SENT    = 2'd2;
+
+   genvar i;
+   integer k;
 
    // REDIRECT
    // redir_ready is high whenever the ports are open, so a redirect never waits.
@@ -98,133 +110,222 @@ module dic_miss (
    end
 
    // OUTSTANDING TABLE
-   reg [1:0]  state_q [0:3];
-   reg        marked_q [0:3];
-   reg        current_q [0:3];     // requested since the last redirect
-   reg [31:5] addr_q [0:3];
+   reg [1:0]  state_q [0:ENTRIES-1];
+   reg        marked_q [0:ENTRIES-1];
+   reg        current_q [0:ENTRIES-1];  // requested since the last redirect
+   reg [31:5] addr_q [0:ENTRIES-1];
 
+   reg [ENTRIES-1:0] free;
+   reg [ENTRIES-1:0] marked;
+   reg [ENTRIES-1:0] current;
+
+   always @(*) begin
+      for (k = 0; k < ENTRIES; k = k + 1) begin
+         free[k]    = state_q[k] == FREE;
+         marked[k]  = marked_q[k];
+         current[k] = current_q[k];
+      end
+   end
+
+   // STREAM WAIT
    reg        wait_q;
-   reg        wait_live_q;         // an unmarked request for the wait address exists
-   reg [31:5] wait_addr_q;
+   reg [31:5] wait_addr_q;         // bundle the stream waits for
+   reg [31:5] wait_next_q;         // wait_addr_q + 1
+   reg        run_q;               // a run ahead is open for the stream
+   reg        gap_q;               // another bundle was written while the run was open
+   reg        reread_q;            // a hand-over ended the wait, restart unless the BTB hits
    reg [255:0] victim_q;
 
-   reg        miss_valid_q;
-   reg [1:0]  miss_entry_q;
-   reg [31:5] miss_addr_q;
+   reg                       miss_valid_q;
+   reg [$clog2(ENTRIES)-1:0] miss_entry_q;
+   reg [31:5]                miss_addr_q;
+
+   // WRITE STAGE FLAGS
+   reg [ENTRIES-1:0] wr_entry_q;   // entry held by the bundle in the write stage
+   reg               live_q;
+   reg               current_live_q;
+   reg               wait_same_q;
+   reg               victim_way_q;
+   reg               next_way_q;
 
    // FILL MATCH
-   // Only a sent request can be answered. A request marked at an invalidation
-   // still takes its fill, which is then dropped.
-   wire [3:0] fill_hit;
-   wire [3:0] fill_live;
-   wire [3:0] fill_current;
+   // The bundle in the decode stage is compared with the table, and the result
+   // moves into the write stage with it, so a bundle is written in its first cycle
+   // there. Only a sent request can be answered, and an entry that the bundle in
+   // the write stage holds is left out, so a second fill of one address finds no
+   // entry. A request marked at an invalidation still takes its fill, which is
+   // then dropped.
+   wire [ENTRIES-1:0] decode_hit;
 
-   genvar i;
    generate
-      for (i = 0; i < 4; i = i + 1) begin : g_match
-         assign fill_hit[i]     = (state_q[i] == SENT) & (addr_q[i] == wr_addr);
-         assign fill_live[i]    = fill_hit[i] & ~marked_q[i];
-         assign fill_current[i] = fill_live[i] & current_q[i];
+      for (i = 0; i < ENTRIES; i = i + 1) begin : g_match
+         assign decode_hit[i] = (state_q[i] == SENT) & (addr_q[i] == dec_addr) & ~(wr_valid & wr_entry_q[i]);
       end
    endgenerate
 
-   assign wr_match = wr_valid & (|fill_live);
-
-   wire [3:0] retire = fill_hit & {4{wr_valid & wr_ready}};
-
-   // WRITE STAGE FLAGS
-   // wr_addr holds while a bundle waits, so what the write decision needs is
-   // registered in the bundle's first cycle and stays valid until it leaves. This
-   // keeps the table compare and the victim read out of the bank enables, and a
-   // bundle can be written from its second cycle on. The stream waits for the
-   // bundles requested since the last redirect and for its missed bundle.
-   reg  live_q;
-   reg  current_live_q;
-   reg  wait_same_q;
-   reg  victim_way_q;
-   reg  next_way_q;
    // A stream miss looked up at the edge that accepted a redirect belongs to the
    // old stream and is dropped.
    wire stream_miss = lookup_q & lookup_wait_q & ~redirect_q;
-   wire [255:0] victim_after = {victim_q[0], victim_q[255:1]};
+
+   // A BTB hit beside a hand-over ends the wait, so the late hit is left out of the
+   // wait address and the run, which no longer matter then.
+   wire [31:5] wait_target = stream_miss ? lookup_addr_q
+                           : handover    ? wait_next_q
+                           : wait_addr_q;
+   wire [31:5] stage_addr  = dec_done ? dec_addr : wr_addr;
+
+   wire [7:0]   decode_set      = dec_addr[12:5];
+   wire [7:0]   decode_next_set = dec_addr[12:5] + 8'd1;
+   wire         same_set        = fill_write & (wr_addr[12:5] == decode_set);
+   wire         same_next_set   = fill_write & (wr_addr[12:5] == decode_next_set);
 
    always @(posedge clk) begin
-      live_q         <= (|fill_live) & ~flush;
-      current_live_q <= (|fill_current) & ~redirect_q;
-      wait_same_q    <= stream_miss ? (lookup_addr_q == wr_addr) : (wait_addr_q == wr_addr);
-      victim_way_q   <= victim_q[wr_addr[12:5]];
-      next_way_q     <= victim_after[wr_addr[12:5]];
+      if (dec_done)
+         wr_entry_q <= decode_hit;
+   end
+
+   always @(posedge clk) begin
+      if (rst) begin
+         live_q         <= 1'b0;
+         current_live_q <= 1'b0;
+      end else if (dec_done) begin
+         live_q         <= (|(decode_hit & ~marked)) & ~flush;
+         current_live_q <= (|(decode_hit & ~marked & current)) & ~redirect_q;
+      end else begin
+         live_q         <= live_q & ~flush;
+         current_live_q <= current_live_q & ~redirect_q;
+      end
+   end
+
+   always @(posedge clk) begin
+      wait_same_q <= stage_addr == wait_target;
+   end
+
+   // A fill written in the same cycle flips the victim bit that the next bundle reads.
+   always @(posedge clk) begin
+      if (dec_done) begin
+         victim_way_q <= victim_q[decode_set] ^ same_set;
+         next_way_q   <= victim_q[decode_next_set] ^ same_next_set;
+      end
    end
 
    assign wr_live     = live_q;
-   assign wr_wanted   = current_live_q | (wait_q & wait_same_q);
+   assign wr_follow   = wait_q & wait_same_q;
+   assign wr_wanted   = current_live_q | wr_follow;
    assign wr_victim   = victim_way_q;
    assign wr_next_way = next_way_q;
 
-   // REQUEST CANDIDATE
-   // One address per cycle may enter the table. The stream's own miss comes
-   // first, then a retry of it, then the successors found absent.
-   wire probe_allowed = ~wait_q | wait_live_q;
-   wire retry         = wait_q & ~wait_live_q & ~redirect_q;
-   wire probe         = lookup_q & ~lookup_wait_q & probe_allowed;
-   wire from_lookup   = stream_miss | ~retry;
-   wire candidate     = stream_miss | retry | probe;
-   wire [31:5] candidate_addr = from_lookup ? lookup_addr_q : wait_addr_q;
+   wire [ENTRIES-1:0] retire = wr_entry_q & {ENTRIES{wr_valid & wr_ready}};
 
-   wire [3:0] candidate_hit;
-   wire [3:0] candidate_live;
-   wire [3:0] free;
+   // RUN AHEAD
+   // While the stream waits, the next addresses are requested one per cycle with
+   // no tag lookup, at most ENTRIES ahead of the awaited bundle. A stream miss
+   // opens a run at its own address unless it falls inside the open one. An
+   // address with an unmarked entry is passed over, and one with a marked entry is
+   // tried again until that entry's old fill has been dropped.
+   reg [31:5] ahead_addr_q;
+   reg [4:0]  ahead_count_q;       // ahead_addr_q - wait_addr_q
+
+   wire ahead_empty = ahead_count_q == 5'd0;
+   wire ahead_go    = wait_q & ~stream_miss & ~redirect_q & (ahead_count_q != AHEAD_LIMIT);
+
+   // the run tries the awaited bundle itself, named for the scenario probes
+   /* verilator lint_off UNUSEDSIGNAL */
+   wire retry       = ahead_go & ahead_empty;
+   /* verilator lint_on UNUSEDSIGNAL */
+   wire candidate   = stream_miss | ahead_go;
+
+   wire [31:5] candidate_addr = stream_miss ? lookup_addr_q : ahead_addr_q;
+
+   wire [ENTRIES-1:0] candidate_hit;
 
    generate
-      for (i = 0; i < 4; i = i + 1) begin : g_candidate
-         assign candidate_hit[i]  = (state_q[i] != FREE) & (addr_q[i] == candidate_addr);
-         assign candidate_live[i] = candidate_hit[i] & ~marked_q[i];
-         assign free[i]           = state_q[i] == FREE;
+      for (i = 0; i < ENTRIES; i = i + 1) begin : g_candidate
+         assign candidate_hit[i] = (state_q[i] != FREE) & (addr_q[i] == candidate_addr);
       end
    endgenerate
 
-   wire candidate_filled = (fill_write & (wr_addr == candidate_addr)) | (from_lookup & lookup_filled_q);
+   wire candidate_live   = |(candidate_hit & ~marked);
+   wire candidate_filled = stream_miss & ((fill_write & (wr_addr == lookup_addr_q)) | lookup_filled_q);
    wire allocate         = candidate & ~(|candidate_hit) & ~candidate_filled & (|free) & ~flush;
+   wire step             = allocate | (candidate & candidate_live);
 
-   wire [1:0] allocate_index = free[0] ? 2'd0
-                             : free[1] ? 2'd1
-                             : free[2] ? 2'd2
-                             : 2'd3;
+   reg [$clog2(ENTRIES)-1:0] allocate_index;
+
+   always @(*) begin
+      allocate_index = 0;
+      for (k = ENTRIES - 1; k >= 0; k = k - 1) begin
+         if (free[k])
+            allocate_index = k[$clog2(ENTRIES)-1:0];
+      end
+   end
+
+   // A hand-over of a bundle that the run has not passed yet moves the run on with it.
+   wire catch_up = handover & ahead_empty;
+
+   // A stream miss inside the open run on a bundle that is still requested keeps the
+   // run, so bundles that it has already brought in are not requested again.
+   wire [31:5] run_distance = ahead_addr_q - lookup_addr_q;
+   wire        run_inside   = (run_distance[31:10] == 22'd0) & (run_distance[9:5] != 5'd0) & (run_distance[9:5] <= AHEAD_LIMIT);
+   wire        run_keep     = stream_miss & run_q & candidate_live & run_inside;
+
+   always @(posedge clk) begin
+      if (rst | flush | redirect_q | btb_hit)
+         run_q <= 1'b0;
+      else if (stream_miss)
+         run_q <= 1'b1;
+   end
+
+   always @(posedge clk) begin
+      if (run_keep) begin
+         ahead_count_q <= run_distance[9:5];
+      end else if (stream_miss) begin
+         ahead_addr_q  <= lookup_addr_q + {26'd0, step};
+         ahead_count_q <= {4'd0, step};
+      end else begin
+         ahead_addr_q  <= ahead_addr_q + {26'd0, step | catch_up};
+         ahead_count_q <= catch_up ? 5'd0 : ahead_count_q + {4'd0, step} - {4'd0, handover};
+      end
+   end
 
    // MISS PORT
    // miss_ready only selects between the next states with and without a send,
    // both formed from flip-flops, so the port reaches no deeper logic.
    wire send = miss_valid_q & miss_ready;
 
-   wire [3:0] pending_hold;
-   wire [3:0] pending_send;
+   reg [ENTRIES-1:0] pending_hold;
+   reg [ENTRIES-1:0] pending_send;
 
-   generate
-      for (i = 0; i < 4; i = i + 1) begin : g_pending
-         assign pending_hold[i] = state_q[i] == PENDING;
-         assign pending_send[i] = pending_hold[i] & ~(miss_valid_q & (miss_entry_q == i));
+   always @(*) begin
+      for (k = 0; k < ENTRIES; k = k + 1) begin
+         pending_hold[k] = state_q[k] == PENDING;
+         pending_send[k] = pending_hold[k] & ~(miss_valid_q & (miss_entry_q == k[$clog2(ENTRIES)-1:0]));
       end
-   endgenerate
+   end
 
-   wire [1:0] first_hold = pending_hold[0] ? 2'd0
-                         : pending_hold[1] ? 2'd1
-                         : pending_hold[2] ? 2'd2
-                         : 2'd3;
+   reg [$clog2(ENTRIES)-1:0] first_hold;
+   reg [$clog2(ENTRIES)-1:0] first_send;
 
-   wire [1:0] first_send = pending_send[0] ? 2'd0
-                         : pending_send[1] ? 2'd1
-                         : pending_send[2] ? 2'd2
-                         : 2'd3;
+   always @(*) begin
+      first_hold = 0;
+      first_send = 0;
+      for (k = ENTRIES - 1; k >= 0; k = k - 1) begin
+         if (pending_hold[k])
+            first_hold = k[$clog2(ENTRIES)-1:0];
+         if (pending_send[k])
+            first_send = k[$clog2(ENTRIES)-1:0];
+      end
+   end
 
    // A request allocated while nothing waits goes to the port at once.
-   wire        valid_hold = miss_valid_q | (|pending_hold) | allocate;
-   wire        valid_send = (|pending_send) | allocate;
-   wire        load_hold  = ~miss_valid_q & ((|pending_hold) | allocate);
-   wire        load_send  = (|pending_send) | allocate;
-   wire [1:0]  entry_hold = (|pending_hold) ? first_hold : allocate_index;
-   wire [1:0]  entry_send = (|pending_send) ? first_send : allocate_index;
-   wire [31:5] addr_hold  = (|pending_hold) ? addr_q[first_hold] : candidate_addr;
-   wire [31:5] addr_send  = (|pending_send) ? addr_q[first_send] : candidate_addr;
+   wire                       valid_hold = miss_valid_q | (|pending_hold) | allocate;
+   wire                       valid_send = (|pending_send) | allocate;
+   wire                       load_hold  = ~miss_valid_q & ((|pending_hold) | allocate);
+   wire                       load_send  = (|pending_send) | allocate;
+   wire [$clog2(ENTRIES)-1:0] entry_hold = (|pending_hold) ? first_hold : allocate_index;
+   wire [$clog2(ENTRIES)-1:0] entry_send = (|pending_send) ? first_send : allocate_index;
+   wire [31:5]                addr_hold  = (|pending_hold) ? addr_q[first_hold] : candidate_addr;
+   wire [31:5]                addr_send  = (|pending_send) ? addr_q[first_send] : candidate_addr;
 
    always @(posedge clk) begin
       if (rst | flush)
@@ -247,7 +348,7 @@ module dic_miss (
    // TABLE ENTRIES
    // An invalidation frees the requests not yet sent and marks the sent ones.
    generate
-      for (i = 0; i < 4; i = i + 1) begin : g_entry
+      for (i = 0; i < ENTRIES; i = i + 1) begin : g_entry
          wire       presented = miss_valid_q & (miss_entry_q == i);
          wire       allocated = allocate & (allocate_index == i);
          reg  [1:0] state_hold;
@@ -280,7 +381,7 @@ module dic_miss (
                marked_q[i] <= 1'b0;
          end
 
-         // A probe looked up before the redirect is allocated as an old one.
+         // A candidate looked up before the redirect is allocated as an old one.
          always @(posedge clk) begin
             if (allocated | redirect_q)
                current_q[i] <= allocated & ~redirect_q;
@@ -294,27 +395,51 @@ module dic_miss (
    endgenerate
 
    // STREAM WAIT AND RESTART AFTER FILL
-   // A fill is written from its second cycle on, when wait_same_q compares it.
+   // The awaited bundle is written and handed over, and the stream then waits for
+   // the next one. Without a hand-over the stream restarts on the written bundle.
    // A stream miss on a bundle written in its lookup cycle or in this one
    // restarts at once.
-   wire refill = (fill_write & wait_q & wait_same_q) | (stream_miss & candidate_filled);
+   wire refill    = (fill_write & wr_follow & ~handover) | candidate_filled;
+   wire wait_stop = handover & gap_q;
 
    always @(posedge clk) begin
-      if (rst | flush | redirect_q | refill)
+      if (rst | flush | redirect_q | refill | btb_hit | wait_stop)
          wait_q <= 1'b0;
       else if (stream_miss)
          wait_q <= 1'b1;
    end
 
    always @(posedge clk) begin
-      if (stream_miss)
+      if (stream_miss) begin
          wait_addr_q <= lookup_addr_q;
+         wait_next_q <= lookup_addr_q + 27'd1;
+      end else if (handover) begin
+         wait_addr_q <= wait_next_q;
+         wait_next_q <= wait_next_q + 27'd1;
+      end
+   end
+
+   // Any bundle written while the run is open, other than the awaited one, may be one
+   // the stream reaches later with no fill to come: an answer out of order, or an
+   // older request that the run passed over. Every later hand-over then ends the
+   // wait, and the stream reads on from the banks once the BTB result of that
+   // hand-over is known.
+   always @(posedge clk) begin
+      if (fill_write & run_q & ~wr_follow)
+         gap_q <= 1'b1;
+      else if (stream_miss & ~run_keep)
+         gap_q <= 1'b0;
    end
 
    always @(posedge clk) begin
-      if (stream_miss | retry)
-         wait_live_q <= allocate | (|candidate_live);
+      if (rst | flush | redirect_q)
+         reread_q <= 1'b0;
+      else
+         reread_q <= wait_q & wait_stop & ~btb_hit;
    end
+
+   // A redirect in the cycle before voids the reread, which belongs to the old stream.
+   wire reread = reread_q & ~btb_hit & ~redirect_q;
 
    reg        restart_q;
    reg [31:5] restart_addr_q;
@@ -322,7 +447,7 @@ module dic_miss (
    always @(posedge clk) begin
       if (rst | flush)
          restart_q <= 1'b0;
-      else if (redirect_take | refill)
+      else if (redirect_take | refill | reread)
          restart_q <= 1'b1;
       else if (restart_take)
          restart_q <= 1'b0;
@@ -333,6 +458,8 @@ module dic_miss (
          restart_addr_q <= redir_addr;
       else if (refill)
          restart_addr_q <= stream_miss ? lookup_addr_q : wait_addr_q;
+      else if (reread)
+         restart_addr_q <= wait_addr_q;
    end
 
    assign restart_valid = restart_q;
