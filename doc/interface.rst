@@ -16,7 +16,7 @@ The core domain runs on ``clk`` (860.16 MHz). The fabric domain runs on ``hclk``
 (400 MHz) and holds only the AHB-Lite slave. The two clocks are asynchronous. Every
 valid/ready port transfers on a rising edge of its clock at which both valid and ready
 are high. A valid output, once high, holds its data until it is accepted, except where a
-redirect or a reset discards it.
+redirect, an invalidation or a reset discards it.
 
 All addresses are byte addresses of 32-byte bundles. Bits [4:0] of an address input are
 ignored, and bits [4:0] of an address output are zero.
@@ -232,10 +232,15 @@ with no further redirect.
      - 1000
    * - requested bundles accepted, written and delivered per 1000 cycles on a run of
        absent sequential bundles, with the L1 answering each request in order within 11
-       cycles, ``miss_ready`` and ``pkt_ready`` high and no taken branch
+       cycles, ``miss_ready`` and ``pkt_ready`` high, no taken branch and no update
+       allocated, counted over 1000 cycles from the first packet delivered from a fill
      - 1000
    * - redirect to target packet on a hit
      - at most 5 cycles (4 by design)
+
+A redirect whose target is absent presents the target ``L + 9`` edges after the edge that
+accepts it, with ``L`` the L1 answer latency below: four edges to the request's transfer,
+``L`` to the fill's transfer and five through the fill pipeline and the landing register.
 
 The redirect latency counts from the edge that accepts the redirect to the edge at which
 ``pkt_valid`` presents the target packet with ``pkt_ready`` high. It holds in every case,
@@ -251,8 +256,9 @@ not accepted, because delivery stays idle after a sweep until the next redirect.
 redirect discards every packet that the front end has not accepted by the edge that
 accepts the redirect, and the next packet presented is ``A``. A packet transferred at that
 same edge belongs to the old stream, and the front end discards it itself. A second
-redirect before the first target is delivered supersedes the first. A redirect does not
-cancel outstanding bundle requests, and their fills are still written. A redirect or an
+redirect before the first target is delivered supersedes the first. A redirect withdraws
+the bundle requests that have not been presented on ``miss_*``. The request presented
+stays until it is accepted, and the fills of all requests accepted are still written. A redirect or an
 update accepted at the edge at which an invalidation starts is dropped.
 
 Bundle requests and fills
@@ -266,9 +272,10 @@ packet when its fill arrives. The requests ahead end at a redirect, an invalidat
 reset and a predicted taken branch on a packet delivered from a fill. They pause while 16
 requests are outstanding, while the run is 16 bundles ahead of the awaited bundle, while
 ``miss_ready`` is low, and while the block reads resident bundles of the run from its
-banks, which it does after a fill of the awaited bundle that cannot be delivered at once
-because the output queue is full and after any other fill written during the run. They go
-on at the next miss within the run. A request may therefore name a bundle that is already resident, or
+banks. It does so when the awaited fill could not be delivered within two cycles (output
+queue full, an update allocation or a BTB write in progress, a restart pending), and after
+a fill of another bundle of the run has been written while the run was open. The requests
+go on at the next miss within the run. A request may therefore name a bundle that is already resident, or
 one that the program never reaches.
 
 The L1 may answer in any order and with any latency. A fill whose address matches an
@@ -280,9 +287,9 @@ invalidation, which software writes after it changes code.
 
 The delivery rate holds for an L1 that answers each request within 11 cycles, counted from
 the edge that transfers the request to the edge that transfers its fill, with answers in
-request order and ``fill_valid`` offered at once. Requests leave in address order while
-``miss_ready`` stays high. After ``miss_ready`` has been low, the order of the requests held
-back is free. With an answer latency ``L`` above 11 cycles the run is limited by the 16
+request order and ``fill_valid`` offered at once. Requests leave in the order in which they
+are made, which within a run is address order, also after ``miss_ready`` has been low. With
+an answer latency ``L`` above 11 cycles the run is limited by the 16
 outstanding requests to ``16 / (L + 5)`` bundles per cycle. An answer out of order is
 written, and delivery later reads that bundle from the banks.
 
@@ -298,12 +305,14 @@ first, and the target is presented as on a hit. A target whose fill is earlier i
 pipeline is delivered once that fill is written, as after a miss, and is not requested
 again.
 
-The fill port carries no tag, so the L1 must answer a request only in the core reset
-period in which it was accepted, must withdraw a fill that it presents when ``rst_n`` falls
-or when an invalidation starts, and must not hold a fill for an address that the block may
-request later. A fill from before a reset or a command could otherwise match a request made
-after it and write old content. ``fill_ready`` falls
-while the fill pipeline is held, for example while a restart takes the banks.
+The fill port carries no tag, so the L1 must keep these rules. It answers every request
+that it accepted exactly once, in the core reset period in which it accepted it, also
+across an invalidation, whose marked requests take their answers and drop them. It may
+keep a fill presented while ``fill_ready`` is low, also through a sweep. It offers no fill
+that answers no request. It forgets its requests and withdraws its fill when ``rst_n``
+falls. A fill from before a reset could otherwise match a request made after it and write
+old content. ``fill_ready`` falls while the fill pipeline is held, for example while a
+restart takes the banks or while the awaited bundle waits to be delivered.
 
 Taken-branch updates
 ~~~~~~~~~~~~~~~~~~~~
@@ -317,6 +326,8 @@ packet through the delivery pipeline and takes a place in the output queue, so w
 must therefore never hold ``pkt_ready`` low to wait for ``upd_ready``. The order in
 which an allocation and delivery use the banks is free, but an allocation never delays a
 redirect beyond the limit above. Delivery may stall for one cycle while the BTB is written.
+An allocation waits while fills are written, so during a run of fills ``upd_ready`` may
+stay low until the run's fills stop.
 
 Registers
 ---------
@@ -390,10 +401,13 @@ Invalidation
 A write of 1 to ``CMD`` bit 0 while ``invalidate_busy`` is clear and ``core_ready`` is set
 starts an invalidation, and ``invalidate_busy`` is set from the next read on. Other
 writes of ``CMD`` are ignored. The command sweeps both tag banks and the BTB in 256 core
-cycles, and the ports stay not ready for 256 to 272 cycles in all. At the command, every outstanding request is marked so that its fill is dropped,
-a queued update is dropped, and the packets not yet accepted are discarded. Until the
-sweep ends, ``fill_ready``, ``redir_ready`` and ``upd_ready`` are low and ``pkt_valid`` and
-``miss_valid`` are low. A request already presented on ``miss_*`` is withdrawn. Delivery is
+cycles, and the ports stay not ready for 256 to 272 cycles in all. At the command, every
+request transferred on ``miss_*`` at or before the edge at which the invalidation starts is
+marked, so that its fill is dropped when it arrives. A request not transferred by that edge
+is withdrawn, with ``miss_valid`` low from the next cycle, and forgotten. A queued update is
+dropped, and the packets not yet accepted are discarded. Until the sweep ends,
+``fill_ready``, ``redir_ready`` and ``upd_ready`` are low and ``pkt_valid`` and
+``miss_valid`` are low. Delivery is
 then idle until the next redirect, which the front end sends when ``redir_ready`` rises
 (see Redirect). Neither a lookup after the sweep that misses on the address of a marked
 request nor a request ahead sends a second request while the marked one is outstanding. It is sent once the

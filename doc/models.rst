@@ -33,10 +33,15 @@ Outstanding requests
   hand-over reaches an address that the run has not passed yet, the run moves on with it
   and never points behind the stream. A redirect, an invalidation, a core reset and a
   BTB hit close the run.
-- Every fill written while the run is open, for any address but the awaited one, ends
-  the wait at each later hand-over, which then restarts one bundle further on. Counting
-  only fills of the current stream, or only those written during a wait, leaves the
-  stream waiting forever (finding 8).
+- Every fill written while the run is open for an address of the run other than the
+  awaited one, from the awaited bundle up to the run's next request, ends the wait at
+  each later hand-over, which then restarts one bundle further on. Counting only fills of
+  the current stream, or only those written during a wait, leaves the stream waiting
+  forever (finding 8). Fills behind the awaited bundle are not counted. The RTL also counts
+  the run's next request, because the run can pass over its entry in the cycle in which
+  its fill is written, which the message model's atomic steps do not show.
+- A redirect frees every request that has not been presented on ``miss_*``. The message
+  model frees every pending request, and the RTL keeps the one presented.
 - A bundle may be held in both ways. Both copies hold the same content, because content
   changes only at an invalidation or a core reset, and a read of both ways takes way 0.
 - An invalidation command withdraws every entry not yet sent and marks every sent one. A
@@ -45,8 +50,8 @@ Outstanding requests
   lets the old fill match the new request and write pre-command content after the sweep.
 - A fill already inside the fill pipeline at the command is dropped, and its entry freed.
 - A fill of the bundle that the stream waits for is handed to delivery as it is written.
-  Without room for the hand-over it is only written, and the stream restarts on it as after
-  a miss. A BTB hit on a packet handed over ends the wait, and the fall-through fill is
+  Without room for the hand-over it is held for up to two cycles and then only written,
+  and the stream restarts on it as after a miss. A BTB hit on a packet handed over ends the wait, and the fall-through fill is
   written without a hand-over.
 - The L1 and the front end share ``rst_n`` with the block. The L1 answers a request only in
   the reset period in which it accepted it, and withdraws a fill that it presents when
@@ -87,8 +92,10 @@ Delivery
 - A miss found by a read in the cycle in which the fill write of that bundle takes the
   banks restarts as if the fill had come later. The RTL registers the lookup and restarts
   one cycle after it.
-- A hand-over needs an empty read stage, no BTB write and two free places in the queue,
-  one for its packet and one for a target that its BTB lookup brings in the next cycle. The
+- A hand-over needs an empty read stage, no BTB write and two free places in the queue.
+  The delivery model holds the awaited bundle for up to two cycles at its choice while
+  these are missing, then writes it alone. The two places are one for its packet and one
+  for a target that its BTB lookup brings in the next cycle. The
   select of that target's successor counts the target's place like a packet in the read
   stage (finding 9).
 - An update waits behind a restart, a fill write and a correction. A replay never drops
@@ -174,12 +181,12 @@ Results
      - Time
    * - message
      - 3 addresses, 1 set of 2 ways, 2 entries, run ahead of 2, L1 of 2
-     - 18,750,592
-     - 223 s
+     - 13,957,504
+     - 194 s
    * - delivery
      - 4 addresses, 2 sets of 2 ways, 1 BTB entry, queue of 3
-     - 2,088,797
-     - 100 s
+     - 2,278,853
+     - 182 s
 
 Both end with ``No error found``. The delivery model with five addresses (three in set 0)
 explored more than 4.4 million states without finishing in five minutes, so it is not part

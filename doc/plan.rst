@@ -179,7 +179,10 @@ packet's fall-through successor. On a hit (with ``CTRL.btb_enable`` set) the pac
 in a predicted taken branch. The fall-through packet is then replaced in the queue by the
 target's packet from the BTB data banks, and the index select takes the target's
 successor. The BTB address select has three sources of its own: the packet in the read
-stage, the target after a hit, and an allocation write. Because the target's entry is read
+stage, the target after a hit, and an allocation write. While the stream waits for a
+fill, the first source takes the address of the bundle in the fill write stage for the
+lookup of a hand-over. Both inputs of that choice and its select come from flip-flops and
+sit ahead of the hit select, so the BTB loop keeps its budget. Because the target's entry is read
 in the following cycle, a target that ends in a taken branch, such as a one-packet loop,
 is predicted as well. The path from the BTB tag bank through the compare and the index
 select to the bank address pins is the second single-cycle loop.
@@ -266,12 +269,14 @@ Requests run ahead of delivery on a sequential run of absent bundles. When a loo
 the stream's next bundle ``A`` absent, the stream waits for ``A``, and the miss unit makes
 requests for ``A``, ``A + 32``, ``A + 64`` and onwards, one address per cycle and without a
 tag lookup. A request is sent on ``miss_*`` once. While ``miss_ready`` stays high it goes
-out in the cycle after it is made, so requests leave in address order. Requests held back
-by ``miss_ready`` go out lowest entry first, in no fixed order. The run ahead passes over an
-address that already has an unmarked entry and waits at one whose entry is marked, until
-that entry's old fill has been dropped. It holds while the table is full and while it is
-16 addresses ahead of the bundle that the stream waits for, and ``miss_ready`` low holds
-the requests in the table.
+out in the cycle after it is made. Requests that wait behind the one on ``miss_*`` keep
+their order in a queue of 16 entry numbers, so requests always leave in the order made,
+which within a run is address order. The run ahead takes one address per cycle. It passes
+over an address that already has an unmarked entry and waits at one whose entry is
+marked, until that entry's old fill has been dropped. It holds while the table is full and
+while it is 16 addresses ahead of the bundle that the stream waits for, and ``miss_ready``
+low holds the requests in the table. Addresses and distances are taken modulo 2\ :sup:`27`
+bundles.
 
 A fill of the bundle that the stream waits for is written and, in the same cycle, handed
 to the landing register as the stream's next packet. Its BTB lookup is made in that cycle,
@@ -279,7 +284,11 @@ and the stream then waits for the next address. The stream therefore takes a run
 fills at one packet per cycle and never reads the banks while it waits. A hand-over needs
 room in the queue (section Delivery pipeline), no packet or allocation in the read stage,
 no BTB write, no restart pending and no redirect in the cycle before. When one of these is
-missing, the fill is only written, and a restart resumes delivery there as after a miss.
+missing, the fill is held in the write stage for up to two cycles, with ``fill_ready``
+falling through the skid buffer, so a short stall of the queue or an update allocation
+costs one cycle per cycle of stall. After two cycles the fill is written alone, which keeps
+every accepted fill resident in bounded time, and a restart resumes delivery there as
+after a miss.
 
 The stream stops waiting when:
 
@@ -288,18 +297,34 @@ The stream stops waiting when:
   from the BTB as on a hit, delivery goes on from the banks, and the fall-through fill in
   the write stage is written without a hand-over,
 - a fill that the stream waits for is written without a hand-over,
-- a hand-over is made after any other fill has been written while the run was open. That
+- a hand-over is made after a fill for another address of the run, from the awaited
+  bundle up to the run's next request, has been written while the run was open. That
   bundle may be one that the stream will wait for later, an answer out of order or a
   request of an older stream that the run passed over, and no second fill of it will
-  come. The stream therefore does not wait again but restarts one bundle further on, from
-  the banks, in the cycle after the BTB result.
+  come. The stream therefore does not wait again but restarts at the successor of the
+  packet handed over, from the banks, in the cycle after the BTB result. A BTB hit on that
+  packet takes precedence, and the stream goes on at the target's successor as on a hit.
+  The next request itself counts as part of the run, because the run can pass over its
+  entry in the cycle in which its fill is written. The flag that records such a fill
+  clears when a new run opens.
 
 The first two close the run. In the other cases the run stays open, but no request is
 made while the stream reads from the banks. A stream miss on a bundle that has an unmarked
 request and lies 1 to 16 bundles behind the run's next address takes the run up again
 where it stopped, so the bundles that it has brought in are not requested again. Any
 other stream miss opens a new run at the missed bundle. Requests already made stay
-outstanding when a run closes, and their fills are written.
+outstanding when a run closes and their fills are written, as fills of the current stream
+until the next redirect. After a predicted branch they therefore take up to 15 bank
+cycles from delivery. Making them wait for idle cycles would only spread those cycles,
+and dropping them would make a later miss on one of them wait for the drop. A redirect
+frees the requests that have not been presented on ``miss_*``, as an invalidation does.
+
+A stream that reads from the banks while fills of its own run are still arriving meets
+them through the miss path. Its read of a bundle whose fill has not been written misses,
+the stream waits inside the run, and the fills that follow are handed over again.
+
+An update allocation waits while fills are written, as it waits for a restart, so during a
+run of fills ``upd_ready`` stays low until the run's fills stop.
 
 A request ahead may name a bundle that is already resident, because no lookup is made. Its
 fill is written into the victim way like any other, so a bundle can be held in both ways
@@ -317,16 +342,21 @@ registered lookup safe:
   either cycle restarts delivery instead of being requested again,
 - an invalidation command, a core reset and a redirect cancel its wait and its
   allocation,
-- an invalidation command and a core reset cancel an allocation in flight, and a redirect
-  does not.
+- an invalidation command and a core reset cancel a BTB allocation in flight, and a
+  redirect does not. A lookup registered at the edge that accepts a redirect is dropped,
+  and a request that it allocated before that edge is freed by the redirect unless it is
+  on ``miss_*``.
 
 A fill is compared with the table in the decode stage and takes the first sent entry of
 its address that no bundle in the write stage holds, so a second fill of one address finds
-no entry. The entry is freed when its bundle leaves the write stage, written or, when the
+no entry. The victim way and the pointer way are also taken in the decode stage, with the
+round-robin bit turned when the fill in the write stage writes the same set (or, for the
+pointer, the next set) in that cycle. The entry is freed when its bundle leaves the write stage, written or, when the
 entry is marked, dropped. The L1 may answer in any order. A matched fill is written into
 the round-robin victim way of its set. A fill that matches no request is accepted and
-dropped. A redirect leaves the outstanding requests in place. An invalidation marks each
-sent request so that its fill is dropped, and frees the others.
+dropped. A redirect leaves the sent requests and the one on ``miss_*`` in place and frees
+the others. An invalidation marks each sent request so that its fill is dropped, and frees
+the others.
 
 The table is sized for one request per cycle over the whole round trip. A request made in
 cycle ``c`` is on ``miss_*`` in cycle ``c + 1`` and transferred at its end. The L1 answer
@@ -355,8 +385,8 @@ per cycle needs ``L + 5`` entries:
 We take 16 entries, which hold the rate for an L1 that answers within 11 cycles. When the
 stream waits for the bundle of the request made in cycle ``c``, the run is ``L + 5``
 addresses ahead of it, so the distance limit of 16 and the table give the same bound. The
-table costs 16 x 31 flip-flops and two sets of 16 address comparators (the request
-candidate and the fill in the decode stage), about 2,000 cells.
+table costs 16 x 31 flip-flops, the order queue 16 x 4, and two sets of 16 address
+comparators (the request candidate and the fill in the decode stage), about 2,200 cells.
 
 An update allocates a BTB entry in two steps. The first reads the target's packet from
 both ways of the slot banks through the delivery pipeline, in a cycle that delivery leaves

@@ -77,6 +77,7 @@ var
   miss_addr   : address_t;
   fill        : boolean;          -- bundle waiting in the write stage
   fill_addr   : address_t;
+  fill_held   : 0..2;             -- cycles the awaited bundle was held for a hand-over
   correct     : boolean;
   correct_set : set_t;
   correct_way : way_t;
@@ -200,6 +201,7 @@ begin
   end;
   if !fill then
     undefine fill_addr;
+    undefine fill_held;
   end;
   if !correct then
     undefine correct_set;
@@ -270,8 +272,10 @@ ruleset redirect_choice : choice_t do
 ruleset fill_choice : choice_t do
 ruleset offer_update : boolean do
 ruleset steal : boolean do
+ruleset hold : boolean do
   rule "cycle"
     (fill_choice = ADDRESSES | (!fill & !resident(fill_choice)))
+    & (!hold | (fill & missing & fill_addr = miss_addr))
     & (!offer_update | (has_branch & update = UPDATE_NONE))
     & (!steal | update = UPDATE_QUEUED)
   ==>
@@ -292,6 +296,7 @@ ruleset steal : boolean do
     writing     : boolean;
     fill_set    : set_t;
     handover    : boolean;
+    handover_ok : boolean;
     popped      : boolean;
     head        : packet_r;
   begin
@@ -373,8 +378,11 @@ ruleset steal : boolean do
 
     take_restart := restart != RESTART_NONE & credit;
     -- A redirect waiting for the restart register holds the fill write, which could
-    -- otherwise evict the target before its restart read.
-    take_fill := !take_restart & !redirect_in & fill;
+    -- otherwise evict the target before its restart read. The awaited bundle may be
+    -- held for up to two cycles while it cannot be handed over.
+    handover_ok := read.kind = READ_NONE & !writing & !btb_hit & queue_count + 2 <= QUEUE;
+    take_fill := !take_restart & !redirect_in & fill
+                 & !(hold & !handover_ok & missing & fill_addr = miss_addr & fill_held < 2);
     take_correct := !take_restart & !take_fill & correct;
     take_alloc := !take_restart & !take_fill & !take_correct & update = UPDATE_QUEUED & steal;
     take_delivery := !take_restart & !take_fill & !take_correct & !take_alloc
@@ -407,7 +415,7 @@ ruleset steal : boolean do
       if missing & miss_addr = fill_addr then
         -- Hand-over: the packet enters the queue now, and a place is kept for the
         -- target that its BTB lookup may bring in the next cycle.
-        if read.kind = READ_NONE & !writing & !btb_hit & queue_count + 2 <= QUEUE then
+        if handover_ok then
           handover := true;
           packet.addr := fill_addr;
           packet.data := slots[fill_set][victim];
@@ -587,9 +595,15 @@ ruleset steal : boolean do
     end;
 
     -- INPUTS
+    if fill & !take_fill then
+      if missing & fill_addr = miss_addr & fill_held < 2 then
+        fill_held := fill_held + 1;
+      end;
+    end;
     if fill_choice != ADDRESSES then
       fill := true;
       fill_addr := fill_choice;
+      fill_held := 0;
     end;
     if offer_update then
       update := UPDATE_QUEUED;
@@ -605,7 +619,7 @@ ruleset steal : boolean do
 
     tidy();
   end;
-end; end; end; end; end;
+end; end; end; end; end; end;
 
 -- PROPERTIES
 

@@ -87,6 +87,12 @@ begin
   return exists e : entry_t do table[e].state != FREE & table[e].addr = a & !table[e].marked end;
 end;
 
+-- The run has passed a or is about to request it.
+function in_run(a : address_t) : boolean;
+begin
+  return run & exists k : ahead_t do k < ahead & address_plus(pc, k) = a end;
+end;
+
 function has_free_entry() : boolean;
 begin
   return exists e : entry_t do table[e].state = FREE end;
@@ -337,9 +343,9 @@ ruleset jump : choice_t do
       else
         stop_wait();
       end;
-    elsif run then
+    elsif in_run(fill_stage.addr) then
       -- an older request passed over by the run may be one the stream reaches later,
-      -- so every other fill written while the run is open counts
+      -- so every other fill of the run's range written while the run is open counts
       gap := true;
     end;
     table[fill_entry].state := FREE;
@@ -421,6 +427,12 @@ begin
   stream := RUN;
   run := false;
   pc := redirect.addr;
+  -- requests never sent are freed, and the L1 never sees them
+  for e : entry_t do
+    if table[e].state = PENDING then
+      table[e].state := FREE;
+    end;
+  end;
   fe_active := true;
   fe_expect := redirect.addr;
   redirect.valid := false;
