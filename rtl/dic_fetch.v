@@ -109,10 +109,6 @@ module dic_fetch (
    reg         correct_way_q;
    reg [30:0]  correct_wd_q;
 
-   // HAND-OVER
-   reg         handed_q;          // a hand-over in the last cycle, its BTB result is due
-   reg         admit_two_q;       // two places free, for a hand-over and its BTB target
-
    // A redirect clears the output queue at the edge that accepts it, and the rest
    // of the old stream one cycle later, while the restart select is made.
    wire kill = flush | redirect_flush;
@@ -147,6 +143,19 @@ module dic_fetch (
          wr_age_q <= wr_age_q + 2'd1;
    end
 
+   // HAND-OVER CONDITIONS
+   // The bundle that the stream waits for is held in the write stage for up to two
+   // cycles until it can be handed over, so that a short stall does not end the run.
+   // After that it is written alone, which keeps every accepted fill resident in
+   // bounded time. A pending restart ends the wait, and the bundle then follows the
+   // usual rules.
+   reg  handed_q;                 // a hand-over in the last cycle, its BTB result is due
+   reg  admit_two_q;              // two places free, for a hand-over and its BTB target
+
+   wire handover_room  = handed_q ? admit_q : admit_two_q;
+   wire handover_ready = handover_room & ~rd_valid_q & ~rd_alloc_q & ~alloc_write_q & ~replay_q & ~kill;
+   wire follow_hold    = wr_follow & ~restart_valid & ~handover_ready & (wr_age_q != 2'd2);
+
    // SOURCE PRIORITY
    // Every condition below comes from flip-flops, and the bank outputs enter only
    // at the last level. A fill the stream waits for is written at once. A fill of an
@@ -161,7 +170,7 @@ module dic_fetch (
    wire fill_urgent    = wr_wanted | (wr_age_q == 2'd2);
    wire restart_select = restart_valid & admit_q;
    wire fill_first     = restart_valid & (wr_addr == restart_addr);
-   wire fill_go        = fill_can & (fill_first | ((fill_urgent | delivery_idle) & ~restart_select));
+   wire fill_go        = fill_can & ~follow_hold & (fill_first | ((fill_urgent | delivery_idle) & ~restart_select));
    wire restart_go     = (restart_valid | replay_q) & admit_q & ~fill_go;
    wire correct_go     = correct_q & ~restart_go & ~fill_go;
    wire alloc_go       = alloc_pending & admit_q & ~rd_alloc_q & ~restart_go & ~fill_go & ~correct_q;
@@ -174,10 +183,7 @@ module dic_fetch (
    // for its packet and keeps one for a BTB target in the next cycle, and a
    // hand-over right after another uses the place kept by the first. A BTB hit in
    // that next cycle lands the target in place of the next bundle.
-   wire handover_room = handed_q ? admit_q : admit_two_q;
-
-   assign handover = fill_go & wr_follow & handover_room & ~rd_valid_q & ~rd_alloc_q & ~alloc_write_q
-                   & ~restart_valid & ~replay_q & ~kill;
+   assign handover = fill_go & wr_follow & ~restart_valid & handover_ready;
 
    always @(posedge clk) begin
       if (rst | kill)

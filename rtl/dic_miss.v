@@ -293,39 +293,44 @@ module dic_miss (
    // both formed from flip-flops, so the port reaches no deeper logic.
    wire send = miss_valid_q & miss_ready;
 
-   reg [ENTRIES-1:0] pending_hold;
-   reg [ENTRIES-1:0] pending_send;
+   // SEND ORDER
+   // Requests that wait behind the one on miss_* keep their order in a queue of
+   // entry numbers, so they leave in address order after miss_ready has been low.
+   // An invalidation and a redirect free them, and only the one presented stays.
+   reg [$clog2(ENTRIES)-1:0] order_q [0:ENTRIES-1];
+   reg [4:0]                 order_count_q;
 
-   always @(*) begin
-      for (k = 0; k < ENTRIES; k = k + 1) begin
-         pending_hold[k] = state_q[k] == PENDING;
-         pending_send[k] = pending_hold[k] & ~(miss_valid_q & (miss_entry_q == k[$clog2(ENTRIES)-1:0]));
-      end
-   end
-
-   reg [$clog2(ENTRIES)-1:0] first_hold;
-   reg [$clog2(ENTRIES)-1:0] first_send;
-
-   always @(*) begin
-      first_hold = 0;
-      first_send = 0;
-      for (k = ENTRIES - 1; k >= 0; k = k - 1) begin
-         if (pending_hold[k])
-            first_hold = k[$clog2(ENTRIES)-1:0];
-         if (pending_send[k])
-            first_send = k[$clog2(ENTRIES)-1:0];
-      end
-   end
+   wire waiting_any = (order_count_q != 5'd0) & ~redirect_q;
 
    // A request allocated while nothing waits goes to the port at once.
-   wire                       valid_hold = miss_valid_q | (|pending_hold) | allocate;
-   wire                       valid_send = (|pending_send) | allocate;
-   wire                       load_hold  = ~miss_valid_q & ((|pending_hold) | allocate);
-   wire                       load_send  = (|pending_send) | allocate;
-   wire [$clog2(ENTRIES)-1:0] entry_hold = (|pending_hold) ? first_hold : allocate_index;
-   wire [$clog2(ENTRIES)-1:0] entry_send = (|pending_send) ? first_send : allocate_index;
-   wire [31:5]                addr_hold  = (|pending_hold) ? addr_q[first_hold] : candidate_addr;
-   wire [31:5]                addr_send  = (|pending_send) ? addr_q[first_send] : candidate_addr;
+   wire                       valid_hold = miss_valid_q | waiting_any | allocate;
+   wire                       valid_send = waiting_any | allocate;
+   wire                       load_hold  = ~miss_valid_q & (waiting_any | allocate);
+   wire                       load_send  = waiting_any | allocate;
+   wire                       load       = miss_ready ? load_send : load_hold;
+   wire [$clog2(ENTRIES)-1:0] load_entry = waiting_any ? order_q[0] : allocate_index;
+   wire [31:5]                load_addr  = waiting_any ? addr_q[order_q[0]] : candidate_addr;
+
+   wire order_pop  = load & waiting_any;
+   wire order_push = allocate & ~(load & ~waiting_any);
+
+   wire [4:0] order_fill = order_count_q - {4'd0, order_pop};
+
+   always @(posedge clk) begin
+      if (rst | flush | redirect_q)
+         order_count_q <= 5'd0;
+      else
+         order_count_q <= order_fill + {4'd0, order_push};
+   end
+
+   always @(posedge clk) begin
+      for (k = 0; k < ENTRIES; k = k + 1) begin
+         if (order_push & (order_fill == k[4:0]))
+            order_q[k] <= allocate_index;
+         else if (order_pop & (k < ENTRIES - 1))
+            order_q[k] <= order_q[(k + 1) % ENTRIES];
+      end
+   end
 
    always @(posedge clk) begin
       if (rst | flush)
@@ -335,9 +340,9 @@ module dic_miss (
    end
 
    always @(posedge clk) begin
-      if (miss_ready ? load_send : load_hold) begin
-         miss_entry_q <= miss_ready ? entry_send : entry_hold;
-         miss_addr_q  <= miss_ready ? addr_send : addr_hold;
+      if (load) begin
+         miss_entry_q <= load_entry;
+         miss_addr_q  <= load_addr;
       end
    end
 
@@ -346,7 +351,8 @@ module dic_miss (
    assign ev_miss    = send;
 
    // TABLE ENTRIES
-   // An invalidation frees the requests not yet sent and marks the sent ones.
+   // An invalidation frees the requests not yet sent and marks the sent ones. A
+   // redirect frees those not yet presented.
    generate
       for (i = 0; i < ENTRIES; i = i + 1) begin : g_entry
          wire       presented = miss_valid_q & (miss_entry_q == i);
@@ -358,7 +364,7 @@ module dic_miss (
             if (flush) begin
                state_hold = (state_q[i] == SENT) & ~retire[i] ? SENT : FREE;
                state_send = ((state_q[i] == SENT) | presented) & ~retire[i] ? SENT : FREE;
-            end else if (retire[i]) begin
+            end else if (retire[i] | (redirect_q & (state_q[i] == PENDING) & ~presented)) begin
                state_hold = FREE;
                state_send = FREE;
             end else begin
@@ -419,13 +425,17 @@ module dic_miss (
       end
    end
 
-   // Any bundle written while the run is open, other than the awaited one, may be one
-   // the stream reaches later with no fill to come: an answer out of order, or an
-   // older request that the run passed over. Every later hand-over then ends the
-   // wait, and the stream reads on from the banks once the BTB result of that
-   // hand-over is known.
+   // A bundle written between the awaited one and the run's next request, other
+   // than the awaited one, may be one the stream reaches later with no fill to
+   // come: an answer out of order, or an older request that the run passed over.
+   // Every later hand-over then ends the wait, and the stream reads on from the
+   // banks once the BTB result of that hand-over is known. The next request itself
+   // counts too, because the run may pass over its entry in the cycle of its write.
+   wire [31:5] run_offset = wr_addr - wait_addr_q;
+   wire        run_passed = (run_offset[31:10] == 22'd0) & (run_offset[9:5] <= ahead_count_q);
+
    always @(posedge clk) begin
-      if (fill_write & run_q & ~wr_follow)
+      if (fill_write & run_q & ~wr_follow & run_passed)
          gap_q <= 1'b1;
       else if (stream_miss & ~run_keep)
          gap_q <= 1'b0;
