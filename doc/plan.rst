@@ -386,7 +386,9 @@ We take 16 entries, which hold the rate for an L1 that answers within 11 cycles.
 stream waits for the bundle of the request made in cycle ``c``, the run is ``L + 5``
 addresses ahead of it, so the distance limit of 16 and the table give the same bound. The
 table costs 16 x 31 flip-flops, the order queue 16 x 4, and two sets of 16 address
-comparators (the request candidate and the fill in the decode stage), about 2,200 cells.
+comparators (the request candidate and the fill in the decode stage). We planned about
+2,200 cells for them, and synthesis of the whole change measured more (section Instance
+budget).
 
 An update allocates a BTB entry in two steps. The first reads the target's packet from
 both ways of the slot banks through the delivery pipeline, in a cycle that delivery leaves
@@ -837,7 +839,11 @@ belong to the clock tree:
 
 At about five hold buffers each, the 1,832 inputs take 9,160 cells, the largest addition
 after placement. The plan sums to 46,800 instances against the target of about 48,000,
-of which the request table and the fill hand-over take about 2,300. Well
+of which the request table and the fill hand-over take about 2,300. Synthesis measured
+more: ``make synth`` on the changed RTL (commit ``1c9602e``) gives 35,813 cells and 7,564
+flip-flops (19,039 µm² with the macros), against 30,370 cells and 7,073 flip-flops for
+the RTL before the change, so the change costs about 5,400 cells. The first placed and
+hold-repaired count of the changed RTL decides whether the block still holds its size. Well
 taps and end caps are physical cells and are counted apart. The size is judged on the
 placed and hold-repaired design, since synthesis holds none of the last five rows. If it
 still falls short, the planned size is corrected, and nothing is added to reach it.
