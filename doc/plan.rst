@@ -840,7 +840,7 @@ belong to the clock tree:
 At about five hold buffers each, the 1,832 inputs take 9,160 cells, the largest addition
 after placement. The plan sums to 46,800 instances against the target of about 48,000,
 of which the request table and the fill hand-over take about 2,300. Synthesis measured
-more: ``make synth`` on the changed RTL (commit ``7fcb7aa``) gives 35,813 cells and 7,564
+more: ``make synth`` on the changed RTL (commit ``897adba``) gives 35,813 cells and 7,564
 flip-flops (19,039 µm² with the macros), against 30,370 cells and 7,073 flip-flops for
 the RTL before the change, so the change costs about 5,400 cells. The first placed and
 hold-repaired count of the changed RTL decides whether the block still holds its size. Well

@@ -75,8 +75,8 @@ review or failing test that needs it:
 |---|---|---|
 | `3a884c7` | slot 0's valid bit and instruction 0's active bit become constants in the RTL | the sign-off `rtl` check on the placed netlist: four RTL registers without a partner, since synthesis had made them constants |
 | `a76f125` | the slot holds the instruction body unchanged from bit 8, so long operations continue into unused register fields | design review R16: operations of up to 56 bits were cut to 41 (failing case in `test=long_operations`) |
-| `00dbf36` | the miss unit requests a run of absent bundles ahead of the waiting stream from a 16-entry table, and the awaited fill is handed straight to delivery | design review R20 |
-| `7fcb7aa` | the awaited fill waits up to two cycles for its hand-over, waiting requests keep their order, and a redirect frees requests never presented | design review R20, review of the changed plan |
+| `7132be5` | the miss unit requests a run of absent bundles ahead of the waiting stream from a 16-entry table, and the awaited fill is handed straight to delivery | design review R20 |
+| `897adba` | the awaited fill waits up to two cycles for its hand-over, waiting requests keep their order, and a redirect frees requests never presented | design review R20, review of the changed plan |
 
 Open items stand in `signoff/pending` with their figures. `runs/runs.rst` holds the table of
 runs and a record of each run that decided something.
