@@ -489,25 +489,23 @@ flip-flops be tested.
 Floorplan
 ---------
 
-The die has a 2:1 aspect ratio with the long edge south, and starts at 46 % utilization,
-counted as synthesised standard cells plus macros over the core area. The floorplan script
-takes both areas from the synthesised netlist: 3,736 µm² of cells at RTL freeze and
-15,138 µm² of macros from their LEF sizes. With the core inset by 2.16 µm on every side
-and its height rounded up to whole rows, ``(2h - 4.32)(h - 4.32) = 18,874 / 0.46`` gives:
+The die has a 2:1 aspect ratio with the long edge south. Its size was fixed at RTL freeze,
+where the netlist of pass 3 (3,678 µm² of synthesised cells and 15,138 µm² of macros) gave
+46 % utilization, counted as cells plus macros over the core area. The floorplan script
+takes the outline as given, and the floorplan check holds the die to it:
 
-.. list-table:: Outline at RTL freeze (run place_4)
+.. list-table:: Outline, fixed at RTL freeze
    :header-rows: 1
 
    * - Item
      - Size (µm)
    * - die
-     - 293.22 x 146.61
+     - 292.68 x 146.34 (42,831 µm², limit 42,900 µm²)
    * - core
-     - 288.90 x 142.29
+     - 288.36 x 142.02, inset 2.16 µm on every side, 526 rows
 
-Later netlists moved the outline a little: in pass 3 the floorplan read 3,678 µm² of cells,
-for a die of 292.68 x 146.34 µm and a core of 288.36 x 142.02 µm, and the tables below
-are from that run.
+A later netlist changes the utilization, not the outline. The miss unit of design review R20
+brings 4,234 µm² of cells, so that the floorplan starts at 47.3 % (run trial_5).
 
 The plan had assumed 5,900 µm² of cells and a die of 308.88 x 154.44 µm. Standard cells
 fill only about a fifth of the free rows, so the block is limited by its wiring, and the
