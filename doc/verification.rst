@@ -40,8 +40,17 @@ L1 and front end
 The L1 answers each request after 1 to 40 cycles, in any order, with gaps on
 ``fill_valid``, and also offers unrequested bundles from a region that no program runs. It
 answers a request only in the core reset period in which it accepted it, and it withdraws
-a presented fill when ``rst_n`` falls or an invalidation starts. The testbench keeps its own
-model of the outstanding requests and of the resident bundles.
+a presented fill when ``rst_n`` falls or an invalidation starts. For the fill rate it
+answers every request in order, exactly 11 cycles from the edge that transfers the request
+to the edge that transfers the fill, which is the longest latency for which *Interface of
+the decoded-instruction cache* (section Bundle requests and fills) promises one bundle per
+cycle.
+
+The testbench keeps its own model of the outstanding requests and of the resident bundles.
+A request is outstanding from its transfer until its fill is accepted, and one made before
+an invalidation stays outstanding, marked, until its old fill has been accepted. A fill
+that matches an unmarked outstanding request is written, and a set holds the last two
+bundles written into it since the sweep, which may be one bundle twice.
 
 The front end follows the program from each redirect. A taken branch with trip count t is
 taken t - 1 times and then falls through. When the block delivers a packet off that path,
@@ -67,8 +76,12 @@ Other checks
   is accepted.
 - In reset and during a sweep no ready or valid output is high. The sweep lasts 256 to 272
   cycles, and ``redir_ready`` is never low outside one.
-- A request is never for a resident or outstanding bundle, and at most four are
-  outstanding. Requests stop within 48 cycles once the front end has stopped.
+- No address is outstanding twice, and at most 16 requests are outstanding, marked ones
+  included. No request goes out for an address while its marked request is outstanding.
+- A request for a resident bundle must be a request ahead, so the bundle before it must
+  have been requested since the last sweep. A request that a lookup made for a resident
+  bundle escapes this check when its predecessor happens to have been requested before.
+- Requests stop within 48 cycles once the front end has stopped.
 - A redirect on a hit delivers its target within 5 cycles. It counts as a hit when the
   target's own fill was accepted at least 16 cycles before and ``pkt_ready`` stays high.
 - The strict windows of one packet per cycle open only when nothing requested is
@@ -159,20 +172,35 @@ Runs
      - R17
    * - ``invalidate_during_miss``
      - An invalidation while the stream waits for a requested bundle A, whose old fill the
-       L1 gives back 16, 40 or 100 cycles after the sweep, once with four marked requests.
-       A is requested exactly twice, never while its marked request is open, and delivered
-       with the new code.
+       L1 gives back 0 to 100 cycles after the sweep, once with the requests ahead of A
+       marked too and once with A alone. A is requested exactly twice, never while its
+       marked request is open, and delivered with the new code.
      - R18
    * - ``redirect_edge``
      - Redirects to the packet on the pins and to the one after it, with ``pkt_ready``
        high at the accepting edge, on hits and while the stream waits for fills. The target
        is accepted exactly once.
      - R19
-   * - ``fill_sustained`` (open)
-     - 256 bundles that are not resident, falling through, with the L1 at its shortest
-       latency. Prints ``RATE fill_sustained_per_kcycle N`` and fails below 1000. The
-       design gives 250, so the run stands in ``make bench-open``, which passes only while
-       the run fails.
+   * - ``fill_sustained``
+     - A run of 256 bundles that are not resident, falling through, with the L1 at 11
+       cycles and again at 1 cycle. Requested fills written and packets of the run accepted
+       are timed from the 64th to the 192nd, and both must come one per cycle. Every bundle
+       of the run is requested once, and a second pass over the run requests none. Prints
+       ``RATE fill_sustained_per_kcycle N`` for the run at 11 cycles.
+     - R20
+   * - ``request_ahead``, ``request_ahead`` with seed 2
+     - With the L1 holding its answers, a run fills the request table (16 requests). The
+       front end then redirects to resident code, to a bundle whose request is out, to the
+       awaited bundle and to another absent run, while the L1 lets the answers go from three
+       cycles before to three after the redirect. An invalidation with the table full, whose
+       old fills return 0 to 100 cycles after the sweep. A core reset with the table full
+       and a fill on the port, and a fabric reset with the table full followed by a register
+       access. A run over bundles that are already resident, which the block requests ahead
+       and holds in both ways, then a fill of their sets, hits on them and a sweep. A run of
+       128 bundles with random back-pressure on every port, ``miss_ready`` low for 100
+       cycles and ``pkt_ready`` low for 200, during which no request leads the last accepted
+       packet by more than 24 bundles. No bundle is requested twice, and every fill of a
+       request made before a redirect is written.
      - R20
 
 .. list-table:: Figure lines of the workload
@@ -184,10 +212,10 @@ Runs
      - correct-path packets per 1000 cycles over 1000 packets of the warm hot loop, with
        ``pkt_ready`` high and no fill written
    * - ``FIGURE fill_per_kcycle N``
-     - fills accepted per 1000 cycles over 512 cycles in which a fill is offered every
-       cycle, while the hot loop runs on hits. The fills are unrequested, so each is expanded
-       and dropped, and the figure says nothing of the rate at which requested bundles are
-       written (see ``fill_sustained``)
+     - requested bundles written per 1000 cycles on a run of 256 absent bundles, timed from
+       the 64th fill written to the 192nd, with the L1 answering in order at 11 cycles and
+       every other port ready. Only fills that match an outstanding request count, and each
+       must also be delivered and found resident on a second pass
    * - ``FIGURE redirect_cycles N``
      - the worst redirect latency on a hit in the run; every run prints it
 

@@ -45,6 +45,9 @@ module dic_tb;
    localparam int RESET_GRACE = 6;          // core cycles for rst_n to pass its synchroniser
    localparam int FILL_BOUND = 16;          // acceptance to residency of a fill
    localparam int QUIET_CYCLES = 48;
+   localparam int L1_LATENCY = 11;          // miss transfer to fill transfer, for one bundle per cycle
+   localparam int REQUEST_TABLE = 16;       // outstanding requests, marked ones included
+   localparam int REQUEST_AHEAD = 16;       // bundles that a run ahead may lead the awaited one
 
    logic [255:0] image [IMAGE_SIZE];
    logic [511:0] expanded [IMAGE_SIZE];
@@ -237,6 +240,7 @@ module dic_tb;
    int update_gap_percent = 0;
    int l1_min_latency = 1;
    int l1_max_latency = 12;
+   int l1_latency = 0;                      // when set, every request is answered exactly this many cycles after its transfer
    bit l1_in_order = 1'b0;
    bit l1_hold = 1'b0;
    bit l1_hold_old = 1'b0;                  // keep back answers of the other image
@@ -253,6 +257,7 @@ module dic_tb;
       logic [31:0] address;
       longint due;
       bit version;
+      int epoch;                            // commands seen before the request
    } answer_t;
 
    answer_t answers [$];
@@ -305,6 +310,9 @@ module dic_tb;
    int set_writes [256];
    bit live [logic [31:0]];                 // requests whose fills are written
    bit written [logic [31:0]];              // written since the last sweep
+   bit requested [logic [31:0]];            // requested since the last sweep
+   int resident_requests = 0;               // requests ahead for resident bundles
+   int request_lead = 0;                    // bundles between a request and the last packet accepted
    logic [31:0] btb_possible [logic [31:0]];
    int btb_enable_state = 1;                // 0 off, 1 on, 2 changing
    int count_enable_state = 1;
@@ -323,7 +331,12 @@ module dic_tb;
    int accepted_count [logic [31:0]];       // every transfer on pkt_*
    logic [511:0] accepted_data [logic [31:0]];
    bit version_flip = 1'b0;
+   int command_epoch = 0;
    logic [31:0] follower [logic [31:0]];    // packet accepted after each address
+   logic [31:0] run_base = '0;              // requested fills written into this range are timed
+   logic [31:0] run_span = '0;
+   longint run_fill_cycles [$];
+   longint run_packet_cycles [$];
 
    // COUNTERS, AS LOWER AND UPPER BOUNDS
    longint hits_low = 0;
@@ -441,11 +454,11 @@ module dic_tb;
 
    // An answer to a request made before the last command is still to come.
    function automatic bit old_answer_open(input logic [31:0] address, input bit any_address);
-      if (fill_presented && fill_is_answer && fill_answer.version != cur_version
+      if (fill_presented && fill_is_answer && fill_answer.epoch != command_epoch
           && (any_address || fill_answer.address == address))
          return 1'b1;
       foreach (answers[k])
-         if (answers[k].version != cur_version && (any_address || answers[k].address == address))
+         if (answers[k].epoch != command_epoch && (any_address || answers[k].address == address))
             return 1'b1;
       return 1'b0;
    endfunction
@@ -470,6 +483,7 @@ module dic_tb;
       end
       live.delete();
       written.delete();
+      requested.delete();
       btb_possible.delete();
       fill_accept_cycle.delete();
    endfunction
@@ -745,6 +759,8 @@ module dic_tb;
                count_event(btb_low, btb_high, 1'b1);
             if (!first && have_last)
                follower[last_address] = address;
+            if (address - run_base < run_span)
+               run_packet_cycles.push_back(cycle);
 
             // redirect latency
             if (latency_active && first) begin
@@ -858,22 +874,34 @@ module dic_tb;
             if (core_state == CORE_RUN) begin
                if (live.exists(address))
                   fail($sformatf("request %h is already outstanding", address));
+
+               // Only a request ahead may name a resident bundle, and a run ahead starts at a miss.
+               if (resident(address) && !requested.exists(address - 32'd32))
+                  fail($sformatf("request %h for a resident bundle, and %h was not requested before it", address,
+                                 address - 32'd32));
                if (resident(address))
-                  fail($sformatf("request %h for a resident bundle", address));
+                  resident_requests++;
+               requested[address] = 1'b1;
                live[address] = 1'b1;
                request_count[address] = request_count.exists(address) ? request_count[address] + 1 : 1;
                last_request_cycle[address] = cycle;
                last_activity_cycle = cycle;
-               if (live.num() > 4)
-                  fail($sformatf("%0d requests outstanding", live.num()));
+               if (answers.size() + (fill_presented && fill_is_answer) >= REQUEST_TABLE)
+                  fail($sformatf("%0d requests outstanding with this one",
+                                 answers.size() + (fill_presented && fill_is_answer) + 1));
+               if (have_last && address > last_address && address - last_address <= 32'h1_0000
+                   && int'((address - last_address) >> 5) > request_lead)
+                  request_lead = int'((address - last_address) >> 5);
                count_event(misses_low, misses_high, 1'b1);
             end else if (!(core_state == CORE_RESET && reset_cycles <= RESET_GRACE)) begin
                fail("request accepted during a reset or sweep");
             end
             if (core_state != CORE_RESET)
                answers.push_back('{address: address,
-                                   due: cycle + longint'(pick(core_random, l1_min_latency, l1_max_latency)),
-                                   version: cur_version});
+                                   due: l1_latency > 0 ? cycle + longint'(l1_latency - 1)
+                                                       : cycle + longint'(pick(core_random, l1_min_latency, l1_max_latency)),
+                                   version: cur_version,
+                                   epoch: command_epoch});
          end
 
          // fill
@@ -884,7 +912,7 @@ module dic_tb;
             if (fill_is_answer)
                last_activity_cycle = cycle;
             fill_seen_cycle[address] = cycle;
-            if (fill_is_answer && fill_answer.version != cur_version)
+            if (fill_is_answer && fill_answer.epoch != command_epoch)
                stale_fill_cycle[address] = cycle;
             if (core_state == CORE_RUN || (core_state == CORE_RESET && reset_cycles <= RESET_GRACE)) begin
                if (meta[fill_index][8] && core_state == CORE_RUN)
@@ -893,6 +921,8 @@ module dic_tb;
                   live.delete(address);
                   write_bundle(address);
                   fills_written++;
+                  if (address - run_base < run_span)
+                     run_fill_cycles.push_back(cycle);
                end else begin
                   fills_dropped++;
                end
@@ -907,9 +937,9 @@ module dic_tb;
 
          // No second request for an address while the command's mark on its first one is outstanding. The
          // miss unit's retry is read only to confirm that the case was reached.
+         if (core_state == CORE_RUN && miss_valid && old_answer_open(bundle_of(miss_addr), 1'b0))
+            fail($sformatf("request %h presented again while its marked request is outstanding", miss_addr));
          if (marked_watch_on && core_state == CORE_RUN && old_answer_open(marked_watch, 1'b0)) begin
-            if (miss_valid && bundle_of(miss_addr) == marked_watch)
-               fail($sformatf("request %h presented again while its marked request is outstanding", miss_addr));
 `ifdef DIC_PROBE
             if (dut.u_miss.retry && {dut.u_miss.wait_addr_q, 5'b00000} == marked_watch)
                marked_lookup_seen = 1'b1;
@@ -934,8 +964,10 @@ module dic_tb;
       prev_miss_addr = miss_addr;
       prev_redirect_taken = redirect_taken;
       prev_core_run = core_state == CORE_RUN;
-      if (version_flip)
+      if (version_flip) begin
          cur_version = ~cur_version;
+         command_epoch++;
+      end
       version_flip = 1'b0;
       -> tick;
    end
@@ -966,7 +998,7 @@ module dic_tb;
          return 1'b1;
       if (l1_hold || cycle < l1_release_cycle)
          return 1'b0;
-      return !(l1_hold_old && answer.version != cur_version);
+      return !(l1_hold_old && answer.epoch != command_epoch);
    endfunction
 
    // CORE DRIVER
@@ -1584,6 +1616,7 @@ module dic_tb;
 
    task automatic test_workload();
       int hot_branch;
+      int delivered;
       longint fills_before;
       longint correct_before;
       longint start_cycle;
@@ -1612,7 +1645,7 @@ module dic_tb;
       rate = window_end_cycle > window_start_cycle ? int'(1000 * 1000 / (window_end_cycle - window_start_cycle)) : 0;
       $display("FIGURE delivery_per_kcycle %0d", rate);
 
-      // fills offered back to back while the hot loop runs
+      // unrequested fills offered back to back while the hot loop runs
       fill_gap_percent = 0;
       unrequested_percent = 100;
       cycles(2);
@@ -1621,7 +1654,7 @@ module dic_tb;
       start_cycle = cycle;
       cycles(512);
       rate = int'((fills_accepted - fills_before) * 1000 / (cycle - start_cycle));
-      $display("FIGURE fill_per_kcycle %0d", rate);
+      $display("unrequested fills accepted per 1000 cycles, offered back to back: %0d", rate);
       $display("packets on the correct path while fills were offered: %0d in %0d cycles",
                correct_count - correct_before, cycle - start_cycle);
 
@@ -1632,6 +1665,10 @@ module dic_tb;
          pkt_ready_percent = pkt_ready_percent == 85 ? 50 : 85;
          cycles(150);
       end
+      // requested bundles filled back to back
+      sustained_fill(FILL_REGION, L1_LATENCY, rate, delivered);
+      $display("FIGURE fill_per_kcycle %0d", rate);
+
       background_reads = 1'b0;
       hcycles(200);
       check_counters("workload");
@@ -3218,8 +3255,8 @@ module dic_tb;
    // Delivery waits for A, whose fill the L1 holds, when the command comes. The
    // L1 gives that answer release cycles after the sweep. The front end sends A
    // again when redir_ready rises, and A must not be requested again before the
-   // old fill has been dropped. With alone set the L1 answers the three
-   // successors at once, so that only A is marked and the table has room.
+   // old fill has been dropped. With alone set the L1 answers the requests
+   // ahead at once, so that only A is marked and the table has room.
    task automatic miss_across_command(input logic [31:0] address, input int release_after, input bit alone,
                                       output bit reached);
       logic [31:0] status;
@@ -3229,7 +3266,7 @@ module dic_tb;
       longint sweep_end;
       l1_hold = 1'b1;
       if (alone)
-         for (int k = 1; k <= 3; k++)
+         for (int k = 1; k <= REQUEST_AHEAD; k++)
             l1_pass[address + 32'h20 * k] = 1'b1;
       requests = requests_of(address);
       redirect(address);
@@ -3381,44 +3418,391 @@ module dic_tb;
    endtask
 
    // SUSTAINED FILL RATE
-   // 256 bundles that were never fetched, falling through. The L1 presents each
-   // answer right after the edge that takes its request. Requested fills per
-   // 1000 cycles are counted from the 64th to the 192nd.
-   task automatic test_fill_sustained();
-      longint writes;
-      longint first_cycle;
-      longint last_cycle;
-      int rate;
+   // A run of bundles that were never fetched, falling through, with the L1 answering every
+   // request in order exactly latency cycles after it. Requested fills of the run that are
+   // written, and packets of the run that are accepted, are timed from the 64th to the
+   // 192nd. Every bundle is requested once, and a second pass over the run hits.
+   localparam int RUN_BUNDLES = 256;
+
+   task automatic sustained_fill(input logic [31:0] region, input int latency, output int rate,
+                                 output int delivered);
+      int earlier [RUN_BUNDLES];
+      longint span;
       int waited;
-      start();
       ideal_traffic();
-      l1_min_latency = 0;
-      l1_max_latency = 0;
+      l1_latency = latency;
       l1_in_order = 1'b1;
-      writes = fills_written;
-      first_cycle = 0;
-      last_cycle = 0;
-      redirect(FILL_REGION);
+      for (int k = 0; k < RUN_BUNDLES; k++)
+         earlier[k] = requests_of(region + 32'h20 * k);
+      run_fill_cycles.delete();
+      run_packet_cycles.delete();
+      run_base = region;
+      run_span = 32'h20 * RUN_BUNDLES;
+
+      redirect(region);
       waited = 0;
-      while (!(have_last && last_address == FILL_REGION + 32'h1FE0)) begin
+      while (run_packet_cycles.size() < RUN_BUNDLES) begin
          cycles(1);
-         if (first_cycle == 0 && fills_written - writes >= 64)
-            first_cycle = cycle;
-         if (last_cycle == 0 && fills_written - writes >= 192)
-            last_cycle = cycle;
          waited++;
-         if (waited > 8000) begin
-            fail("stream did not reach its 256th bundle");
+         if (waited > 8 * RUN_BUNDLES + 2000) begin
+            fail($sformatf("run from %h did not reach its last bundle (%0d written, %0d delivered)", region,
+                           run_fill_cycles.size(), run_packet_cycles.size()));
             finish_run();
          end
       end
       run_program(entry[ENTRY_SINGLES], 2000);
-      rate = last_cycle > first_cycle ? int'(128 * 1000 / (last_cycle - first_cycle)) : 0;
-      $display("RATE fill_sustained_per_kcycle %0d", rate);
-      $display("%0d requested fills in %0d cycles over the middle of the stream, %0d in all", 128,
-               last_cycle - first_cycle, fills_written - writes);
-      if (rate < 1000)
-         fail($sformatf("%0d bundles filled per 1000 cycles, one per cycle is required", rate));
+      run_span = '0;
+      l1_latency = 0;
+      l1_in_order = 1'b0;
+
+      for (int k = 0; k < RUN_BUNDLES; k++)
+         if (requests_of(region + 32'h20 * k) != earlier[k] + 1)
+            fail($sformatf("bundle %h of the run requested %0d times", region + 32'h20 * k,
+                           requests_of(region + 32'h20 * k) - earlier[k]));
+      rate = 0;
+      delivered = 0;
+      if (run_fill_cycles.size() != RUN_BUNDLES) begin
+         fail($sformatf("%0d requested fills of the run written, %0d bundles", run_fill_cycles.size(), RUN_BUNDLES));
+         return;
+      end
+      span = run_fill_cycles[192] - run_fill_cycles[64];
+      rate = int'(128 * 1000 / span);
+      span = run_packet_cycles[192] - run_packet_cycles[64];
+      delivered = int'(128 * 1000 / span);
+      $display("run from %h, L1 latency %0d: 128 fills written at %0d and delivered at %0d per 1000 cycles, %0d requests for resident bundles so far",
+               region, latency, rate, delivered, resident_requests);
+
+      // the run is resident now
+      for (int k = 0; k < RUN_BUNDLES; k++)
+         earlier[k] = requests_of(region + 32'h20 * k);
+      run_base = region;
+      run_span = 32'h20 * RUN_BUNDLES;
+      run_packet_cycles.delete();
+      redirect(region);
+      waited = 0;
+      while (run_packet_cycles.size() < RUN_BUNDLES && waited < 4 * RUN_BUNDLES) begin
+         cycles(1);
+         waited++;
+      end
+      run_program(entry[ENTRY_SINGLES], 2000);
+      run_span = '0;
+      for (int k = 0; k < RUN_BUNDLES; k++)
+         if (requests_of(region + 32'h20 * k) != earlier[k])
+            fail($sformatf("bundle %h requested again on the second pass over the run", region + 32'h20 * k));
+      if (run_packet_cycles.size() != RUN_BUNDLES)
+         fail($sformatf("second pass over the run delivered %0d of %0d packets", run_packet_cycles.size(), RUN_BUNDLES));
+   endtask
+
+   task automatic test_fill_sustained();
+      int rate;
+      int delivered;
+      int latencies [2] = '{L1_LATENCY, 1};
+      start();
+      foreach (latencies[k]) begin
+         sustained_fill(FILL_REGION + 32'h4000 * k, latencies[k], rate, delivered);
+         if (k == 0)
+            $display("RATE fill_sustained_per_kcycle %0d", rate);
+         if (rate < 1000 || delivered < 1000)
+            fail($sformatf("run with the L1 at %0d cycles: %0d bundles written and %0d delivered per 1000 cycles, one per cycle is required",
+                           latencies[k], rate, delivered));
+      end
+      check_counters("fill sustained");
+      report_latency();
+   endtask
+
+   // REQUESTS AHEAD
+   // Runs of absent bundles in a region that no other run fetches, each case 1 KB from the last.
+   localparam logic [31:0] AHEAD_REGION = 32'h00B0_0000;
+   localparam int LEAD_SLACK = 8;           // packets that may sit between the last accepted one and the awaited bundle
+
+   logic [31:0] ahead_next = AHEAD_REGION;
+
+   function automatic int outstanding();
+      return answers.size() + int'(fill_presented && fill_is_answer);
+   endfunction
+
+   function automatic logic [31:0] next_run();
+      next_run = ahead_next;
+      ahead_next = ahead_next + 32'h400;
+   endfunction
+
+   task automatic wait_delivered(input logic [31:0] address, input longint since, input int limit);
+      int waited;
+      waited = 0;
+      while (!(packet_cycle.exists(address) && packet_cycle[address] > since)) begin
+         cycles(1);
+         waited++;
+         if (waited > limit) begin
+            fail($sformatf("packet %h not delivered within %0d cycles", address, limit));
+            finish_run();
+         end
+      end
+   endtask
+
+   task automatic expect_requests(input logic [31:0] run, input int count, input int expected [REQUEST_TABLE],
+                                  input string what);
+      for (int k = 0; k < count; k++)
+         if (requests_of(run + 32'h20 * k) != expected[k])
+            fail($sformatf("%h requested %0d times, %0d expected %s", run + 32'h20 * k, requests_of(run + 32'h20 * k),
+                           expected[k], what));
+   endtask
+
+   // With the L1 holding its answers, a run fills the request table.
+   task automatic fill_table(input logic [31:0] run, output int counts [REQUEST_TABLE]);
+      int waited;
+      l1_hold = 1'b1;
+      redirect(run);
+      waited = 0;
+      while (outstanding() < REQUEST_TABLE && waited < 100) begin
+         cycles(1);
+         waited++;
+      end
+      cycles(4);
+      if (outstanding() != REQUEST_TABLE)
+         fail($sformatf("run from %h has %0d requests outstanding with the L1 holding, %0d expected", run, outstanding(),
+                        REQUEST_TABLE));
+      for (int k = 0; k < REQUEST_TABLE; k++) begin
+         counts[k] = requests_of(run + 32'h20 * k);
+         if (counts[k] == 0)
+            fail($sformatf("%h not requested ahead of the run from %h", run + 32'h20 * k, run));
+      end
+   endtask
+
+   // The table is full when the front end redirects, and the L1 lets the answers go offset
+   // cycles after the accepting edge (before it when negative). Kind 0 goes to resident code,
+   // kind 1 to a bundle whose request is out, kind 2 to the awaited bundle and kind 3 to
+   // another absent run. No bundle is requested twice, and every fill is written.
+   task automatic redirect_over_run(input int kind, input int offset);
+      logic [31:0] run;
+      logic [31:0] target;
+      int counts [REQUEST_TABLE];
+      longint accepted;
+      run = next_run();
+      case (kind)
+         0: target = entry[ENTRY_SELF_LOOP];
+         1: target = run + 32'h20 * 5;
+         2: target = run;
+         default: target = next_run();
+      endcase
+      fill_table(run, counts);
+      if (offset < 0) begin
+         l1_hold = 1'b0;
+         cycles(-offset);
+         redirect_accepted(target, accepted);
+      end else begin
+         redirect_accepted(target, accepted);
+         l1_release_cycle = cycle + offset;
+         l1_hold = 1'b0;
+      end
+      if (kind == 0) begin
+         wait_parked(2000);
+      end else begin
+         wait_delivered(target + 32'h20 * (REQUEST_TABLE + 4), accepted, 2000);
+         run_program(entry[ENTRY_SINGLES], 2000);
+      end
+      drain_l1(400);
+      cycles(FILL_BOUND);
+      expect_requests(run, REQUEST_TABLE, counts, "after the redirect");
+      stream_through(run, 32'h20 * (REQUEST_TABLE - 1));
+      expect_requests(run, REQUEST_TABLE, counts, "on a pass after the redirect");
+   endtask
+
+   // The command comes with the table full of requests that the L1 holds, and their old fills
+   // come back release cycles after the sweep. The front end resumes at the awaited bundle, and
+   // no address goes out again while its marked request is out.
+   task automatic command_over_table(input int release_after);
+      logic [31:0] run;
+      logic [31:0] status;
+      int counts [REQUEST_TABLE];
+      int id;
+      int waits;
+      longint sweep_end;
+      run = next_run();
+      fill_table(run, counts);
+      command_expected = 1'b1;
+      id = ahb_issue(1'b1, REG_CMD, 32'h1);
+      wait_command(200);
+      l1_hold_old = 1'b1;
+      l1_hold = 1'b0;
+      ahb_wait(id, status, waits);
+      status = 32'h2;
+      while (status[1] === 1'b1)
+         ahb_read(REG_STATUS, status);
+      wait_core_run(400);
+      sweep_end = cycle;
+      cycles(release_after);
+      l1_hold_old = 1'b0;
+      wait_delivered(run + 32'h20 * (REQUEST_TABLE + 4), sweep_end, 3000);
+      run_program(entry[ENTRY_SINGLES], 2000);
+      drain_l1(400);
+      for (int k = 0; k < REQUEST_TABLE; k++)
+         counts[k]++;
+      expect_requests(run, REQUEST_TABLE, counts, "around the command");
+      $display("command over a full table, old fills %0d cycles after the sweep: %h delivered %0d cycles after it",
+               release_after, run, packet_cycle[run] - sweep_end);
+   endtask
+
+   // A core reset with the table full and one fill on the port. The L1 forgets every
+   // request and the code changes across the reset, so each bundle is requested once after it.
+   task automatic core_reset_over_table(input bit late);
+      logic [31:0] run;
+      int counts [REQUEST_TABLE];
+      run = next_run();
+      fill_table(run, counts);
+      l1_pass[run] = 1'b1;
+      @(negedge clk);
+      #(clk_period / 4.0);
+      rst_n = 1'b0;
+      if (!late) begin
+         fill_presented = 1'b0;
+         fill_valid = 1'b0;
+      end
+      repeat (6) @(negedge clk);
+      l1_pass.delete();
+      l1_hold = 1'b0;
+      cur_version = ~cur_version;
+      rst_n = 1'b1;
+      wait_core_run(SWEEP_CYCLES + 64);
+      stream_through(run, 32'h20 * (REQUEST_TABLE + 4));
+      for (int k = 0; k < REQUEST_TABLE; k++)
+         counts[k]++;
+      expect_requests(run, REQUEST_TABLE, counts, "across the core reset");
+   endtask
+
+   // A fabric reset with the table full leaves the core side running, and the first AHB
+   // access after it is taken.
+   task automatic fabric_reset_over_table();
+      logic [31:0] run;
+      logic [31:0] data;
+      int counts [REQUEST_TABLE];
+      int id;
+      int waits;
+      longint start_cycle;
+      run = next_run();
+      start_cycle = cycle;
+      fill_table(run, counts);
+      @(negedge hclk);
+      hresetn = 1'b0;
+      btb_enable_state = 2;
+      count_enable_state = 2;
+      l1_hold = 1'b0;
+      hcycles(5);
+      release_fabric_reset();
+      id = ahb_issue(1'b0, REG_CTRL, '0);
+      ahb_wait(id, data, waits);
+      if (data !== 32'h3)
+         fail($sformatf("CTRL %h in the first access after the fabric reset", data));
+      wait_delivered(run + 32'h20 * (REQUEST_TABLE + 4), start_cycle, 2000);
+      run_program(entry[ENTRY_SINGLES], 2000);
+      cycles(24);
+      btb_enable_state = 1;
+      count_enable_state = 1;
+      expect_requests(run, REQUEST_TABLE, counts, "across the fabric reset");
+   endtask
+
+   // A run of 128 bundles under random back-pressure on every port, with the L1 out of order,
+   // miss_ready held low for 100 cycles and pkt_ready for 200. The requests never lead the
+   // last accepted packet by more than the run ahead allows.
+   task automatic run_under_pressure();
+      logic [31:0] run;
+      int earlier [128];
+      longint start_cycle;
+      int waited;
+      run = next_run();
+      run = next_run();
+      for (int k = 0; k < 128; k++)
+         earlier[k] = requests_of(run + 32'h20 * k);
+      miss_ready_percent = 50;
+      fill_gap_percent = 30;
+      unrequested_percent = 10;
+      pkt_ready_percent = 60;
+      l1_min_latency = 1;
+      l1_max_latency = 40;
+      l1_in_order = 1'b0;
+      request_lead = 0;
+      start_cycle = cycle;
+      redirect(run);
+      wait_delivered(run + 32'h20 * 32, start_cycle, 4000);
+      miss_ready_percent = 0;
+      cycles(100);
+      miss_ready_percent = 50;
+      wait_delivered(run + 32'h20 * 64, start_cycle, 4000);
+      pkt_ready_percent = 0;
+      cycles(200);
+      pkt_ready_percent = 60;
+      wait_delivered(run + 32'h20 * 127, start_cycle, 6000);
+      run_program(entry[ENTRY_SINGLES], 4000);
+      drain_l1(400);
+      ideal_traffic();
+      waited = 0;
+      for (int k = 0; k < 128; k++)
+         if (requests_of(run + 32'h20 * k) != earlier[k] + 1)
+            fail($sformatf("bundle %h of the run under back-pressure requested %0d times", run + 32'h20 * k,
+                           requests_of(run + 32'h20 * k) - earlier[k]));
+      $display("run under back-pressure: requests led the last accepted packet by up to %0d bundles", request_lead);
+      if (request_lead > REQUEST_AHEAD + LEAD_SLACK)
+         fail($sformatf("a request led the last accepted packet by %0d bundles", request_lead));
+   endtask
+
+   // A run crosses bundles that are already resident. They are requested ahead and written
+   // into the other way too, and later fills of their sets, hits on them and a sweep must
+   // all behave as if each set held the last two bundles written.
+   task automatic run_over_resident();
+      logic [31:0] run;
+      int counts [REQUEST_TABLE];
+      int earlier_count;
+      run = next_run();
+      stream_through(run + 32'h20 * 20, 32'h0);
+      drain_l1(400);
+      cycles(FILL_BOUND);
+      earlier_count = resident_requests;
+      stream_through(run, 32'h20 * 40);
+      drain_l1(400);
+      cycles(FILL_BOUND);
+      $display("run over resident bundles: %0d requests for resident bundles", resident_requests - earlier_count);
+      if (resident_requests == earlier_count)
+         fail($sformatf("the run from %h requested none of the resident bundles at %h", run, run + 32'h20 * 20));
+
+      // a bundle in both ways keeps one when its set is filled again, and hits
+      stream_through(run + entry[ENTRY_TAG_STEP] + 32'h20 * 20, 32'h20 * 4);
+      drain_l1(400);
+      cycles(FILL_BOUND);
+      for (int k = 0; k < REQUEST_TABLE; k++)
+         counts[k] = requests_of(run + 32'h20 * (20 + k));
+      for (int k = 0; k < 5; k++)
+         if (!resident(run + 32'h20 * (20 + k)))
+            fail($sformatf("%h not held in both ways before its set was filled again", run + 32'h20 * (20 + k)));
+      stream_through(run + 32'h20 * 20, 32'h20 * 4);
+      for (int k = 0; k < 5; k++)
+         if (requests_of(run + 32'h20 * (20 + k)) != counts[k])
+            fail($sformatf("%h requested again, though one of its two copies is left", run + 32'h20 * (20 + k)));
+
+      // a sweep clears both copies
+      invalidate();
+      drain_old_answers();
+      for (int k = 0; k < REQUEST_TABLE; k++)
+         counts[k] = requests_of(run + 32'h20 * (20 + k)) + 1;
+      stream_through(run + 32'h20 * 20, 32'h20 * (REQUEST_TABLE - 1));
+      expect_requests(run + 32'h20 * 20, REQUEST_TABLE, counts, "after the sweep");
+   endtask
+
+   task automatic test_request_ahead();
+      int releases [5] = '{0, 4, 16, 40, 100};
+      start();
+      ideal_traffic();
+      run_program(entry[ENTRY_SELF_LOOP], 3000);
+
+      for (int kind = 0; kind < 4; kind++)
+         for (int offset = -3; offset <= 3; offset += 2)
+            redirect_over_run(kind, offset);
+      foreach (releases[k])
+         command_over_table(releases[k]);
+      core_reset_over_table(1'b0);
+      core_reset_over_table(1'b1);
+      fabric_reset_over_table();
+      run_over_resident();
+      run_under_pressure();
+      check_counters("requests ahead");
       report_latency();
    endtask
 
@@ -3443,8 +3827,11 @@ module dic_tb;
             test_correction_hazard();
             test_invalidate_during_miss();
             test_redirect_edge();
+            test_fill_sustained();
+            test_request_ahead();
          end
          "fill_sustained": test_fill_sustained();
+         "request_ahead": test_request_ahead();
          default: fail($sformatf("no test named %s", test_name));
       endcase
    endtask
@@ -3463,7 +3850,7 @@ module dic_tb;
       $readmemh("tests/cases/bench_meta.hex", meta);
       $readmemh("tests/cases/bench_program.hex", program_table);
       $readmemh("tests/cases/bench_entries.hex", entry);
-      limit_ns = 60000;
+      limit_ns = test_name == "review" ? 150000 : 60000;
       fork
          begin
             #(limit_ns * 1.0);
