@@ -904,6 +904,11 @@ module dic_tb;
                                    epoch: command_epoch});
          end
 
+         // A request may go out only once the marked request's fill has been taken, so one on the
+         // port at the edge that takes that fill is too early.
+         if (core_state == CORE_RUN && miss_valid && old_answer_open(bundle_of(miss_addr), 1'b0))
+            fail($sformatf("request %h presented again while its marked request is outstanding", miss_addr));
+
          // fill
          if (fill_taken) begin
             address = bundle_of(fill_addr);
@@ -937,8 +942,6 @@ module dic_tb;
 
          // No second request for an address while the command's mark on its first one is outstanding. The
          // miss unit's retry is read only to confirm that the case was reached.
-         if (core_state == CORE_RUN && miss_valid && old_answer_open(bundle_of(miss_addr), 1'b0))
-            fail($sformatf("request %h presented again while its marked request is outstanding", miss_addr));
          if (marked_watch_on && core_state == CORE_RUN && old_answer_open(marked_watch, 1'b0)) begin
 `ifdef DIC_PROBE
             if (dut.u_miss.retry && {dut.u_miss.wait_addr_q, 5'b00000} == marked_watch)
@@ -3511,7 +3514,8 @@ module dic_tb;
    endtask
 
    // REQUESTS AHEAD
-   // Runs of absent bundles in a region that no other run fetches, each case 1 KB from the last.
+   // Runs of absent bundles in a region that no other run fetches, each case starting 1 KB
+   // or more beyond the last.
    localparam logic [31:0] AHEAD_REGION = 32'h00B0_0000;
    localparam int LEAD_SLACK = 8;           // packets that may sit between the last accepted one and the awaited bundle
 
@@ -3521,9 +3525,9 @@ module dic_tb;
       return answers.size() + int'(fill_presented && fill_is_answer);
    endfunction
 
-   function automatic logic [31:0] next_run();
+   function automatic logic [31:0] next_run(input logic [31:0] span = 32'h400);
       next_run = ahead_next;
-      ahead_next = ahead_next + 32'h400;
+      ahead_next = ahead_next + span;
    endfunction
 
    task automatic wait_delivered(input logic [31:0] address, input longint since, input int limit);
@@ -3708,8 +3712,7 @@ module dic_tb;
       int earlier [128];
       longint start_cycle;
       int waited;
-      run = next_run();
-      run = next_run();
+      run = next_run(32'h1400);
       for (int k = 0; k < 128; k++)
          earlier[k] = requests_of(run + 32'h20 * k);
       miss_ready_percent = 50;
@@ -3786,6 +3789,16 @@ module dic_tb;
       expect_requests(run + 32'h20 * 20, REQUEST_TABLE, counts, "after the sweep");
    endtask
 
+   // A run that reaches the top of the address space requests on from address 0.
+   task automatic run_across_wrap();
+      int requests;
+      requests = requests_of(32'h0);
+      stream_through(32'hFFFF_FE00, 32'h1E0);
+      drain_l1(400);
+      if (requests_of(32'h0) != requests + 1)
+         fail($sformatf("%0d requests for 00000000 ahead of a run that ends at ffffffe0", requests_of(32'h0) - requests));
+   endtask
+
    task automatic test_request_ahead();
       int releases [5] = '{0, 4, 16, 40, 100};
       start();
@@ -3801,6 +3814,7 @@ module dic_tb;
       core_reset_over_table(1'b1);
       fabric_reset_over_table();
       run_over_resident();
+      run_across_wrap();
       run_under_pressure();
       check_counters("requests ahead");
       report_latency();
