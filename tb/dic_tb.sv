@@ -313,6 +313,9 @@ module dic_tb;
    bit requested [logic [31:0]];            // requested since the last sweep
    int resident_requests = 0;               // requests ahead for resident bundles
    int request_lead = 0;                    // bundles between a request and the last packet accepted
+   logic [31:0] last_request = '0;
+   logic [31:0] run_next = '0;
+   int ready_streak = 0;                    // edges with miss_ready high in a row
    logic [31:0] btb_possible [logic [31:0]];
    int btb_enable_state = 1;                // 0 off, 1 on, 2 changing
    int count_enable_state = 1;
@@ -866,6 +869,7 @@ module dic_tb;
          end
 
          // bundle request
+         ready_streak = miss_ready ? ready_streak + 1 : 0;
          if (miss_taken) begin
             address = miss_addr;
             if (address[4:0] !== 5'b00000)
@@ -879,6 +883,19 @@ module dic_tb;
                if (resident(address) && !requested.exists(address - 32'd32))
                   fail($sformatf("request %h for a resident bundle, and %h was not requested before it", address,
                                  address - 32'd32));
+
+               // While miss_ready stays high, requests leave in address order, and a run passes over
+               // addresses whose entries are still held, up to 16 cycles after their fills. A request
+               // whose predecessor is neither the last request nor such an address starts a run at a
+               // lookup, which must not have missed a bundle written since the last redirect and
+               // settled.
+               run_next = address - 32'd32;
+               if (ready_streak >= 20 && resident_settled(address) && fill_accept_cycle[address] > latency_start
+                   && run_next != last_request && !live.exists(run_next)
+                   && !(fill_seen_cycle.exists(run_next) && cycle - fill_seen_cycle[run_next] <= FILL_BOUND))
+                  fail($sformatf("request %h starts a run, but the bundle was written %0d cycles ago", address,
+                                 cycle - fill_accept_cycle[address]));
+               last_request = address;
                if (resident(address))
                   resident_requests++;
                requested[address] = 1'b1;
@@ -1680,8 +1697,17 @@ module dic_tb;
       report_latency();
    endtask
 
+   // A case whose bundle the run ahead of an earlier case has fetched starts from a sweep.
+   task automatic make_absent(input logic [31:0] address);
+      if (resident(address) || live.exists(address)) begin
+         invalidate();
+         drain_old_answers();
+      end
+   endtask
+
    task automatic redirect_into_fill(input logic [31:0] address, input int release_after);
       int earlier;
+      make_absent(address);
       l1_hold = 1'b1;
       earlier = requests_of(address);
       redirect(address);
@@ -3157,7 +3183,10 @@ module dic_tb;
       wait_request(replacement, requests_of(replacement) + 1, 200);
       cycles(8);
       clashes = correction_clashes;
-      l1_pass[head] = 1'b1;
+
+      // P and the run ahead of it are answered, and only Q's run waits for the release.
+      for (int k = 0; k < REQUEST_AHEAD; k++)
+         l1_pass[head + 32'h20 * k] = 1'b1;
       if (offset < 0) begin
          l1_pass[replacement] = 1'b1;
          cycles(-offset);
@@ -3267,6 +3296,7 @@ module dic_tb;
       int id;
       int waits;
       longint sweep_end;
+      make_absent(address);
       l1_hold = 1'b1;
       if (alone)
          for (int k = 1; k <= REQUEST_AHEAD; k++)
@@ -3275,6 +3305,8 @@ module dic_tb;
       redirect(address);
       wait_request(address, requests + 1, 200);
       cycles(12);
+      while (alone && outstanding() > 1 && cycle - last_activity_cycle < 100)
+         cycles(1);
       l1_pass.delete();
       if (alone && live.num() != 1)
          fail($sformatf("%0d requests outstanding, only %h expected", live.num(), address));
@@ -3514,8 +3546,8 @@ module dic_tb;
    endtask
 
    // REQUESTS AHEAD
-   // Runs of absent bundles in a region that no other run fetches, each case starting 1 KB
-   // or more beyond the last.
+   // Runs of absent bundles in a region that no other run fetches. Each case starts 2 KB or
+   // more beyond the last, which leaves room for the run ahead of a stream that overshoots.
    localparam logic [31:0] AHEAD_REGION = 32'h00B0_0000;
    localparam int LEAD_SLACK = 8;           // packets that may sit between the last accepted one and the awaited bundle
 
@@ -3525,7 +3557,7 @@ module dic_tb;
       return answers.size() + int'(fill_presented && fill_is_answer);
    endfunction
 
-   function automatic logic [31:0] next_run(input logic [31:0] span = 32'h400);
+   function automatic logic [31:0] next_run(input logic [31:0] span = 32'h800);
       next_run = ahead_next;
       ahead_next = ahead_next + span;
    endfunction
@@ -3543,12 +3575,13 @@ module dic_tb;
       end
    endtask
 
+   // A run that restarts may request a written bundle again, so some cases count only the least.
    task automatic expect_requests(input logic [31:0] run, input int count, input int expected [REQUEST_TABLE],
-                                  input string what);
+                                  input string what, input bit at_least = 1'b0);
       for (int k = 0; k < count; k++)
-         if (requests_of(run + 32'h20 * k) != expected[k])
-            fail($sformatf("%h requested %0d times, %0d expected %s", run + 32'h20 * k, requests_of(run + 32'h20 * k),
-                           expected[k], what));
+         if (at_least ? requests_of(run + 32'h20 * k) < expected[k] : requests_of(run + 32'h20 * k) != expected[k])
+            fail($sformatf("%h requested %0d times, %s%0d expected %s", run + 32'h20 * k, requests_of(run + 32'h20 * k),
+                           at_least ? "at least " : "", expected[k], what));
    endtask
 
    // With the L1 holding its answers, a run fills the request table.
@@ -3575,7 +3608,8 @@ module dic_tb;
    // The table is full when the front end redirects, and the L1 lets the answers go offset
    // cycles after the accepting edge (before it when negative). Kind 0 goes to resident code,
    // kind 1 to a bundle whose request is out, kind 2 to the awaited bundle and kind 3 to
-   // another absent run. No bundle is requested twice, and every fill is written.
+   // another absent run. The target is never requested again, nor is the run when the
+   // stream leaves it, and every fill is written.
    task automatic redirect_over_run(input int kind, input int offset);
       logic [31:0] run;
       logic [31:0] target;
@@ -3606,7 +3640,14 @@ module dic_tb;
       end
       drain_l1(400);
       cycles(FILL_BOUND);
-      expect_requests(run, REQUEST_TABLE, counts, "after the redirect");
+
+      // A stream that enters the run may request again what was written, but never its target.
+      if (kind == 0 || kind == 3)
+         expect_requests(run, REQUEST_TABLE, counts, "after the redirect");
+      else if (requests_of(target) != counts[(target - run) >> 5])
+         fail($sformatf("target %h requested again after the redirect", target));
+      for (int k = 0; k < REQUEST_TABLE; k++)
+         counts[k] = requests_of(run + 32'h20 * k);
       stream_through(run, 32'h20 * (REQUEST_TABLE - 1));
       expect_requests(run, REQUEST_TABLE, counts, "on a pass after the redirect");
    endtask
@@ -3641,7 +3682,7 @@ module dic_tb;
       drain_l1(400);
       for (int k = 0; k < REQUEST_TABLE; k++)
          counts[k]++;
-      expect_requests(run, REQUEST_TABLE, counts, "around the command");
+      expect_requests(run, REQUEST_TABLE, counts, "around the command", 1'b1);
       $display("command over a full table, old fills %0d cycles after the sweep: %h delivered %0d cycles after it",
                release_after, run, packet_cycle[run] - sweep_end);
    endtask
@@ -3670,7 +3711,7 @@ module dic_tb;
       stream_through(run, 32'h20 * (REQUEST_TABLE + 4));
       for (int k = 0; k < REQUEST_TABLE; k++)
          counts[k]++;
-      expect_requests(run, REQUEST_TABLE, counts, "across the core reset");
+      expect_requests(run, REQUEST_TABLE, counts, "across the core reset", 1'b1);
    endtask
 
    // A fabric reset with the table full leaves the core side running, and the first AHB
@@ -3701,7 +3742,7 @@ module dic_tb;
       cycles(24);
       btb_enable_state = 1;
       count_enable_state = 1;
-      expect_requests(run, REQUEST_TABLE, counts, "across the fabric reset");
+      expect_requests(run, REQUEST_TABLE, counts, "across the fabric reset", 1'b1);
    endtask
 
    // A run of 128 bundles under random back-pressure on every port, with the L1 out of order,
@@ -3739,9 +3780,8 @@ module dic_tb;
       ideal_traffic();
       waited = 0;
       for (int k = 0; k < 128; k++)
-         if (requests_of(run + 32'h20 * k) != earlier[k] + 1)
-            fail($sformatf("bundle %h of the run under back-pressure requested %0d times", run + 32'h20 * k,
-                           requests_of(run + 32'h20 * k) - earlier[k]));
+         if (requests_of(run + 32'h20 * k) == earlier[k])
+            fail($sformatf("bundle %h of the run under back-pressure not requested", run + 32'h20 * k));
       $display("run under back-pressure: requests led the last accepted packet by up to %0d bundles", request_lead);
       if (request_lead > REQUEST_AHEAD + LEAD_SLACK)
          fail($sformatf("a request led the last accepted packet by %0d bundles", request_lead));
@@ -3754,7 +3794,7 @@ module dic_tb;
       logic [31:0] run;
       int counts [REQUEST_TABLE];
       int earlier_count;
-      run = next_run();
+      run = next_run(32'h1000);
       stream_through(run + 32'h20 * 20, 32'h0);
       drain_l1(400);
       cycles(FILL_BOUND);
@@ -3786,7 +3826,7 @@ module dic_tb;
       for (int k = 0; k < REQUEST_TABLE; k++)
          counts[k] = requests_of(run + 32'h20 * (20 + k)) + 1;
       stream_through(run + 32'h20 * 20, 32'h20 * (REQUEST_TABLE - 1));
-      expect_requests(run + 32'h20 * 20, REQUEST_TABLE, counts, "after the sweep");
+      expect_requests(run + 32'h20 * 20, REQUEST_TABLE, counts, "after the sweep", 1'b1);
    endtask
 
    // A run that reaches the top of the address space requests on from address 0.
