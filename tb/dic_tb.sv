@@ -314,6 +314,7 @@ module dic_tb;
    int resident_requests = 0;               // requests ahead for resident bundles
    int request_lead = 0;                    // bundles between a request and the last packet accepted
    logic [31:0] last_request = '0;
+   int command_edge_requests = 0;           // requests transferred at the edge of a command
    logic [31:0] run_next = '0;
    int ready_streak = 0;                    // edges with miss_ready high in a row
    logic [31:0] btb_possible [logic [31:0]];
@@ -671,6 +672,10 @@ module dic_tb;
             command_expected = 1'b0;
             core_state = CORE_COMMAND;
             sweep_start = cycle;
+
+            // a request transferred at the edge at which the sweep started stays outstanding
+            if (prev_miss_taken)
+               command_edge_requests++;
 
             // the oldest packet the front end has not accepted
             resume_pending = fe_state == FE_STREAM && !redirect_presented;
@@ -3687,6 +3692,47 @@ module dic_tb;
                release_after, run, packet_cycle[run] - sweep_end);
    endtask
 
+   // The command comes while a run streams with every port ready, so requests are transferred
+   // up to the edge at which the sweep starts. Their old fills come back release cycles after
+   // the sweep, and the front end resumes at its oldest unaccepted packet.
+   task automatic command_in_run(input int release_after, output bit reached);
+      logic [31:0] run;
+      logic [31:0] status;
+      logic [31:0] resumed;
+      int id;
+      int waits;
+      int edge_requests;
+      longint sweep_end;
+      run = next_run();
+      ideal_traffic();
+      l1_latency = L1_LATENCY;
+      l1_in_order = 1'b1;
+      redirect(run);
+      wait_delivered(run + 32'h20 * (8 + release_after % 5), latency_start, 2000);
+      edge_requests = command_edge_requests;
+      command_expected = 1'b1;
+      id = ahb_issue(1'b1, REG_CMD, 32'h1);
+      wait_command(200);
+      resumed = resume_address;
+      l1_hold_old = 1'b1;
+      ahb_wait(id, status, waits);
+      status = 32'h2;
+      while (status[1] === 1'b1)
+         ahb_read(REG_STATUS, status);
+      wait_core_run(400);
+      sweep_end = cycle;
+      cycles(release_after);
+      l1_hold_old = 1'b0;
+      wait_delivered(resumed + 32'h20 * (REQUEST_TABLE + 4), sweep_end, 3000);
+      run_program(entry[ENTRY_SINGLES], 2000);
+      drain_l1(400);
+      l1_latency = 0;
+      l1_in_order = 1'b0;
+      reached = command_edge_requests != edge_requests;
+      $display("command in a run, old fills %0d cycles after the sweep: %0s, resumed at %h", release_after,
+               reached ? "a request was transferred at its edge" : "no request at its edge", resumed);
+   endtask
+
    // A core reset with the table full and one fill on the port. The L1 forgets every
    // request and the code changes across the reset, so each bundle is requested once after it.
    task automatic core_reset_over_table(input bit late);
@@ -3841,6 +3887,8 @@ module dic_tb;
 
    task automatic test_request_ahead();
       int releases [5] = '{0, 4, 16, 40, 100};
+      int edge_reached;
+      bit reached;
       start();
       ideal_traffic();
       run_program(entry[ENTRY_SELF_LOOP], 3000);
@@ -3850,6 +3898,13 @@ module dic_tb;
             redirect_over_run(kind, offset);
       foreach (releases[k])
          command_over_table(releases[k]);
+      edge_reached = 0;
+      foreach (releases[k]) begin
+         command_in_run(releases[k], reached);
+         edge_reached += reached;
+      end
+      if (edge_reached == 0)
+         fail("no request was transferred at the edge of a command in a run");
       core_reset_over_table(1'b0);
       core_reset_over_table(1'b1);
       fabric_reset_over_table();
