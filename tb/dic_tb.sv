@@ -3845,8 +3845,15 @@ module dic_tb;
       drain_l1(400);
       cycles(FILL_BOUND);
       earlier_count = resident_requests;
+
+      // Fills out of order would pause the run while it reads what was written, so the L1
+      // answers in order here.
+      l1_latency = L1_LATENCY;
+      l1_in_order = 1'b1;
       stream_through(run, 32'h20 * 40);
       drain_l1(400);
+      l1_latency = 0;
+      l1_in_order = 1'b0;
       cycles(FILL_BOUND);
       $display("run over resident bundles: %0d requests for resident bundles", resident_requests - earlier_count);
       if (resident_requests == earlier_count)
