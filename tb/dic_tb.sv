@@ -315,6 +315,9 @@ module dic_tb;
    int request_lead = 0;                    // bundles between a request and the last packet accepted
    logic [31:0] last_request = '0;
    int command_edge_requests = 0;           // requests transferred at the edge of a command
+   bit present_watch_on = 1'b0;             // records when this packet is first presented
+   logic [31:0] present_watch = '0;
+   longint present_cycle = 0;
    logic [31:0] run_next = '0;
    int ready_streak = 0;                    // edges with miss_ready high in a row
    logic [31:0] btb_possible [logic [31:0]];
@@ -892,10 +895,11 @@ module dic_tb;
                // While miss_ready stays high, requests leave in address order, and a run passes over
                // addresses whose entries are still held, up to 16 cycles after their fills. A request
                // whose predecessor is neither the last request nor such an address starts a run at a
-               // lookup, which must not have missed a bundle written since the last redirect and
-               // settled.
+               // lookup, which must not have missed a settled bundle. A fill accepted just before a
+               // redirect may be written later than 16 cycles, so it is left out.
                run_next = address - 32'd32;
-               if (ready_streak >= 20 && resident_settled(address) && fill_accept_cycle[address] > latency_start
+               if (ready_streak >= 20 && resident_settled(address)
+                   && (fill_accept_cycle[address] > latency_start || fill_accept_cycle[address] + FILL_BOUND <= latency_start)
                    && run_next != last_request && !live.exists(run_next)
                    && !(fill_seen_cycle.exists(run_next) && cycle - fill_seen_cycle[run_next] <= FILL_BOUND))
                   fail($sformatf("request %h starts a run, but the bundle was written %0d cycles ago", address,
@@ -977,6 +981,11 @@ module dic_tb;
             redirect_presented = 1'b0;
          if (update_taken)
             update_presented = 1'b0;
+      end
+
+      if (present_watch_on && pkt_valid && pkt_addr == present_watch) begin
+         present_cycle = cycle;
+         present_watch_on = 1'b0;
       end
 
       prev_pkt_valid = pkt_valid;
@@ -2266,29 +2275,52 @@ module dic_tb;
    // Three passes through one tag each put three bundles in every set, so the
    // third replaces the first. Every later pass must miss exactly where the
    // round-robin victim was taken.
+   // A pass over one tag of the set sweep. A bundle that its set no longer holds is requested
+   // once. One that it holds is requested only ahead of a miss, so only within 24 bundles
+   // after one that is absent.
+   task automatic sweep_pass(input int tag, output int replaced);
+      logic [31:0] base;
+      bit absent [256];
+      int since_absent;
+      base = entry[ENTRY_SWEEP] + entry[ENTRY_TAG_STEP] * tag;
+      replaced = 0;
+      for (int set = 0; set < 256; set++) begin
+         absent[set] = !resident(base + 32 * set);
+         if (absent[set])
+            replaced++;
+         request_count.delete(base + 32 * set);
+      end
+      stream_through(base);
+      since_absent = REQUEST_AHEAD + LEAD_SLACK + 1;
+      for (int set = 0; set < 256; set++) begin
+         since_absent = absent[set] ? 0 : since_absent + 1;
+         if (absent[set] && requests_of(base + 32 * set) != 1)
+            fail($sformatf("replaced bundle %h was requested %0d times", base + 32 * set,
+                           requests_of(base + 32 * set)));
+         if (!absent[set] && since_absent > REQUEST_AHEAD + LEAD_SLACK && requests_of(base + 32 * set) != 0)
+            fail($sformatf("bundle %h requested, though its set holds the last two written", base + 32 * set));
+      end
+   endtask
+
    task automatic sweep_sets();
-      logic [31:0] pass [4];
-      int expected;
+      int pass [4] = '{1, 0, 2, 1};
+      int replaced;
+      int previous;
       for (int k = 0; k < 3; k++)
          stream_through(entry[ENTRY_SWEEP] + entry[ENTRY_TAG_STEP] * k);
-      pass = '{1, 0, 2, 1};
       foreach (pass[k]) begin
-         logic [31:0] base;
-         bit absent [256];
-         base = entry[ENTRY_SWEEP] + entry[ENTRY_TAG_STEP] * pass[k];
-         expected = 0;
-         for (int set = 0; set < 256; set++) begin
-            absent[set] = !resident(base + 32 * set);
-            if (absent[set])
-               expected++;
-            request_count.delete(base + 32 * set);
-         end
-         stream_through(base);
-         for (int set = 0; set < 256; set++)
-            if (absent[set] && requests_of(base + 32 * set) != 1)
-               fail($sformatf("replaced bundle %h was requested %0d times", base + 32 * set,
-                              requests_of(base + 32 * set)));
-         $display("set sweep over tag %0d: %0d bundles replaced", pass[k], expected);
+         sweep_pass(pass[k], replaced);
+         $display("set sweep over tag %0d: %0d bundles replaced", pass[k], replaced);
+      end
+
+      // Each new tag must replace the older of the two in every set, so the tag written just
+      // before it still hits, except where a run ahead wrote a bundle twice.
+      previous = pass[3];
+      for (int tag = 3; tag < 11; tag++) begin
+         sweep_pass(tag, replaced);
+         sweep_pass(previous, replaced);
+         $display("set sweep over tag %0d after tag %0d: %0d bundles replaced", previous, tag, replaced);
+         previous = tag;
       end
    endtask
 
@@ -3882,6 +3914,39 @@ module dic_tb;
       expect_requests(run + 32'h20 * 20, REQUEST_TABLE, counts, "after the sweep", 1'b1);
    endtask
 
+   // The awaited fill is delivered from the fill whenever the queue has room, so the first
+   // packet of a run comes as soon after its fill with pkt_ready low while the stream waits,
+   // and nothing queued, as with pkt_ready high.
+   task automatic handover_after_stall();
+      logic [31:0] run;
+      longint accepted;
+      int latency [2];
+      for (int low = 0; low < 2; low++) begin
+         run = next_run();
+         l1_latency = L1_LATENCY;
+         l1_in_order = 1'b1;
+         present_watch = run;
+         present_watch_on = 1'b1;
+         redirect_accepted(run, accepted);
+         if (low == 1)
+            pkt_ready_percent = 0;
+         while (present_watch_on && cycle - accepted < 200)
+            cycles(1);
+         pkt_ready_percent = 100;
+         latency[low] = fill_seen_cycle.exists(run) ? int'(present_cycle - fill_seen_cycle[run]) : -1;
+         wait_delivered(run + 32'h20 * (REQUEST_TABLE + 4), accepted, 2000);
+         run_program(entry[ENTRY_SINGLES], 2000);
+         drain_l1(400);
+         l1_latency = 0;
+         l1_in_order = 1'b0;
+      end
+      $display("first packet of a run %0d cycles after its fill with pkt_ready high, %0d with it low", latency[0],
+               latency[1]);
+      if (latency[0] < 0 || latency[1] != latency[0])
+         fail($sformatf("first packet of a run %0d cycles after its fill with pkt_ready low, %0d with it high",
+                        latency[1], latency[0]));
+   endtask
+
    // A run that reaches the top of the address space requests on from address 0.
    task automatic run_across_wrap();
       int requests;
@@ -3916,6 +3981,7 @@ module dic_tb;
       core_reset_over_table(1'b1);
       fabric_reset_over_table();
       run_over_resident();
+      handover_after_stall();
       run_across_wrap();
       run_under_pressure();
       check_counters("requests ahead");
