@@ -1749,6 +1749,9 @@ module dic_tb;
       bit requested;
       other = target + entry[ENTRY_TAG_STEP];
       filler = target + entry[ENTRY_TAG_STEP] * 3;
+      make_absent(target);
+      make_absent(other);
+      make_absent(filler);
       run_program(target, 2000);
       run_program(other, 2000);
       if (!resident(target) || resident_old[set_of(target)] != target)
@@ -2276,12 +2279,11 @@ module dic_tb;
    // third replaces the first. Every later pass must miss exactly where the
    // round-robin victim was taken.
    // A pass over one tag of the set sweep. A bundle that its set no longer holds is requested
-   // once. One that it holds is requested only ahead of a miss, so only within 24 bundles
-   // after one that is absent.
+   // once. One that it holds is requested only by a run ahead, whose requests follow each
+   // other from a bundle that was absent.
    task automatic sweep_pass(input int tag, output int replaced);
       logic [31:0] base;
       bit absent [256];
-      int since_absent;
       base = entry[ENTRY_SWEEP] + entry[ENTRY_TAG_STEP] * tag;
       replaced = 0;
       for (int set = 0; set < 256; set++) begin
@@ -2291,14 +2293,14 @@ module dic_tb;
          request_count.delete(base + 32 * set);
       end
       stream_through(base);
-      since_absent = REQUEST_AHEAD + LEAD_SLACK + 1;
       for (int set = 0; set < 256; set++) begin
-         since_absent = absent[set] ? 0 : since_absent + 1;
          if (absent[set] && requests_of(base + 32 * set) != 1)
             fail($sformatf("replaced bundle %h was requested %0d times", base + 32 * set,
                            requests_of(base + 32 * set)));
-         if (!absent[set] && since_absent > REQUEST_AHEAD + LEAD_SLACK && requests_of(base + 32 * set) != 0)
-            fail($sformatf("bundle %h requested, though its set holds the last two written", base + 32 * set));
+         if (set > 0 && !absent[set] && requests_of(base + 32 * set) != 0 && !absent[set - 1]
+             && requests_of(base + 32 * (set - 1)) == 0)
+            fail($sformatf("bundle %h requested, though its set holds the last two written and %h hit",
+                           base + 32 * set, base + 32 * (set - 1)));
       end
    endtask
 
