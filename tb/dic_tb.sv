@@ -315,6 +315,8 @@ module dic_tb;
    int request_lead = 0;                    // bundles between a request and the last packet accepted
    logic [31:0] last_request = '0;
    int command_edge_requests = 0;           // requests transferred at the edge of a command
+   bit l1_keep_in_sweep = 1'b0;             // the L1 keeps a presented fill through a sweep
+   int kept_fills = 0;
    bit present_watch_on = 1'b0;             // records when this packet is first presented
    logic [31:0] present_watch = '0;
    longint present_cycle = 0;
@@ -666,12 +668,17 @@ module dic_tb;
 
       if (judged && core_state == CORE_RUN && !redir_ready) begin
          if (command_expected) begin
-            // the L1 withdraws its fill and answers it after the sweep
-            if (fill_presented && fill_is_answer) begin
-               fill_answer.due = cycle;
-               answers.push_front(fill_answer);
+            // The L1 either keeps its fill on the port through the sweep or withdraws it and
+            // answers it after the sweep.
+            if (fill_presented && l1_keep_in_sweep) begin
+               kept_fills++;
+            end else begin
+               if (fill_presented && fill_is_answer) begin
+                  fill_answer.due = cycle;
+                  answers.push_front(fill_answer);
+               end
+               fill_presented = 1'b0;
             end
-            fill_presented = 1'b0;
             command_expected = 1'b0;
             core_state = CORE_COMMAND;
             sweep_start = cycle;
@@ -3493,15 +3500,25 @@ module dic_tb;
 
    // SUSTAINED FILL RATE
    // A run of bundles that were never fetched, falling through, with the L1 answering every
-   // request in order exactly latency cycles after it. Requested fills of the run that are
-   // written, and packets of the run that are accepted, are timed from the 64th to the
-   // 192nd. Every bundle is requested once, and a second pass over the run hits.
-   localparam int RUN_BUNDLES = 256;
+   // request in order exactly latency cycles after it. Requested fills of the run accepted in
+   // the 1000 cycles from the first one, and packets of the run accepted in the 1000 cycles
+   // from the first one, are counted. Every bundle is requested once, and a second pass over
+   // the last 256 bundles, which the sets must still hold, requests none.
+   localparam int RUN_BUNDLES = 1040;
+   localparam int RUN_WINDOW = 1000;
+
+   function automatic int in_window(ref longint times [$]);
+      in_window = 0;
+      foreach (times[k])
+         if (times[k] < times[0] + RUN_WINDOW)
+            in_window++;
+   endfunction
 
    task automatic sustained_fill(input logic [31:0] region, input int latency, output int rate,
                                  output int delivered);
       int earlier [RUN_BUNDLES];
-      longint span;
+      logic [31:0] tail;
+      longint started;
       int waited;
       ideal_traffic();
       l1_latency = latency;
@@ -3513,7 +3530,7 @@ module dic_tb;
       run_base = region;
       run_span = 32'h20 * RUN_BUNDLES;
 
-      redirect(region);
+      redirect_accepted(region, started);
       waited = 0;
       while (run_packet_cycles.size() < RUN_BUNDLES) begin
          cycles(1);
@@ -3539,32 +3556,34 @@ module dic_tb;
          fail($sformatf("%0d requested fills of the run written, %0d bundles", run_fill_cycles.size(), RUN_BUNDLES));
          return;
       end
-      span = run_fill_cycles[192] - run_fill_cycles[64];
-      rate = int'(128 * 1000 / span);
-      span = run_packet_cycles[192] - run_packet_cycles[64];
-      delivered = int'(128 * 1000 / span);
-      $display("run from %h, L1 latency %0d: 128 fills written at %0d and delivered at %0d per 1000 cycles, %0d requests for resident bundles so far",
-               region, latency, rate, delivered, resident_requests);
+      rate = in_window(run_fill_cycles);
+      delivered = in_window(run_packet_cycles);
+      $display("run from %h, L1 latency %0d: %0d requested fills written and %0d packets delivered in %0d cycles, first packet %0d cycles after the redirect",
+               region, latency, rate, delivered, RUN_WINDOW, run_packet_cycles[0] - started);
+      if (run_packet_cycles[0] - started != latency + 9)
+         fail($sformatf("first packet of the run %0d cycles after its redirect, %0d expected", run_packet_cycles[0] - started,
+                        latency + 9));
 
-      // the run is resident now
-      for (int k = 0; k < RUN_BUNDLES; k++)
-         earlier[k] = requests_of(region + 32'h20 * k);
-      run_base = region;
-      run_span = 32'h20 * RUN_BUNDLES;
+      // the sets hold the last 256 bundles of the run
+      tail = region + 32'h20 * (RUN_BUNDLES - 256);
+      for (int k = 0; k < 256; k++)
+         earlier[k] = requests_of(tail + 32'h20 * k);
+      run_base = tail;
+      run_span = 32'h20 * 256;
       run_packet_cycles.delete();
-      redirect(region);
+      redirect(tail);
       waited = 0;
-      while (run_packet_cycles.size() < RUN_BUNDLES && waited < 4 * RUN_BUNDLES) begin
+      while (run_packet_cycles.size() < 256 && waited < 1024) begin
          cycles(1);
          waited++;
       end
       run_program(entry[ENTRY_SINGLES], 2000);
       run_span = '0;
-      for (int k = 0; k < RUN_BUNDLES; k++)
-         if (requests_of(region + 32'h20 * k) != earlier[k])
-            fail($sformatf("bundle %h requested again on the second pass over the run", region + 32'h20 * k));
-      if (run_packet_cycles.size() != RUN_BUNDLES)
-         fail($sformatf("second pass over the run delivered %0d of %0d packets", run_packet_cycles.size(), RUN_BUNDLES));
+      for (int k = 0; k < 256; k++)
+         if (requests_of(tail + 32'h20 * k) != earlier[k])
+            fail($sformatf("bundle %h requested again on the second pass over the run", tail + 32'h20 * k));
+      if (run_packet_cycles.size() != 256)
+         fail($sformatf("second pass over the run delivered %0d of 256 packets", run_packet_cycles.size()));
    endtask
 
    task automatic test_fill_sustained();
@@ -3573,7 +3592,7 @@ module dic_tb;
       int latencies [2] = '{L1_LATENCY, 1};
       start();
       foreach (latencies[k]) begin
-         sustained_fill(FILL_REGION + 32'h4000 * k, latencies[k], rate, delivered);
+         sustained_fill(FILL_REGION + 32'h10000 * k, latencies[k], rate, delivered);
          if (k == 0)
             $display("RATE fill_sustained_per_kcycle %0d", rate);
          if (rate < 1000 || delivered < 1000)
@@ -3744,6 +3763,7 @@ module dic_tb;
       redirect(run);
       wait_delivered(run + 32'h20 * (8 + release_after % 5), latency_start, 2000);
       edge_requests = command_edge_requests;
+      l1_keep_in_sweep = release_after % 2 == 0;
       command_expected = 1'b1;
       id = ahb_issue(1'b1, REG_CMD, 32'h1);
       wait_command(200);
@@ -3754,6 +3774,7 @@ module dic_tb;
       while (status[1] === 1'b1)
          ahb_read(REG_STATUS, status);
       wait_core_run(400);
+      l1_keep_in_sweep = 1'b0;
       sweep_end = cycle;
       cycles(release_after);
       l1_hold_old = 1'b0;
@@ -3977,8 +3998,11 @@ module dic_tb;
          command_in_run(releases[k], reached);
          edge_reached += reached;
       end
+      $display("fills kept on the port through a sweep: %0d", kept_fills);
       if (edge_reached == 0)
          fail("no request was transferred at the edge of a command in a run");
+      if (kept_fills == 0)
+         fail("no fill was kept on the port through a sweep");
       core_reset_over_table(1'b0);
       core_reset_over_table(1'b1);
       fabric_reset_over_table();
