@@ -316,6 +316,8 @@ module dic_tb;
    logic [31:0] last_request = '0;
    int command_edge_requests = 0;           // requests transferred at the edge of a command
    bit l1_keep_in_sweep = 1'b0;             // the L1 keeps a presented fill through a sweep
+   bit log_requests = 1'b0;
+   logic [31:0] request_log [$];            // requests in the order of their transfers
    int kept_fills = 0;
    bit present_watch_on = 1'b0;             // records when this packet is first presented
    logic [31:0] present_watch = '0;
@@ -915,6 +917,8 @@ module dic_tb;
                if (resident(address))
                   resident_requests++;
                requested[address] = 1'b1;
+               if (log_requests)
+                  request_log.push_back(address);
                live[address] = 1'b1;
                request_count[address] = request_count.exists(address) ? request_count[address] + 1 : 1;
                last_request_cycle[address] = cycle;
@@ -3970,6 +3974,45 @@ module dic_tb;
                         latency[1], latency[0]));
    endtask
 
+   // With miss_ready low a run makes its 16 requests, one on the port and 15 held back. They
+   // leave in the order made once miss_ready rises. When the front end redirects first, the
+   // requests held back are withdrawn, and only the one on the port goes out.
+   task automatic held_requests(input bit leave);
+      logic [31:0] run;
+      longint accepted;
+      int waited;
+      run = next_run();
+      request_log.delete();
+      log_requests = 1'b1;
+      miss_ready_percent = 0;
+      redirect_accepted(run, accepted);
+      cycles(40);
+      if (leave) begin
+         redirect_accepted(entry[ENTRY_SELF_LOOP], accepted);
+         cycles(2);
+         miss_ready_percent = 100;
+         wait_parked(3000);
+      end else begin
+         miss_ready_percent = 100;
+         wait_delivered(run + 32'h20 * (REQUEST_TABLE + 4), accepted, 2000);
+         run_program(entry[ENTRY_SINGLES], 2000);
+      end
+      drain_l1(400);
+      log_requests = 1'b0;
+      waited = 0;
+      for (int k = 0; k < request_log.size(); k++)
+         if (request_log[k] - run < 32'h20 * REQUEST_TABLE)
+            waited++;
+      if (leave && (waited != 1 || request_log[0] != run))
+         fail($sformatf("%0d requests of the run from %h went out after the redirect withdrew those held back",
+                        waited, run));
+      if (!leave)
+         for (int k = 0; k < REQUEST_TABLE; k++)
+            if (k >= request_log.size() || request_log[k] != run + 32'h20 * k)
+               fail($sformatf("request %0d after miss_ready rose is %h, %h expected", k,
+                              k < request_log.size() ? request_log[k] : 32'h0, run + 32'h20 * k));
+   endtask
+
    // A run that reaches the top of the address space requests on from address 0.
    task automatic run_across_wrap();
       int requests;
@@ -4008,6 +4051,8 @@ module dic_tb;
       fabric_reset_over_table();
       run_over_resident();
       handover_after_stall();
+      held_requests(1'b0);
+      held_requests(1'b1);
       run_across_wrap();
       run_under_pressure();
       check_counters("requests ahead");
