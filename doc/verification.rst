@@ -39,12 +39,13 @@ L1 and front end
 
 The L1 answers each request after 1 to 40 cycles, in any order, with gaps on
 ``fill_valid``, and also offers unrequested bundles from a region that no program runs. It
-answers a request only in the core reset period in which it accepted it, and it withdraws
-a presented fill when ``rst_n`` falls or an invalidation starts. For the fill rate it
-answers every request in order, exactly 11 cycles from the edge that transfers the request
-to the edge that transfers the fill, which is the longest latency for which *Interface of
-the decoded-instruction cache* (section Bundle requests and fills) promises one bundle per
-cycle.
+answers every request that it accepted, also across an invalidation, but only in the core
+reset period in which it accepted it. It withdraws a presented fill when ``rst_n`` falls,
+and either withdraws it or keeps it on the port when an invalidation starts. For the fill
+rate it answers every request in order, exactly 11 cycles from the edge that transfers the
+request to the edge that transfers the fill, which is the longest latency for which
+*Interface of the decoded-instruction cache* (section Bundle requests and fills) promises
+one bundle per cycle.
 
 The testbench keeps its own model of the outstanding requests and of the resident bundles.
 A request is outstanding from its transfer until its fill is accepted, and one made before
@@ -79,8 +80,11 @@ Other checks
 - No address is outstanding twice, and at most 16 requests are outstanding, marked ones
   included. No request goes out for an address while its marked request is outstanding.
 - A request for a resident bundle must be a request ahead, so the bundle before it must
-  have been requested since the last sweep. A request that a lookup made for a resident
-  bundle escapes this check when its predecessor happens to have been requested before.
+  have been requested since the last sweep.
+- While ``miss_ready`` has been high for 20 cycles, a request that follows neither the last
+  request nor an address whose entry may still be held (outstanding, or filled within 16
+  cycles) starts a run at a lookup. It fails when the bundle's fill was accepted at least
+  16 cycles before, unless that was in the 16 cycles before the last redirect.
 - Requests stop within 48 cycles once the front end has stopped.
 - A redirect on a hit delivers its target within 5 cycles. It counts as a hit when the
   target's own fill was accepted at least 16 cycles before and ``pkt_ready`` stays high.
@@ -182,25 +186,34 @@ Runs
        is accepted exactly once.
      - R19
    * - ``fill_sustained``
-     - A run of 256 bundles that are not resident, falling through, with the L1 at 11
-       cycles and again at 1 cycle. Requested fills written and packets of the run accepted
-       are timed from the 64th to the 192nd, and both must come one per cycle. Every bundle
-       of the run is requested once, and a second pass over the run requests none. Prints
-       ``RATE fill_sustained_per_kcycle N`` for the run at 11 cycles.
+     - A run of 1040 bundles that are not resident, falling through, with the L1 at 11
+       cycles and again at 1 cycle. Requested fills of the run accepted in the 1000 cycles
+       from the first one, and packets of the run accepted in the 1000 cycles from the
+       first one, must both number 1000, and the first packet must come ``L + 9`` cycles
+       after the redirect. Every bundle of the run is requested once, and a second pass
+       over its last 256 bundles requests none. Prints ``RATE fill_sustained_per_kcycle N``
+       for the run at 11 cycles.
      - R20
    * - ``request_ahead``, ``request_ahead`` with seed 2
      - With the L1 holding its answers, a run fills the request table (16 requests). The
        front end then redirects to resident code, to a bundle whose request is out, to the
        awaited bundle and to another absent run, while the L1 lets the answers go from three
-       cycles before to three after the redirect. An invalidation with the table full, whose
-       old fills return 0 to 100 cycles after the sweep. A core reset with the table full
-       and a fill on the port, and a fabric reset with the table full followed by a register
-       access. A run over bundles that are already resident, which the block requests ahead
-       and holds in both ways, then a fill of their sets, hits on them and a sweep. A run of
-       128 bundles with random back-pressure on every port, ``miss_ready`` low for 100
-       cycles and ``pkt_ready`` low for 200, during which no request leads the last accepted
-       packet by more than 24 bundles. No bundle is requested twice, and every fill of a
-       request made before a redirect is written.
+       cycles before to three after the redirect. The target is never requested again,
+       and a pass over the old run afterwards requests nothing, so every fill of a request
+       made before the redirect was written. An invalidation with the table full, and one
+       written while a run streams, so that requests are transferred up to the edge at which
+       the sweep starts. Their old fills return 0 to 100 cycles after the sweep. A core
+       reset with the table full and a fill on the port, and a fabric reset with the table
+       full followed by a register access. A run over bundles that are already resident,
+       which the block requests ahead and holds in both ways, then a fill of their sets,
+       hits on them and a sweep. A run that ends at ``ffffffe0`` and requests on from 0. A
+       run of 128 bundles with random back-pressure on every port, ``miss_ready`` low for
+       100 cycles and ``pkt_ready`` low for 200, during which no request leads the last
+       accepted packet by more than 24 bundles. A run whose 16 requests are held back by
+       ``miss_ready``, which must leave in address order, or be withdrawn but for the one
+       on the port when the front end redirects first. The first packet of a run, which
+       must come as soon after its fill with ``pkt_ready`` low while nothing is queued as
+       with it high. The L1 keeps its fill on the port through some of the sweeps.
      - R20
 
 .. list-table:: Figure lines of the workload
@@ -212,64 +225,197 @@ Runs
      - correct-path packets per 1000 cycles over 1000 packets of the warm hot loop, with
        ``pkt_ready`` high and no fill written
    * - ``FIGURE fill_per_kcycle N``
-     - requested bundles written per 1000 cycles on a run of 256 absent bundles, timed from
-       the 64th fill written to the 192nd, with the L1 answering in order at 11 cycles and
-       every other port ready. Only fills that match an outstanding request count, and each
-       must also be delivered and found resident on a second pass
+     - requested bundles written in the 1000 cycles from the first fill of a run of 1040
+       absent bundles, with the L1 answering in order at 11 cycles and every other port
+       ready. Only fills that match an outstanding request count, and each must also be
+       delivered
    * - ``FIGURE redirect_cycles N``
      - the worst redirect latency on a hit in the run; every run prints it
 
 Results
 -------
 
-The sign-off command ran the testbench, coverage and mutants on RTL ``a76f125`` with the
-testbench of ``99bff3c`` (``signoff run signoff/dic.toml --only bench,coverage,mutants``):
+The sign-off command takes at most 12 runs, so it runs the review cases one after the
+other as ``test=review`` (``long_operations``, ``correction_hazard``,
+``invalidate_during_miss``, ``redirect_edge``, ``fill_sustained`` and ``request_ahead``),
+while ``make bench`` runs them one by one. It builds the testbench without the scenario
+probes, so its runs of the review cases are not confirmed as reached there. ``make bench``
+builds them with the probes, and CI runs both.
+
+We ran the testbench on the miss unit of RTL ``897adba``, with the testbench as committed
+with this section. ``make bench`` passed all 18 runs, each in under 1.5 s. The runs of
+design review rows R6 (``invalidate``), R7 (``replace``), R18 (``invalidate_during_miss``)
+and R19 (``redirect_edge``) were among them and check what they checked before. The new
+miss unit fetches 16 bundles or more beyond a stream, so some directed cases found their
+bundle already resident. A case of ``redirect`` or ``invalidate_during_miss`` whose bundle
+an earlier case fetched now starts from a sweep, the marked-alone case of
+``invalidate_during_miss`` waits until the run ahead of A has been answered, and
+``correction_hazard`` lets the L1 answer the run ahead of P.
+``signoff run signoff/dic.toml --only lock,design,bench,coverage`` gave:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - bench, 15 runs (before the review cases were joined into one)
-     - all pass, 110 s in all
-   * - figures
-     - ``delivery_per_kcycle`` 1000, ``fill_per_kcycle`` 1000, ``redirect_cycles`` 4
+   * - design
+     - passes, 14 items
+   * - bench, 12 runs
+     - all pass, 60 s with the build
    * - coverage
-     - passes the 90 % bars on lines and branches
-   * - mutants
-     - pass, with 4 survivors
+     - lines 100 % (517 of 517), branches 99.7 % (320 of 321). The arm left is the
+       run's catch-up after a hand-over with no request ahead (``rtl/dic_miss.v`` line 287)
+   * - lock
+     - not applicable in a clone outside the project folder. The locked limits file was
+       compared by hand and is equal.
 
-The sign-off command takes at most 12 runs, so it runs the four review cases one after the
-other as ``test=review``, while ``make bench`` runs them one by one. It builds the testbench
-without the scenario probes, so its runs of the
-review cases are not confirmed as reached there. ``make bench`` builds them with the probes,
-and CI runs both.
+.. list-table:: Fill and delivery figures
+   :header-rows: 1
 
-The four survivors are weaknesses of the testbench. On the earlier RTL ``3a884c7`` the port
-traces of every run with and without each of them were identical:
+   * - Figure
+     - RTL ``a76f125`` (before)
+     - RTL ``897adba``
+   * - ``fill_per_kcycle`` (workload, L1 at 11 cycles)
+     - 153
+     - 1000
+   * - ``fill_sustained``, L1 at 1 cycle
+     - 250
+     - 1000
+   * - first packet of a run after its redirect, L1 at 11 and at 1 cycle
+     -
+     - 20 and 10 (``L + 9``)
+   * - ``delivery_per_kcycle``
+     - 1000
+     - 1000
+   * - ``redirect_cycles``
+     - 4
+     - 4
 
-- an inverted bit of the update branch being written (``write_branch_q`` bit 22) and an
-  inverted enable of that register, which the BTB's stored tag seems not to take from,
-  though the proof did not finish,
-- a marked request treated as live by a new lookup (``marked_q`` in ``candidate_live``),
-  for which no case found a port difference,
-- the current-stream flag of a request (``current_q``) stuck, which moves a bubble by one
-  cycle around a fill write, and which the specification does not pin down, since it gives
-  no depth for the fill pipeline.
+The figures for RTL ``a76f125`` were taken with an earlier form of the run, 256 bundles
+timed from the 64th fill to the 192nd. Before this change the workload's
+``fill_per_kcycle`` counted unrequested fills, which are dropped, and showed 1000.
 
-The clear of the kept select (``pred_valid_q``), a survivor of the earlier mutant run, is
-now caught by ``correction_hazard``.
+Surviving mutants
+-----------------
 
-The runs for the second review have known weaknesses:
+The mutant run on RTL ``a76f125`` (the last one before the miss unit changed) left four
+survivors. We ran ``signoff run signoff/dic.toml --only mutants`` twice more: once on the
+first miss unit of R20 (``7132be5``), and once on the miss unit after the review of its plan
+(``897adba``), since the RTL had changed in between. Each survivor was then written into a
+copy of the RTL and simulated on the runs of ``make bench``.
 
-- The duplicate-request check in ``invalidate_during_miss`` treats a marked request as open
-  only until the L1 hands over its fill, not until the block drops it. A changed design
-  that requested A again in between was caught by the content check only.
-- Bundles fetched ahead of a stream reach about eight bundles on, into the next correction
-  case's sets, so ``correction_hazard`` invalidates before each case.
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Caught, all modules
+     - Caught, control logic
+     - Survivors
+   * - ``7132be5``
+     - 28 of 30
+     - 19 of 20
+     - round-robin bit of set 181, hand-over credit, ``write_branch_q`` enable
+   * - ``897adba``
+     - 30 of 30
+     - 17 of 20
+     - order queue slot 14, ``write_branch_q`` enable, ``current_q`` enable
+
+.. list-table:: What became of each survivor
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+   * - ``victim_q`` bit 181 inverted where a fill write flips it (``dic_miss``), so set
+       181 takes its victim way out of turn
+     - caught by ``replace`` and ``replace`` with seed 2. The set sweep now writes eight
+       more tags, and after each it checks that the tag written before it still hits. A
+       run ahead requests resident bundles too, so a resident bundle may be requested only
+       when the bundle before it was absent or requested in the same pass.
+   * - ``two_hold`` stuck at 0 in ``admit_two_q`` (``dic_fetch``), so no hand-over follows a
+       cycle of ``pkt_ready`` low
+     - caught by ``request_ahead``. The first packet of a run must come as soon after its
+       fill with ``pkt_ready`` low while the stream waits with nothing queued as with it
+       high (5 cycles in both).
+   * - shift enable of ``order_q`` slot 14 inverted (``dic_miss``), so the 15th request
+       held back is lost
+     - caught by ``request_ahead``. With ``miss_ready`` low a run makes its 16 requests,
+       which must leave in address order once it rises, and a redirect before that must
+       withdraw all but the one on the port.
+   * - ``write_branch_q`` enable inverted, and on ``a76f125`` also its bit 22 with the
+       output inverted (``dic_miss``)
+     - equivalent, shown below
+   * - ``marked_q`` ignored in ``candidate_live`` (``a76f125`` only)
+     - not drawn on the new miss unit. Every request is now checked against the open
+       marked requests, and that check failed on a copy of ``a76f125`` whose lookups
+       ignored marked entries.
+   * - ``current_q`` never loaded (``a76f125`` and ``897adba``)
+     - survives, see below
+
+The two mutants of ``write_branch_q`` are equivalent:
+
+- Output of bit 22 inverted. The register is read only as ``alloc_branch``, and every use
+  of ``alloc_branch`` (the BTB tag write data, the BTB bank address and the target-array
+  write enables) counts only while ``alloc_write`` is high. ``alloc_write`` in cycle w needs
+  ``rd_alloc_q`` in w - 1 and ``alloc_read`` in w - 2, and ``rd_alloc_q`` keeps
+  ``alloc_read`` low in w - 1. The register therefore loads ``branch_q`` at the end of
+  w - 2 and holds at the end of w - 1. With the output inverted, the hold path loads the
+  inverted bit at the end of w - 1, so in w the inverted output shows the bit loaded at
+  the end of w - 2, as in the design.
+- Enable inverted. The mutated register loads ``branch_q`` in every cycle without
+  ``alloc_read``, so in cycle w it holds ``branch_q`` of w - 1 instead of w - 2.
+  ``branch_q`` loads only while ``update_ready_q`` is high, and both next-state expressions
+  of ``update_ready_q`` clear it in every cycle in which ``update_q`` is set.
+  ``alloc_read`` needs ``alloc_pending``, which is ``update_q``, so ``branch_q`` does not
+  load at the end of w - 2 and holds the same value in w - 1.
+
+Both arguments hold on ``897adba``, whose update buffer, allocation timing and BTB are
+unchanged, and both copies passed every run of ``make bench``.
+
+``current_q`` marks a request made since the last redirect, and the mutant leaves every
+entry at its start value, so every fill that delivery does not wait for counts as one of an
+older stream, or every one as current. The interface gives the difference: a current fill
+is written at once, an older one in the first idle delivery cycle or after two delivery
+cycles. At the ports this moves the gap that the write leaves in a flow of packets by two
+cycles. We tried a case in which such a fill arrives while the stream reads resident
+bundles at one packet per cycle, once made before a redirect and once after it. The gap
+came 2 cycles later for the older fill with seed 1, but the flow from the banks after a run
+has gaps of its own, and with other seeds the first gap after the fill was not the write's.
+The case was not kept, and this mutant stays a survivor.
+
+Known weaknesses
+----------------
+
+- The testbench sees requests only at the port, so it cannot tell a request ahead from one
+  that a lookup made. A request for a resident bundle is judged by its predecessor and by
+  the run-start rule above, and a run that goes on requesting written bundles where the
+  interface says it pauses is not caught. Cases whose runs restart count requests as at
+  least one, not exactly one.
+- A marked request counts as open until the L1 hands over its fill, not until the block
+  drops it a few cycles later.
+- A fill counts as written when it matches an outstanding request. The slot-bank writes
+  themselves are not counted, and the second pass over the run shows only that every
+  bundle became resident.
+- The lead of 24 bundles in the back-pressure run is the interface's 16 plus 8 places for
+  packets between the last accepted one and the awaited bundle, which the interface does
+  not state.
+- The fill rate is measured only with every port ready and the L1 in order. The cost of a
+  cycle of ``pkt_ready`` or ``miss_ready`` low during a run is printed by no run.
+- The L1 model still offers unrequested fills, which the interface's rules for the L1 now
+  exclude. The block's handling of them is specified (accepted and dropped), so the runs
+  keep them. The L1 keeps a fill on the port through a sweep only in the invalidations of
+  ``request_ahead`` that are written while a run streams, and withdraws it elsewhere.
+- Bundles fetched ahead of a stream reach 16 or more bundles on, so directed cases that
+  need an absent bundle start from a sweep when an earlier case fetched it.
 - The monitor allows a transfer at the edge at which a command is seen, but marks the front
   end idle at the same edge, so such a transfer would be reported as accepted with no
   stream. It did not occur.
+
+Each check that this section adds was seen to fail once. The fill rate failed at 153 and
+250 on RTL ``a76f125``, and ``request_ahead`` failed there at its first full table. The
+marked-request check failed on a copy of that RTL whose lookups ignored marked entries, the
+limit of 16 on a copy of the testbench set to 3, the lead on a copy set to 4, the run-start
+rule on a copy of RTL ``7132be5`` whose lookups ignored way 1, and the predecessor rule on a
+copy of the testbench whose model kept dropped fills as resident.
 
 The Murphi models and their findings are described in *Protocol models*. The scan shift
 simulation (``make scan-sim``) and the four-state reset simulation (``make xprop-sim``) are
