@@ -414,8 +414,11 @@ Each check that this section adds was seen to fail once. The fill rate failed at
 250 on RTL ``a76f125``, and ``request_ahead`` failed there at its first full table. The
 marked-request check failed on a copy of that RTL whose lookups ignored marked entries, the
 limit of 16 on a copy of the testbench set to 3, the lead on a copy set to 4, the run-start
-rule on a copy of RTL ``7132be5`` whose lookups ignored way 1, and the predecessor rule on a
-copy of the testbench whose model kept dropped fills as resident.
+rule on a copy of RTL ``7132be5`` whose lookups ignored way 1, the predecessor rule on a
+copy of the testbench whose model kept dropped fills as resident, and the start-up of
+``L + 9`` cycles on a copy that expected ``L + 8``. The set sweep, the order of held
+requests and the hand-over after ``pkt_ready`` low failed on the copies of the survivors
+above.
 
 The Murphi models and their findings are described in *Protocol models*. The scan shift
 simulation (``make scan-sim``) and the four-state reset simulation (``make xprop-sim``) are
