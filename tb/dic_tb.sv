@@ -3857,7 +3857,6 @@ module dic_tb;
       logic [31:0] run;
       int earlier [128];
       longint start_cycle;
-      int waited;
       run = next_run(32'h1400);
       for (int k = 0; k < 128; k++)
          earlier[k] = requests_of(run + 32'h20 * k);
@@ -3883,7 +3882,6 @@ module dic_tb;
       run_program(entry[ENTRY_SINGLES], 4000);
       drain_l1(400);
       ideal_traffic();
-      waited = 0;
       for (int k = 0; k < 128; k++)
          if (requests_of(run + 32'h20 * k) == earlier[k])
             fail($sformatf("bundle %h of the run under back-pressure not requested", run + 32'h20 * k));
@@ -3980,7 +3978,7 @@ module dic_tb;
    task automatic held_requests(input bit leave);
       logic [31:0] run;
       longint accepted;
-      int waited;
+      int sent;
       run = next_run();
       request_log.delete();
       log_requests = 1'b1;
@@ -3999,13 +3997,13 @@ module dic_tb;
       end
       drain_l1(400);
       log_requests = 1'b0;
-      waited = 0;
+      sent = 0;
       for (int k = 0; k < request_log.size(); k++)
          if (request_log[k] - run < 32'h20 * REQUEST_TABLE)
-            waited++;
-      if (leave && (waited != 1 || request_log[0] != run))
+            sent++;
+      if (leave && (sent != 1 || request_log[0] != run))
          fail($sformatf("%0d requests of the run from %h went out after the redirect withdrew those held back",
-                        waited, run));
+                        sent, run));
       if (!leave)
          for (int k = 0; k < REQUEST_TABLE; k++)
             if (k >= request_log.size() || request_log[k] != run + 32'h20 * k)
