@@ -261,7 +261,7 @@ an earlier case fetched now starts from a sweep, the marked-alone case of
    * - design
      - passes, 14 items
    * - bench, 12 runs
-     - all pass, 60 s with the build
+     - all pass, 63 s with the build
    * - coverage
      - lines 100 % (517 of 517), branches 99.7 % (320 of 321). The arm left is the
        run's catch-up after a hand-over with no request ahead (``rtl/dic_miss.v`` line 287)
