@@ -192,7 +192,7 @@ Second review of the plan
 A second review read the plan and the requirements and raised five more cases. Each was
 turned into a testbench run and run on the design as it stood. R16 failed and was fixed in
 the slot format. R17 to R19 held on the design, with R18 settled in the interface. R20
-failed and is open.
+failed and was fixed by a new miss unit, whose plan was reviewed again (below).
 
 .. list-table:: Second review of the plan
    :header-rows: 1
@@ -247,9 +247,118 @@ failed and is open.
      - A long run of bundles that are not resident is filled at 250 bundles per 1000
        cycles, against one bundle per cycle. Successors are requested only after a lookup
        finds them absent, at most three after a miss, and the next batch waits until the
-       stream reaches its end. ``fill_per_kcycle`` counts unrequested fills, so it showed
+       stream reaches its end. ``fill_per_kcycle`` counted unrequested fills, so it showed
        1000 and hid this.
-     - Open. Requesting sequential successors without a lookup and a request table sized
-       for the round trip would lift the rate. The change reaches the miss unit, the
-       protocol model and the testbench and is not made yet.
-     - testbench run ``test=fill_sustained`` in ``make bench-open``, which fails at 250
+     - The miss unit requests a run of absent bundles ahead of the waiting stream from a
+       16-entry table, without a lookup, and the awaited fill is handed straight to the
+       landing register (*Plan of the decoded-instruction cache*, section Miss unit). RTL
+       ``7132be5`` and ``897adba``. The rate holds for an L1 that answers within 11 cycles
+       (*Interface of the decoded-instruction cache*, section Bundle requests and fills).
+     - testbench runs ``test=fill_sustained`` and ``test=workload`` (1000 requested
+       bundles written per 1000 cycles, against 153 before), ``test=request_ahead``
+
+Review of the changed miss unit
+-------------------------------
+
+The redesign for R20 changed the architecture, so the changed plan was reviewed again by a
+reviewer who had no part in it and got only the requirements and the changed plan. It
+found twelve cases. The plan, the interface and the RTL were changed for nine of them
+(``897adba``), and three needed no change or were accepted with their cost stated.
+
+.. list-table:: Review of the changed miss unit
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R21
+     - high
+     - A request transferred at the edge at which an invalidation starts is held by the
+       L1. Freed as unsent, its old fill would later match a new request for the same
+       address and write pre-command content after the sweep.
+     - The interface decides per edge. A request transferred at or before the command edge
+       is marked, one not transferred is withdrawn and freed, and an invalidation joins
+       the exceptions of the valid/ready rule. The RTL already worked so.
+     - ``test=request_ahead``, an invalidation during a streaming run that fails when no
+       request is transferred at the command edge
+   * - R22
+     - high
+     - The interface let the L1 withdraw a fill at an invalidation and keep none for a
+       later request, so marked entries would wait for ever and a full table would hang
+       delivery until a core reset.
+     - The L1 answers every accepted request exactly once in its core reset period, also
+       across an invalidation, and may keep a fill presented through the sweep. No RTL
+       change.
+     - the testbench's L1 keeps a fill on the port through some sweeps, in every run
+   * - R23
+     - medium
+     - One cycle of ``pkt_ready`` low makes a hand-over fail, which ended the run and cost
+       about 33 cycles.
+     - The awaited fill waits up to two cycles for its hand-over before it is written
+       alone, and the interface lists every reason for a missed hand-over.
+     - ``test=request_ahead``, a hand-over after ``pkt_ready`` low
+   * - R24
+     - medium
+     - Old fills written while a new stream waits after a redirect ended the new run at its
+       first hand-over, about 30 cycles lost.
+     - Only fills from the awaited bundle up to the run's next request end later waits,
+       and the flag clears when a new run opens.
+     - ``test=request_ahead``, redirects with the request table full
+   * - R25
+     - medium
+     - A stream out of its wait cannot rejoin the fills still arriving, after a predicted
+       taken branch or a redirect back into an old run.
+     - A miss inside the open run keeps the run. After a predicted branch the remaining
+       fills are still written at once, which costs up to 15 bank cycles and is stated in
+       the plan; making them wait for idle cycles broke the one-packet-per-cycle check of
+       ``test=replace``.
+     - ``test=request_ahead``, a redirect to an outstanding and to the awaited bundle
+   * - R26
+     - low
+     - Requests held back by ``miss_ready`` went out lowest entry first, so a two-cycle drop
+       sent them out of address order.
+     - A queue of entry numbers keeps requests in the order made, and the interface
+       promises address order.
+     - ``test=request_ahead``, held-back requests in address order
+   * - R27
+     - low
+     - A redirect kept requests that were never sent, delaying the new target by about
+       ``2(L + 5)`` cycles.
+     - A redirect frees every request not yet presented on ``miss_*``.
+     - ``test=request_ahead``, held-back requests withdrawn by a redirect
+   * - R28
+     - medium
+     - An update accepted during a long run was not defined: it waits for the run or steals
+       a cycle that breaks a hand-over.
+     - The allocation waits for the run's fills, and updates are excluded from the
+       sustained-rate limit. Both are stated in the interface.
+     - no dedicated run
+   * - R29
+     - medium
+     - The window of the sustained rate was not defined. Counted from the redirect, about
+       980 bundles arrive in 1000 cycles.
+     - The interface counts 1000 cycles from the first fill and first packet of a run, and
+       states the start-up from a redirect that misses as ``L + 9`` edges.
+     - ``test=fill_sustained`` and ``test=workload``, which check both figures
+   * - R30
+     - medium
+     - With the flag of R24 set, a BTB hit on a handed-over packet could be followed by its
+       fall-through packet.
+     - The BTB hit takes precedence, and the restart goes to the successor of the last
+       packet delivered. The RTL already worked so, and the plan now says it.
+     - no dedicated run
+   * - R31
+     - low
+     - The plan's BTB address select left out the hand-over's lookup.
+     - The hand-over is listed as a source. Its select comes from flip-flops, so the BTB
+       loop budget stands.
+     - global route of run trial_5
+   * - R32
+     - low
+     - Two fills of one set in the decode and write stages took the same victim way.
+     - The decode stage takes the write stage's round-robin update when the sets match.
+       The RTL already did so, and the plan now says it.
+     - ``test=replace``

@@ -29,7 +29,7 @@ stage after it on that route, by `make signoff` on the same build at `0d4a88c` a
 | fabric clock | 400 MHz | met | pass_4 |
 | scan shift | 100 MHz | setup +578.5 ps, hold +5.7 ps at sign-off (estimate) | pass_4 |
 | delivery on hits | 1000 packets per 1000 cycles | 1000 | pass_4 (sign-off bench) |
-| fill | 1000 bundles per 1000 cycles | 1000 offered back to back (unrequested, so dropped); 250 for requested bundles on a run of absent bundles, open (R20) | pass_4, `make bench-open` |
+| fill | 1000 bundles per 1000 cycles | 1000 requested bundles written per 1000 cycles on a run of absent bundles, L1 answering in 11 cycles (250 before R20) | sign-off bench at `897adba`, `test=workload` |
 | redirect to packet on a hit | at most 5 cycles | 4 | pass_4 |
 | instances | about 48,000 | 46,400 in the final database (plus 121,612 fill cells), with 8 lanes; `check_size` holds 48,000 within 10 %, and the locked ceiling is 96,000 | pass_4, `check_size` |
 | SRAM macros | 21, planned orientations | 21, orientations checked | pass_4, `check_floorplan` |
