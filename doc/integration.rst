@@ -148,7 +148,7 @@ The block's supply pins are vertical M9 straps over its whole height. They are t
 supply connection, and the standard-cell rails and SRAM supply bars are fed from them by
 via stacks inside the block.
 
-.. list-table:: Supply straps (from ``flow/dic/pdn.tcl``, pins of run pass_4)
+.. list-table:: Supply straps (from ``flow/dic/pdn.tcl``, grid of run trial_5)
    :header-rows: 1
 
    * - Layer
@@ -156,40 +156,46 @@ via stacks inside the block.
      - Count
      - Width
      - Pitch
-     - First strap (x, from the block's west edge)
-     - Extent (y)
+     - First strap (from the block's west or south edge)
+     - Extent
    * - M9
      - ``VDD``
-     - 45
-     - 1.6 µm
-     - 6.4 µm
-     - 2.16 to 3.76 µm
-     - 2.151 to 144.189 µm
+     - 52
+     - 1.2 µm
+     - 5.6 µm
+     - x 2.64 to 3.84 µm
+     - y 2.151 to 144.189 µm
    * - M9
      - ``VSS``
-     - 45
-     - 1.6 µm
-     - 6.4 µm
-     - 5.36 to 6.96 µm
-     - 2.12 to 144.22 µm
+     - 51
+     - 1.2 µm
+     - 5.6 µm
+     - x 5.44 to 6.64 µm
+     - y 2.12 to 144.22 µm
    * - M8
-     - ``VDD``, ``VSS``
-     - to be filled in
-     - to be filled in
-     - to be filled in
-     - to be filled in
-     - to be filled in
+     - ``VDD``
+     - 230 segments
+     - 0.12 µm
+     - 2.16 µm
+     - y 2.235 to 2.355 µm
+     - x 2.64 to 289.44 µm, cut where the grid meets a macro
+   * - M8
+     - ``VSS``
+     - 232 segments
+     - 0.12 µm
+     - 2.16 µm
+     - y 3.315 to 3.435 µm
+     - x 5.44 to 286.64 µm, cut where the grid meets a macro
 
-**Open:** the grid is being changed to straps on M8 and M9. The M8 row above stays empty
-until that grid has a routed run, and today's abstract has M8 obstructions only (via pads
-of the supply stacks), no M8 pins. The views check takes the pins and obstructed layers
-from whatever the database holds, so the abstract will follow the new grid without a change
-to the rule.
+The M9 straps are the block's supply pins. The M8 straps lie midway between standard-cell
+rails, are joined only to the M9 straps above them, and are not pins. The pass_4 database
+that the views below were checked on still has the earlier grid (45 M9 straps of 1.6 µm
+at 6.4 µm for each net, no M8), and its abstract shows it.
 
 The core's grid joins the block on M9. Each block strap must be met by a core M9 strap of
 the same net and width at the same x position, which enters the block's edge band (y below
 2.12 µm or above 144.22 µm) and overlaps the strap's end. Over the block's span the core's
-M9 straps therefore follow the block's positions, 6.4 µm apart from the first straps in the
+M9 straps therefore follow the block's positions, 5.6 µm apart from the first straps in the
 table. No other core strap on M1 to M9 may cross the block.
 
 IR drop
@@ -351,4 +357,5 @@ What is not covered
   with a router.
 - The GDS was checked for its SRAM instances. No DRC or LVS was run on it with SRAM layouts
   merged, since the kit has none.
-- The M8 straps and the power difference above are open.
+- The views were not yet built on a database with the M8 and M9 grid, and the power
+  difference above is not traced.

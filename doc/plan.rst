@@ -653,25 +653,46 @@ and only power uses M8 and M9.
 Power
 -----
 
-Power straps run on M9 only, 1.6 µm wide at a 6.4 µm pitch, and every strap is a block
-supply pin. Via stacks of at most two cuts per layer join them to the standard-cell rails
-on M1 and M2, and stacks of up to eight cuts to the M4 supply bars of each macro. The M9
-pitch is below the width of a tag bank, so every macro is crossed by both nets.
+Power straps run on M8 and M9. The M9 straps are vertical, 1.2 µm wide at a 5.6 µm pitch,
+and every one is a block supply pin. Via stacks of at most two cuts per layer join them to
+the standard-cell rails on M1 and M2, and stacks of up to six cuts to the M4 supply bars of
+each macro. The pitch puts no M9 strap edge within 0.3 µm of a macro edge, and every macro
+is crossed by both nets.
 
-The plan had straps on M8 and M9. M8 runs parallel to the rails and to the macros' supply
-bars, so an M8 strap blocks the stacks of every rail beside it along the whole row, and
-pdngen left 95 rail groups unconnected (PDN-0178, PDN-0179), with the straps 0.32 µm wide
-and centred on rails of their own net. M8 therefore carries nothing, which is within the
-specification's rule that M8 and M9 are for power, and the grid is left open in
-``signoff/pending`` until a form of M8 straps that keeps every rail connected is found.
+The M8 straps are horizontal, 0.12 µm wide, one pair of ``VDD`` and ``VSS`` every 2.16 µm
+(eight rows), and each lies midway between two rails, joined to the M9 straps above it.
+M8 runs parallel to the rails, so a strap over a rail would end that rail's stacks, and
+pdngen then leaves the rail unconnected (PDN-0178, PDN-0179). Between the rails the straps
+clear the neighbouring stacks by 55 nm. Inside the block every M9 strap is fed along its
+length, so the M8 straps carry little current here. They join the straps of both nets
+across the block for a parent that feeds fewer points. The pdn stage fails on any of
+PDN-0178, PDN-0179 or PDN-0195, and the floorplan check holds both nets to straps on M8
+and M9 (run pdn_2).
 
 We assume 3 mW for each data macro (16 slot banks and 2 BTB data banks) and 1.5 mW for
 each other macro (2 tag banks and the BTB tag bank), 58.5 mW of macros in all. Cell power
 comes from the activity of the testbench workload. Static IR drop must stay under 3 % of
 the supply on each rail. An IR drop or power figure that rests on the assumed macro power
-is reported as an estimate. With every M9 strap fed, the placed design at 0.63 V with
-default activity drops 18.0 mV on ``VDD`` (2.85 %) and 13.5 mV on ``VSS`` (2.15 %), for
-74.7 mW in all, as an estimate (run pdn_1).
+is reported as an estimate.
+
+.. list-table:: Static drop on the placed design, 0.63 V, default activity (estimates)
+   :header-rows: 1
+
+   * - Grid
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - M9 1.6 µm at 6.4 µm, macro grid halo 1.08 µm
+     - 19.5 mV, 3.09 %
+     - 14.2 mV, 2.26 %
+     - pdn_2
+   * - M8 and M9 as above
+     - 8.3 mV, 1.32 %
+     - 12.6 mV, 2.00 %
+     - pdn_2
+
+The old grid lost 1,056 stack sites to the macro halo and to M9 strap edges over macros
+(PDN-0195), which set its drop at the BTB tag bank.
 
 Timing budgets
 --------------
