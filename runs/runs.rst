@@ -283,6 +283,18 @@ each data macro and 1.5 mW for each other macro).
      - -
      - -
      - pdn_2.rst
+   * - trial_5
+     - ``897adba``
+     - clean build of ``e96b5a6`` (miss unit of R20, grid of pdn_2, fixed outline) with the
+       earlier clock tree, to global route; the global-route repair was stopped at -95.3 ps
+     - -170.5 (tree); -247.9 (global route, before repair)
+     - -109.3 (tree)
+     - -30.8 (FF, tree)
+     - 0 (placement)
+     - -
+     - -
+     - 52,957 (during the global-route repair)
+     - trial_5.rst
 
 The lane count and the instance count against the planned size are recorded in
 ``lanes.rst``.
