@@ -354,8 +354,9 @@ found twelve cases. The plan, the interface and the RTL were changed for nine of
      - low
      - The plan's BTB address select left out the hand-over's lookup.
      - The hand-over is listed as a source. Its select comes from flip-flops, so the BTB
-       loop budget stands.
-     - global route of run trial_5
+       loop budget was expected to stand.
+     - open: run trial_5 has the BTB loop among its worst paths after the tree (-170.5 ps
+       with the pass-3 tree), and no run has yet timed it on a balanced tree
    * - R32
      - low
      - Two fills of one set in the decode and write stages took the same victim way.
