@@ -349,7 +349,7 @@ copy of the RTL and simulated on the runs of ``make bench``.
        marked requests, and that check failed on a copy of ``a76f125`` whose lookups
        ignored marked entries.
    * - ``current_q`` never loaded (``a76f125`` and ``897adba``)
-     - survives, see below
+     - caught by ``request_ahead`` and ``request_ahead`` with seed 2, see below
 
 The two mutants of ``write_branch_q`` are equivalent:
 
@@ -373,14 +373,41 @@ unchanged, and both copies passed every run of ``make bench``.
 
 ``current_q`` marks a request made since the last redirect, and the mutant leaves every
 entry at its start value, so every fill that delivery does not wait for counts as one of an
-older stream, or every one as current. The interface gives the difference: a current fill
-is written at once, an older one in the first idle delivery cycle or after two delivery
-cycles. At the ports this moves the gap that the write leaves in a flow of packets by two
-cycles. We tried a case in which such a fill arrives while the stream reads resident
-bundles at one packet per cycle, once made before a redirect and once after it. The gap
-came 2 cycles later for the older fill with seed 1, but the flow from the banks after a run
-has gaps of its own, and with other seeds the first gap after the fill was not the write's.
-The case was not kept, and this mutant stays a survivor.
+older stream. With the register always set instead, every such fill counts as current. The
+interface gives the difference: a current fill is written at once, an older one in the first
+idle delivery cycle or after two delivery cycles. At the ports the gap that the write leaves
+in a flow of packets therefore moves by exactly two cycles. An earlier case, in which such a
+fill arrived while the stream read bundles filled just before, was not kept, because the flow
+from the banks after a run has gaps of its own and the first gap after the fill was not always
+the write's.
+
+The last case of ``request_ahead`` controls the flow. A region of 64 bundles, whose first
+bundle stays absent, is streamed twice so that the rest is resident and every cycle of the
+next pass delivers a packet. Every port is ready and the L1 then holds its answers:
+
+- Older fill. A redirect to an absent run fills the request table, and the front end then
+  redirects into the region. Five or six packets in, the L1 lets the fill of the run's sixth
+  bundle go.
+- Current fill. A redirect to the absent head makes the block request it and the 15 resident
+  bundles behind it. The L1 answers the last of them first and then the head, so the stream
+  reads the rest from the banks after the head's hand-over, as the interface states for a run
+  in which another bundle was written. Five or six packets in, the L1 lets the fill of the
+  third bundle go, which the stream has passed.
+
+In both cases the four packets before the fill's acceptance and the four after the gap must
+come one per cycle, and the gap must be a single cycle. The interface gives the two-cycle
+difference but not the cycle from a fill's acceptance to the gap that its write leaves when
+delivery does not wait for it, so the current fill sets that cycle and the older fill's gap
+must come exactly two cycles after it. On RTL ``897adba`` the gap came 6 cycles after the
+edge that accepted a current fill and 8 after an older one, at both release points, in
+``request_ahead`` with seeds 1 to 8.
+
+We wrote both forms into copies of RTL ``897adba`` and ran ``request_ahead`` on them with the
+scenario probes. The copy that never loads the register failed with ``gap 8 cycles after an
+older fill and 8 after a current one, 2 more expected`` at both release points, and the copy
+that always sets it failed with 6 and 6, with seeds 1 and 2. On the first copy the stream
+also lost a second cycle within four packets of the current fill's gap. The mutant is
+caught.
 
 Known weaknesses
 ----------------
@@ -406,6 +433,14 @@ Known weaknesses
   ``request_ahead`` that are written while a run streams, and withdraws it elsewhere.
 - Bundles fetched ahead of a stream reach 16 or more bundles on, so directed cases that
   need an absent bundle start from a sweep when an earlier case fetched it.
+- The fill-write case places its gap and the packets around it inside the run of the current
+  stream. In ``request_ahead`` the stream lost one more cycle where it left the run, four
+  cycles after the gap of the current fill, and a first form of the case that judged six
+  packets after the gap failed on it. The interface does not promise one packet per cycle
+  while fills are written, so that cycle is not judged now.
+- The fill-write case checks the position of an older fill's gap against a current one's,
+  not against a cycle derived from the interface alone, which gives none for a fill that
+  delivery does not wait for. A change that delays both gaps alike is not caught.
 - The monitor allows a transfer at the edge at which a command is seen, but marks the front
   end idle at the same edge, so such a transfer would be reported as accepted with no
   stream. It did not occur.
@@ -417,8 +452,9 @@ limit of 16 on a copy of the testbench set to 3, the lead on a copy set to 4, th
 rule on a copy of RTL ``7132be5`` whose lookups ignored way 1, the predecessor rule on a
 copy of the testbench whose model kept dropped fills as resident, and the start-up of
 ``L + 9`` cycles on a copy that expected ``L + 8``. The set sweep, the order of held
-requests and the hand-over after ``pkt_ready`` low failed on the copies of the survivors
-above.
+requests, the hand-over after ``pkt_ready`` low and the position of a fill's write gap failed
+on the copies of the survivors above. The check of a steady flow around that gap failed on
+the wider window described above.
 
 The Murphi models and their findings are described in *Protocol models*. The scan shift
 simulation (``make scan-sim``) and the four-state reset simulation (``make xprop-sim``) are

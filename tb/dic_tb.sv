@@ -4021,6 +4021,155 @@ module dic_tb;
          fail($sformatf("%0d requests for 00000000 ahead of a run that ends at ffffffe0", requests_of(32'h0) - requests));
    endtask
 
+   // FILL WRITES IN A WARM STREAM
+   // A fill that delivery does not wait for takes one cycle from a stream that reads resident
+   // bundles at one packet per cycle. A fill of the current stream is written at once, and one
+   // of an older stream two delivery cycles later, so its gap comes exactly two cycles after
+   // the other's, counted from the edge that accepts the fill.
+   localparam int STEADY_PACKETS = 4;       // one per cycle on each side of the gap
+
+   logic [31:0] warm_base = '0;
+
+   // Region of 64 bundles whose first bundle stays absent, streamed twice so that it is warm.
+   task automatic warm_region();
+      warm_base = next_run(32'h1000);
+      ideal_traffic();
+      l1_in_order = 1'b0;
+      l1_latency = 0;
+      for (int pass = 0; pass < 2; pass++) begin
+         stream_through(warm_base + 32'h20, 32'h20 * 62);
+         drain_l1(400);
+         cycles(FILL_BOUND);
+      end
+   endtask
+
+   // Returns the cycles from the edge that accepts the fill to the first edge without a packet.
+   task automatic gap_after_fill(input logic [31:0] filled, input longint since, output int offset);
+      longint accept;
+      longint gap;
+      int trailing;
+      int leading;
+      int waited;
+      waited = 0;
+      while (!(fill_seen_cycle.exists(filled) && fill_seen_cycle[filled] > since)) begin
+         cycles(1);
+         waited++;
+         if (waited > 200) begin
+            fail($sformatf("fill of %h not accepted within 200 cycles", filled));
+            finish_run();
+         end
+      end
+      accept = fill_seen_cycle[filled];
+      cycles(FILL_BOUND + STEADY_PACKETS + 2);
+
+      gap = 0;
+      leading = 0;
+      trailing = 0;
+      foreach (run_packet_cycles[k]) begin
+         if (run_packet_cycles[k] <= accept) begin
+            leading = (k > 0 && run_packet_cycles[k] == run_packet_cycles[k - 1] + 1) ? leading + 1 : 0;
+         end else if (gap == 0) begin
+            if (run_packet_cycles[k] != run_packet_cycles[k - 1] + 1)
+               gap = run_packet_cycles[k - 1] + 1;
+            if (run_packet_cycles[k] > run_packet_cycles[k - 1] + 2)
+               fail($sformatf("fill of %h at cycle %0d left a gap of %0d cycles in a warm stream", filled, accept,
+                              run_packet_cycles[k] - run_packet_cycles[k - 1] - 1));
+         end else if (trailing == STEADY_PACKETS) begin
+            break;
+         end else if (run_packet_cycles[k] == run_packet_cycles[k - 1] + 1) begin
+            trailing++;
+         end else begin
+            fail($sformatf("second gap at cycle %0d after the fill of %h at cycle %0d", run_packet_cycles[k - 1] + 1,
+                           filled, accept));
+         end
+      end
+      if (leading < STEADY_PACKETS || trailing < STEADY_PACKETS || gap == 0)
+         fail($sformatf("stream around the fill of %h at cycle %0d not steady: %0d packets in a row before it, %0d after %s",
+                        filled, accept, leading, trailing, gap == 0 ? "it, no gap" : $sformatf("the gap at %0d", gap)));
+      offset = int'(gap - accept);
+   endtask
+
+   // The L1 holds the 16 requests of an absent run while the front end redirects into the warm
+   // region, and lets one of them go lead packets later.
+   task automatic older_fill_in_stream(input int lead, output int offset);
+      logic [31:0] run;
+      logic [31:0] filled;
+      int counts [REQUEST_TABLE];
+      longint accepted;
+      run = next_run();
+      filled = run + 32'h20 * 5;
+      fill_table(run, counts);
+      run_packet_cycles.delete();
+      run_base = warm_base;
+      run_span = 32'h20 * 48;
+      redirect_accepted(warm_base + 32'h20, accepted);
+      while (run_packet_cycles.size() < lead)
+         cycles(1);
+      l1_pass[filled] = 1'b1;
+      gap_after_fill(filled, accepted, offset);
+      run_span = 0;
+
+      // The stream stops before the L1 answers the rest, so that it cannot run on into the
+      // sets of the warm region.
+      run_program(entry[ENTRY_SINGLES], 2000);
+      release_l1();
+      cycles(FILL_BOUND);
+   endtask
+
+   // The front end redirects to the absent head of the warm region, whose run requests the
+   // resident bundles behind it. The L1 answers the last of them first, so that the stream
+   // reads the rest from the banks after the head, and lets an earlier one go lead packets
+   // later, after the stream has passed it. The gap and the packets around it stay within
+   // the run, since the stream may lose a cycle where it leaves the run.
+   task automatic current_fill_in_stream(input int lead, output int offset);
+      logic [31:0] filled;
+      longint accepted;
+      int waited;
+      filled = warm_base + 32'h20 * 2;
+      l1_hold = 1'b1;
+      run_packet_cycles.delete();
+      run_base = warm_base;
+      run_span = 32'h20 * 48;
+      redirect_accepted(warm_base, accepted);
+      waited = 0;
+      while (outstanding() < REQUEST_TABLE && waited < 100) begin
+         cycles(1);
+         waited++;
+      end
+      if (outstanding() != REQUEST_TABLE)
+         fail($sformatf("run from %h has %0d requests outstanding with the L1 holding, %0d expected", warm_base,
+                        outstanding(), REQUEST_TABLE));
+      l1_pass[warm_base + 32'h20 * (REQUEST_TABLE - 1)] = 1'b1;
+      cycles(FILL_BOUND);
+      l1_pass[warm_base] = 1'b1;
+      while (run_packet_cycles.size() < lead && cycle - accepted < 400)
+         cycles(1);
+      l1_pass[filled] = 1'b1;
+      gap_after_fill(filled, accepted, offset);
+      run_span = 0;
+
+      // The stream stops before the L1 answers the rest, so that it cannot run on into the
+      // sets of the warm region.
+      run_program(entry[ENTRY_SINGLES], 2000);
+      release_l1();
+      cycles(FILL_BOUND);
+   endtask
+
+   task automatic fills_in_warm_stream();
+      int current_offset;
+      int older_offset;
+      for (int lead = 5; lead < 7; lead++) begin
+         warm_region();
+         older_fill_in_stream(lead, older_offset);
+         current_fill_in_stream(lead, current_offset);
+         $display("fill write in a warm stream, %0d packets in: gap %0d cycles after a current fill, %0d after an older one",
+                  lead, current_offset, older_offset);
+         if (older_offset != current_offset + 2)
+            fail($sformatf("gap %0d cycles after an older fill and %0d after a current one, 2 more expected",
+                           older_offset, current_offset));
+      end
+   endtask
+
    task automatic test_request_ahead();
       int releases [5] = '{0, 4, 16, 40, 100};
       int edge_reached;
@@ -4053,6 +4202,7 @@ module dic_tb;
       held_requests(1'b1);
       run_across_wrap();
       run_under_pressure();
+      fills_in_warm_stream();
       check_counters("requests ahead");
       report_latency();
    endtask
