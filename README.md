@@ -10,17 +10,23 @@ LVT cells only (no SLVT), at 860.16 MHz, with 21 SRAM macros, in two modes (`fun
 
 ![Routed layout (run pass_4): SRAM banks in green, cells in blue, M9 straps](runs/dic_routed.png)
 
-The sign-off command passes the design: run pass_4 ended in **SIGNOFF PASS** (27 checks
-passed in both modes at every corner; not applicable: lock, frozen, antenna, rebuilt, levels,
-faults, record), and the project's own checks passed on the same build. Three items of the
-specification stay open in `signoff/pending` under keys of the project's own (below). The
-table gives each target of the specification against the latest measured figure, with the
-run and commit that produced it. Runs cts_4 and route_4 are the clock tree and route of the
-third full pass (`runs/pass_3.rst`), built by `make signoff` in a clean checkout of `e3466e1`
-(RTL `a76f125`). Runs pass_4a and pass_4 (`runs/pass_4.rst`) redid the ECO stage and every
-stage after it on that route, by `make signoff` on the same build at `0d4a88c` and `ad5450b`;
-`runs/signoff.csv` holds the figures of pass_4. The earlier passes are recorded in
-`runs/pass_1.rst`, `runs/pass_2.rst` and `runs/pass_3.rst`.
+The design at the current commit is not signed off. The last sign-off run, pass_4, ended in
+**SIGNOFF PASS** (27 checks passed in both modes at every corner; not applicable: lock,
+frozen, antenna, rebuilt, levels, faults, record) on RTL `a76f125`, with power straps on M9
+only and with three items open in `signoff/pending`. Since then the miss unit was redesigned
+for one bundle per cycle on sustained fills (design review R20, RTL `897adba`), the power
+grid gained its M8 straps (run pdn_2), the outline was fixed at RTL freeze, and the clock
+tree was changed to give each SRAM a clock buffer of its own (run cts_2). These changes close
+every item that `signoff/pending` held, so the list is empty, but no full run has been made
+with them yet. Run trial_5 (`runs/trial_5.rst`) built the new RTL and grid with the earlier
+tree to global route and found setup 170.5 ps short after the tree. The next full run is the
+closure run, `make signoff` from a clean checkout.
+
+The table gives each target against the latest measured figure, with the run and commit
+that produced it. Figures from pass_4 are of RTL `a76f125`. Runs cts_4 and route_4 are the
+clock tree and route of the third full pass (`runs/pass_3.rst`, clean checkout of `e3466e1`).
+Runs pass_4a and pass_4 (`runs/pass_4.rst`) redid the ECO stage and every stage after it on
+that route, at `0d4a88c` and `ad5450b`, and `runs/signoff.csv` holds the figures of pass_4.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -35,13 +41,13 @@ stage after it on that route, by `make signoff` on the same build at `0d4a88c` a
 | SRAM macros | 21, planned orientations | 21, orientations checked | pass_4, `check_floorplan` |
 | outline | 2:1, long edge south, 46 %; fixed at RTL freeze, at most 42,900 µm² | die 292.68 x 146.34 µm (42,831 µm²), core 288.36 x 142.02 µm, 45.9 % | pass_4, `check_floorplan` |
 | south pin order | front end's order, bit for bit | matches `flow/dic/pin_order.txt` | pass_4, `check_floorplan` |
-| routing layers | signals M1-M7, power M8-M9 | signals M2-M7; power straps on M9 only | pass_4 |
+| routing layers | signals M1-M7, power M8-M9 | signals M2-M7 and power straps on M9 only in pass_4; the grid now has straps on M8 and M9 (estimated drop 1.32 % on VDD, 2.00 % on VSS on the placed design) | pass_4, pdn_2 |
 | detailed route | no violation | sign-off `routing` passes (no short, no open); the router's own report keeps one M2 spacing that breaks only the doubled spacing of a clock net's tree rule (18 nm, the layer's minimum) | pass_4 |
 | DRC | clean | sign-off `drc` passes | pass_4 |
 | clock at the port registers | within 5 % of the period of their mean | 44.8 ps at SS, 35.2 ps at TT, 30.1 ps at FF, against 58.1 ps | pass_4 |
 | clock-pin slew | 60 ps at TT | 57.5 ps | pass_4 |
 | signal slew | Liberty's 0.32 ns | no pin over | pass_4 |
-| static IR drop | under 3 % per rail | 2.50 % (estimate) | pass_4 |
+| static IR drop | under 3 % per rail | 2.50 % on VDD, 1.83 % on VSS at sign-off (estimate) | pass_4 |
 | power | estimate | 121 mW (estimate) | pass_4 |
 | Vt mix | no SLVT instance | none: 13,666 LVT and 32,713 RVT cells in the final netlist | pass_4, `make check-vt` |
 | scan | full scan, eight chains | 8 chains (7 x 1,002 on `clk`, 59 on `hclk`), shift simulation of the final netlist passes | pass_4, `make scan-sim` |
@@ -51,14 +57,14 @@ power take the specification's macro power (3 mW for each data macro, 1.5 mW for
 macro), and the timing figures take the SRAMs' typical-only views with a 10 % derate at every
 corner, since the kit has no SS or FF view of them.
 
-The die is 292.68 x 146.34 µm (core 288.36 x 142.02 µm, inset 2.16 µm), at a starting
-utilization of 45.9 %. Closed at sign-off: every check that the command makes on this
-design (design, bench, coverage, mutants, gate-level simulation, equivalence, rtl,
-structure, crossings, placement, size, macros, grid, IR, power, corners, parasitics,
-exceptions, constraints, SDC, slack, electrical, clocks, routing, DRC, LVS). Open, each in
-`signoff/pending` under a key of the project's own: M8 straps (the grid has straps on M9
-only) and the sustained fill rate (R20). The own checks (floorplan, clocks, Vt, scan shift, four-state
-reset, size) pass on the same build.
+The die is fixed at 292.68 x 146.34 µm (core 288.36 x 142.02 µm, inset 2.16 µm). The
+netlist frozen with it started at 45.9 % utilization, and the netlist with the new miss
+unit starts at 47.3 % (run trial_5). Closed at the sign-off of pass_4: every check that the
+command makes on this design (design, bench, coverage, mutants, gate-level simulation,
+equivalence, rtl, structure, crossings, placement, size, macros, grid, IR, power, corners,
+parasitics, exceptions, constraints, SDC, slack, electrical, clocks, routing, DRC, LVS), and
+the own checks (floorplan, clocks, Vt, scan shift, four-state reset, size). On the current
+commit the sign-off checks of the design, the testbench, coverage and mutants pass in CI.
 
 The ECO stage on the routed database (`flow/dic/eco.tcl`) first moves any port register
 whose clock arrives far from the mean of all registers to another net of its own clock tree,
