@@ -1,6 +1,6 @@
 # Every stage sets stage_input (the netlist or the previous database) and sources this file.
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 source build/kit/kit.tcl
 
 # CORNERS
