@@ -7,10 +7,9 @@ unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
-# Left on the clock net, the 21 SRAMs get a macro tree of their own that is clocked well ahead
-# of the flip-flops. Each SRAM clock pin is taken off the net instead, and a flip-flop stands in
-# for it at the pin while the tree is built, so the tree gives the SRAM a register leaf of its
-# own place. The SRAM takes that leaf after the tree is built and the stand-in is removed.
+# Left on the clock net, the 21 SRAMs would get a macro tree of their own, clocked well ahead of
+# the flip-flops. A flip-flop stands in for each SRAM clock pin while the tree is built instead,
+# so the register tree reaches the SRAM's place.
 set stand_in_master [[ord::get_db] findMaster SDFHx4_ASAP7_75t_L]
 set stand_ins {}
 foreach inst [$block getInsts] {
@@ -37,29 +36,64 @@ if {[llength $stand_ins] != 42} {
 # CLOCK TREES
 # LVT buffers only. The tree runs on M5, as setup.tcl tells the estimate.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# Levels are balanced across the clock gates, because the first tree spread the port registers
-# over 144 ps at SS and the gated branches are balanced only coarsely without it.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets
 
-foreach {pin stand_in} $stand_ins {
-  set net [[$stand_in findITerm CLK] getNet]
-  odb::dbInst_destroy $stand_in
-  $pin connect $net
-  puts "clock: [[$pin getInst] getName]/clk on [$net getName]"
+# SRAM BUFFERS
+# Each SRAM gets a BUFx8 of its own beside its clock pin, fed from the net ahead of the leaf
+# buffer that drove its stand-in. The pin loads about 25 fF, and on a shared leaf it made that
+# leaf the latest of the tree, so the SRAM write data needed hold buffers on nearly every bit.
+set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
 }
 
-# The SRAM clock pin loads its leaf with about 25 fF, far more than the stand-in did.
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+foreach {pin stand_in} $stand_ins {
+  set leaf [[$stand_in findITerm CLK] getNet]
+  odb::dbInst_destroy $stand_in
+  set leaf_buffer [[net_driver $leaf] getInst]
+  set parent [[clock_input $leaf_buffer] getNet]
+  set name [string map {. _} [[$pin getInst] getName]]
+  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$name]
+  set net [odb::dbNet_create $block clknet_sram_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set box [$pin getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  if {[llength [$leaf getITerms]] == 1} {
+    odb::dbInst_destroy $leaf_buffer
+    odb::dbNet_destroy $leaf
+  }
+  puts "clock: [[$pin getInst] getName]/clk on [$net getName] from [$parent getName]"
+}
+
 repair_clock_nets
 
 # FAR CLOCK SINKS
 # Where a macro lies between the registers of one gated group, the tree builder moves its
-# buffers off the macro to one side, and leaves the registers on the other side at the end of a
-# long leaf wire. In pass 1, 47 clock pins of the fill unit's slot[3] registers sat 57 um from
-# their leaf buffer, with a clock-pin slew of 145 ps at TT against the specification's 60 ps.
-# Registers more than 45 um from the cell that drives their clock net are grouped by distance
-# (30 um at most from the group's first register), and each group gets a buffer of its own at
-# its centre. The normal leaf spread here is under 42 um, so only such split groups are touched.
+# buffers off the macro to one side and leaves the registers on the other side at the end of a
+# long leaf wire, far over the clock-pin slew limit. Registers more than 45 um from the cell that
+# drives their clock net are grouped by distance (30 um at most from the group's first register),
+# and each group gets a buffer of its own at its centre. The normal leaf spread here is under
+# 42 um, so only such split groups are touched.
 set dbu [$block getDbUnitsPerMicron]
 set far_count 0
 foreach net [$block getNets] {
@@ -126,25 +160,179 @@ foreach net [$block getNets] {
 }
 puts "clock: $far_count buffers for far clock sinks"
 
-# CONSTRAINTS WITH THE TREE
-# Port delays now count from the registers' mean clock arrival. The SDC picks its reference
-# register when it is read, so the wires are estimated first. Read without them in pass 2, the
-# reference sat 55 ps early against the extracted tree.
+# LEAF LATENCY
+# The tree builder balances the gated trees against the free one only coarsely, and the large
+# gated trees of the fetch unit spread over about 60 ps of their own. Each leaf is given the
+# number of BUFx4 delay stages that brings its registers nearest the mean of all registers at SS,
+# at 28 ps a stage (the delay of a stage at SS). Stages go in ahead of the highest clock buffer
+# or clock gate whose whole branch wants them, so that a gated tree that is early as a whole gets
+# one chain ahead of its gate. A branch that holds an SRAM buffer takes none, since the SRAM
+# write data would then need hold buffers again. Registers on a net that also feeds other
+# branches are split off behind a BUFx8 of their own. The arrivals are measured again after
+# each round, for up to four rounds, since the mean rises as the early leaves come up.
+# The arrivals are read on a global route. The placement estimate reads the long branch wires
+# of the gated trees 40 ps or more faster at FF than the global route does, and stages set from
+# that estimate made the leaves behind them the latest of the tree.
+source flow/dic/clock_arrivals.tcl
 set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+set stage_delay 28.0
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Clock buffers get two free sites on each side, since the router's violations gathered where
+# BTB clock buffers stood side by side.
+set_placement_padding -global -left 1 -right 1
+set_placement_padding -masters {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -left 2 -right 2
+detailed_placement
+global_route
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc clock_children {net} {
+  set children {}
+  if {[$net getSigType] ne "CLOCK"} {
+    return $children
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]
+        && [clock_input $inst] eq $iterm} {
+      lappend children $inst
+    }
+  }
+  return $children
+}
+
+proc branch_stages {inst} {
+  if {[dict exists $::branch $inst]} {
+    return [dict get $::branch $inst]
+  }
+  set net [output_net $inst]
+  set stages 1000
+  if {$net ne "NULL"} {
+    if {[dict exists $::leaf_stages $net]} {
+      set stages [dict get $::leaf_stages $net]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set stages 0
+      }
+    }
+    foreach child [clock_children $net] {
+      set stages [expr {min($stages, [branch_stages $child])}]
+    }
+  }
+  dict set ::branch $inst $stages
+  return $stages
+}
+
+proc trim_branch {inst done} {
+  set wanted [branch_stages $inst]
+  if {$wanted < 1000 && $wanted > $done} {
+    set input [clock_input $inst]
+    lassign [$inst getLocation] x y
+    set location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+    for {} {$done < $wanted} {incr done} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$input getNet] getName]] \
+        -load_pins [get_pins [$input getName]] -location $location -buffer_name clktrim_buf -net_name clktrim_net
+      [$input getNet] setSigType CLOCK
+      incr ::inserted
+    }
+  }
+  set net [output_net $inst]
+  if {$net eq "NULL"} {
+    return
+  }
+  set children [clock_children $net]
+  if {[dict exists $::leaf_stages $net] && [llength $children] > 0 && [dict get $::leaf_stages $net] > $done} {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [dict get $::leaf_pins $net] {
+      lappend pins [get_pins [$iterm getName]]
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $pins]
+    set location [list [expr {$sum_x / $count / double($::dbu)}] [expr {$sum_y / $count / double($::dbu)}]]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $pins \
+      -location $location -buffer_name clktrim_buf -net_name clktrim_net
+    [[lindex [dict get $::leaf_pins $net] 0] getNet] setSigType CLOCK
+    incr ::inserted
+  }
+  foreach child $children {
+    trim_branch $child $done
+  }
+}
+
+set trim_count 0
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -global_routing
+  report_wns > /dev/null
+  lassign [register_clock_pins] flop_pins macro_pins
+  set arrivals {}
+  set ::leaf_pins {}
+  set ::leaf_loads {}
+  set sum 0.0
+  foreach pin [dict values $flop_pins] {
+    set found [clock_rise_arrivals $pin]
+    if {![dict exists $found clk slow]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend arrivals [$iterm getNet] [dict get $found clk slow]
+    dict lappend ::leaf_pins [$iterm getNet] $iterm
+    dict set ::leaf_loads $iterm 1
+    set sum [expr {$sum + [dict get $found clk slow]}]
+  }
+  set mean [expr {$sum / [dict size $::leaf_loads]}]
+  set ::leaf_stages {}
+  dict for {net times} $arrivals {
+    dict set ::leaf_stages $net [expr {round(($mean - [tcl::mathop::+ {*}$times] / [llength $times]) / $stage_delay)}]
+  }
+  set ::branch {}
+  set ::inserted 0
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      trim_branch [$iterm getInst] 0
+    }
+  }
+  puts [format "clock: round %d, register mean %.1f ps at SS, %d delay stages" $round $mean $::inserted]
+  incr trim_count $::inserted
+  if {$::inserted == 0} {
+    break
+  }
+
+  # The resizer legalises a new cell itself during an incremental global route, and crashed
+  # there (SIGFPE in the placer's macro check), so the stages are legalised and routed afresh.
+  detailed_placement
+  global_route
+}
+puts "clock: $trim_count delay stages ahead of early branches"
+
+# CONSTRAINTS WITH THE TREE
+# Port delays count from the registers' mean clock arrival, and the SDC picks its reference
+# register when it is read, so it is read again once the tree is final and its wires estimated.
 estimate_parasitics -placement
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 
 # TIMING REPAIR
-# Hold is repaired at the fast corner with a margin for the difference between these estimates and
-# the extracted wires. Every SRAM input needs about 50 ps of hold.
+# Hold is repaired again on the global route, so the margin here covers only what the global
+# route estimate takes from these placement estimates: 5 ps covers 95 % of the endpoints within
+# 30 ps of failing.
 repair_timing -setup
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 5
 
-# Clock buffers get two free sites on each side. In pass 1 the router's last violations and one
-# of its shorts sat among eleven BTB clock buffers placed side by side at x = 175 um.
-set_placement_padding -global -left 1 -right 1
-set_placement_padding -masters {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -left 2 -right 2
 detailed_placement
 check_placement -verbose
 global_connect
