@@ -283,6 +283,64 @@ each data macro and 1.5 mW for each other macro).
      - -
      - -
      - pdn_2.rst
+   * - cts_6
+     - ``a76f125``
+     - placement at ``c1debee``; tree with SRAM buffers and leaf delay stages set on placement
+       estimates, setup and hold repair (hold margin 15 ps)
+     - -32.7
+     - -0.687
+     - +4.2 (FF)
+     - -
+     - -
+     - 5,947
+     - 49,393
+     - cts_2.rst
+   * - cts_7
+     - ``a76f125``
+     - as cts_6 with stages of 28 ps, mixed leaf nets split, hold margin 5 ps
+     - -27.2
+     - -0.531
+     - -10.8 (FF)
+     - -
+     - -
+     - 5,739
+     - 47,074
+     - cts_2.rst
+   * - cts_8
+     - ``a76f125``
+     - as cts_7 with the stages ahead of the highest branch that wants them; its global route
+       was stopped during the first repair
+     - -11.8
+     - -0.106
+     - -8.9 (FF)
+     - -
+     - -
+     - 5,676
+     - 46,730
+     - cts_2.rst
+   * - cts_9
+     - ``a76f125``
+     - as cts_8 with the clock arrivals of each round read on a global route
+     - -14.7
+     - -0.052
+     - -4.0 (FF)
+     - -
+     - -
+     - 5,688
+     - 46,848
+     - cts_2.rst
+   * - route_6
+     - ``a76f125``
+     - global route of cts_9 with two rounds of repair (hold margin 12 ps); stopped at the
+       timing gate on two SRAM write-data endpoints
+     - +7.2 (global route)
+     - -
+     - -28.6 (global route)
+     - 0
+     - -
+     - -
+     - -
+     - cts_2.rst
    * - trial_5
      - ``897adba``
      - clean build of ``e96b5a6`` (miss unit of R20, grid of pdn_2, fixed outline) with the
