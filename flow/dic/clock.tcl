@@ -40,9 +40,13 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
 
 # SRAM BUFFERS
-# Each SRAM gets a BUFx8 of its own beside its clock pin, fed from the net ahead of the leaf
-# buffer that drove its stand-in. The pin loads about 25 fF, and on a shared leaf it made that
-# leaf the latest of the tree, so the SRAM write data needed hold buffers on nearly every bit.
+# Each SRAM gets a BUFx8 of its own, fed from the net ahead of the leaf buffer that drove its
+# stand-in. The pin loads about 25 fF, and on a shared leaf it made that leaf the latest of the
+# tree, so the SRAM write data needed hold buffers on nearly every bit. The buffer takes the
+# place of that leaf buffer, where the tree builder ended the branch. Beside the pin it hung at
+# the end of a wire of up to 100 um on a net of 15 pins, with 253 ps of slew at its input, and
+# midway between the driver and the pin its long output wire made the SRAM clock 62 ps later
+# than the register mean at SS.
 set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 
 proc net_driver {net} {
@@ -75,8 +79,7 @@ foreach {pin stand_in} $stand_ins {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  set box [$pin getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setLocation {*}[$leaf_buffer getLocation]
   $buffer setPlacementStatus PLACED
   if {[llength [$leaf getITerms]] == 1} {
     odb::dbInst_destroy $leaf_buffer
@@ -87,6 +90,57 @@ foreach {pin stand_in} $stand_ins {
 
 repair_clock_nets
 
+# LEAF BUFFERS
+# The small gated trees (the 64 BTB entries among them) have no sink clusters, so each of their
+# leaves is driven from a branch point of the tree at one corner of its registers. On the global
+# route such a leaf of 12 registers over 37 by 15 um read 71.5 ps of slew at SS. A leaf buffer
+# that drives only flip-flops is moved to the centre of its registers when that brings its
+# farthest register at least 5 um nearer, and its parent wire takes the difference.
+set dbu [$block getDbUnitsPerMicron]
+set moved_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      set points {}
+      break
+    }
+    lappend points [[$iterm getInst] getLocation]
+  }
+  if {[llength $points] == 0} {
+    continue
+  }
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set leaf_buffer [$driver getInst]
+  lassign [$leaf_buffer getLocation] driver_x driver_y
+  set reach_driver 0
+  set reach_centre 0
+  foreach point $points {
+    lassign $point x y
+    set reach_driver [expr {max($reach_driver, abs($x - $driver_x) + abs($y - $driver_y))}]
+    set reach_centre [expr {max($reach_centre, abs($x - $centre_x) + abs($y - $centre_y))}]
+  }
+  if {$reach_driver - $reach_centre >= 5 * $dbu} {
+    $leaf_buffer setLocation $centre_x $centre_y
+    $leaf_buffer setPlacementStatus PLACED
+    incr moved_leaves
+    puts [format "clock: %s moves to the centre of its %d registers, farthest %.1f um instead of %.1f um" \
+      [$leaf_buffer getName] [llength $points] [expr {$reach_centre / double($dbu)}] [expr {$reach_driver / double($dbu)}]]
+  }
+}
+puts "clock: $moved_leaves leaf buffers moved to their registers"
+
 # FAR CLOCK SINKS
 # Where a macro lies between the registers of one gated group, the tree builder moves its
 # buffers off the macro to one side and leaves the registers on the other side at the end of a
@@ -94,7 +148,6 @@ repair_clock_nets
 # drives their clock net are grouped by distance (30 um at most from the group's first register),
 # and each group gets a buffer of its own at its centre. The normal leaf spread here is under
 # 42 um, so only such split groups are touched.
-set dbu [$block getDbUnitsPerMicron]
 set far_count 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -330,6 +383,7 @@ unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 # Hold is repaired again on the global route, so the margin here covers only what the global
 # route estimate takes from these placement estimates: 5 ps covers 95 % of the endpoints within
 # 30 ps of failing.
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 
