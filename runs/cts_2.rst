@@ -413,3 +413,148 @@ Not done, and weak points
   unchanged and stays as the repair for whatever the tree leaves.
 - The new buffers of step 4 raise clock power (estimate at TT: 4.45 mW in pass 3, 4.92 mW in
   cts_8), and they add nets with the tree rule where a stage splits a rule net.
+
+Tree on the current netlist (cts_10, cts_11, route_7)
+-----------------------------------------------------
+
+These runs took the tree to the current main: the miss unit of RTL ``897adba``, the M8 and M9
+grid and the fixed outline, placed at 47.3 % utilization. The placement came with the build, and
+``make cts THREADS=8`` ran the tree stage alone on it, followed by the global-route stage
+(``make build/pnr/6_1_grt.odb THREADS=8``). Two tree runs were made:
+
+- cts_10: each SRAM buffer placed midway between the driver of its feeding net and the SRAM pin,
+  and the leaf buffers of the small gated trees moved to the centre of their registers.
+- cts_11: as cts_10 with each SRAM buffer at the place of the leaf buffer that it replaces, and
+  ``repair_design`` ahead of the tree's timing repair. This is the committed script.
+
+Every figure below comes from these runs. Tree figures are on placement estimates, and the
+clock spread and slew were read in sessions of their own at each corner's libraries, as for
+cts_9. Hold-cell counts and areas are read from the database with the block's own database units.
+The stages ran at 8 threads and the analysis sessions at one.
+
+Leaf buffers
+~~~~~~~~~~~~
+
+On this placement the BTB entry clock gates stand at x = 183 to 188 µm, at the west end of their
+registers (x = 183 to 238 µm), so the gates are not crowded away from their registers as on the
+pass-3 placement. The tree builder gives these small gated trees no sink clusters. Each leaf is
+driven from a branch point at one corner of its registers, and on the cts_9 global route such a
+leaf of 12 registers over 37 by 15 µm read 71.5 ps of slew at SS.
+
+The tree step now moves a leaf buffer that drives only flip-flops to the centre of its registers
+when that brings its farthest register at least 5 µm nearer. It moved 16 leaf buffers in cts_11
+(8 of BTB entries and 8 of fill slots). Clock nets keep the rules
+that the tree builder gave them, since no net is made or split by the move.
+
+SRAM buffers
+~~~~~~~~~~~~
+
+Neither placement of the SRAM buffer tried here is sound. On the nets that feed them (up to 22
+pins, BUFx12f drivers), some stand-in leaves ended near the driver and far from the SRAM:
+
+- Midway (cts_10), the buffer inputs still saw up to 137 ps of slew at SS, and the long output
+  wires made the SRAM clock pins 62 ps later than the register mean at SS.
+- At the leaf buffer's place (cts_11), the SRAM pins were still 58 ps late on average, and the
+  buffer of ``u_slot_w0_s3``, fed from ``clknet_3_3_0_clk_regs``, drove a long wire to its pin
+  with 229.2 ps of slew at TT.
+
+The late SRAM clocks cost hold buffers on the write data at the tree (worst -114.4 ps before
+repair on ``u_btb_data_hi.u_ram/wd_in[51]``) and setup on the SRAM read paths. The worst setup
+path of cts_11 is ``u_tag_w1.u_ram`` to ``u_fetch.land_q[412]``, launched at 560.1 ps at SS.
+
+Clock gate enables
+~~~~~~~~~~~~~~~~~~
+
+On this netlist the enables of the fetch entry gates come from ``pkt_ready``, whose budget (520 ps
+after the register mean) leaves 643 ps for the path from port to gate with ideal clocks. In
+cts_10 the gate ``u_fetch.u_gate_entry2`` was clocked at 220 ps at SS against the 515 ps of the
+reference register, so its enable started the setup repair at -392.4 ps. In cts_10 the last gate
+of that path drove a long wire with 365 ps of slew, and the repair stopped at -115.1 ps. The
+design repair ahead of the timing repair took that slew out in cts_11, and the gate's enable ended
+at -56.3 ps.
+
+Results at the tree
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Tree stage, placement estimates (func)
+   :header-rows: 1
+
+   * - Figure
+     - cts_10
+     - cts_11
+   * - setup WNS at SS (ps)
+     - -115.1
+     - -68.6
+   * - hold WNS at FF (ps)
+     - -7.0
+     - -5.5
+   * - hold cells (from the database)
+     - 5,728
+     - 5,465
+   * - hold cell area (µm²)
+     - 581.9
+     - 555.5
+   * - delay stages of the leaf step, clock buffers
+     - 463, 1,713
+     - 437, 1,687
+   * - port registers off the mean, SS / TT / FF (ps)
+     - 49.5 / 47.1 / 46.4
+     - 47.3 / 44.9 / 45.3
+   * - register skew at SS (ps)
+     - 108.2
+     - 93.5
+   * - SRAM clock pins at SS (ps), register mean
+     - 464.2 to 585.8, 466.3
+     - 477.1 to 551.3, 465.3
+   * - clock-pin slew at TT (ps), flip-flops and SRAM pins
+     - 36.2, 194.2
+     - 37.1, 229.2
+
+The hold WNS is read after the final legalisation, as before. The hold-cell areas of the earlier
+tables of this record were computed with a wrong scale, so they read 0.55 times the true area
+(an ``HB4xp67`` is 0.102 µm²). Their cell counts stand.
+
+Global route of cts_11 (route_7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/dic/route.tcl`` ran unchanged on the cts_11 database. The first global route had no
+overflow (22.6 % of the resources, M3 fullest at 35.8 %), and the design repair on it fixed 174
+slew, 3 fanout and 1 capacitance violations (210 buffers in 130 nets, 98 cells resized). The
+setup repair on the global-route estimate then started at -346.1 ps on 2,045 endpoints, worst at
+``u_fetch.land_q[190]``, against -68.6 ps on placement estimates at the tree.
+
+The repair took setup to -61.3 ps (worst ``u_fetch.land_q[446]``, 927 endpoints left), and the
+hold repair then started at -60.7 ps on 1,817 endpoints at FF, worst at
+``u_fetch.entry0_q[464]``. We stopped the run there, after 33 minutes, to keep to the time
+given for this work, so it wrote no database. The first repair had not ended, and the second
+round and the timing gate were not reached:
+
+.. code-block:: text
+
+   final |       0 |    1640 |      114 |     19 |   194 |    +0.1% |  -61.334 |   -70042.9 |    -1685.7 |    927 | u_fetch.land_q\[446\]_reg/D
+   [INFO RSZ-0046] Found 1817 endpoints with hold violations.
+       0 |       0 |       0 |            0 |    +0.0% | -60.686 | -7458.210 | u_fetch.entry0_q[464]_reg/D
+
+The setup gap between the tree and the global route (-68.6 to -346.1 ps) is far wider than on
+cts_9. Its paths were not traced.
+
+Not done, and weak points (current netlist)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The global-route stage has not passed its gate on the current netlist, so there is no
+  ``6_1_grt.odb`` from the new tree, and the hold at FF, the hold cells, the port-register spread
+  and the clock-pin slew at global route are not known for it.
+- The SRAM buffers are placed badly in both forms tried. The next step is to leave the buffer
+  beside the SRAM pin and feed it through a buffer of its own beside the driver of its feeding
+  net, so that the long wire carries one light load. Feeding the SRAMs one level higher would
+  also bring their clock ahead of their write data, at a cost in setup on the SRAM inputs.
+- In cts_10 the fetch entry gate ``u_gate_entry2`` was clocked 295 ps ahead of the reference
+  register from which the ``pkt_ready`` budget counts, because each entry gate sits above a tree
+  of 546 registers. Splitting each gate so that the gates stand lower in the tree would give
+  most of that back to the enable paths.
+- The leaf latency step still inserted 97 stages in its fourth and last round, so it did not
+  settle. The register skew at SS is 93.5 ps on placement estimates.
+- Flip-flop clock-pin slew was read only on placement estimates here (37.1 ps at TT, none over
+  55 ps). The effect of the leaf buffer move on the global-route slew of the BTB entry registers
+  is not measured.
+- No detailed route, extraction or sign-off was run.

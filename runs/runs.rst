@@ -353,6 +353,41 @@ each data macro and 1.5 mW for each other macro).
      - -
      - 52,957 (during the global-route repair)
      - trial_5.rst
+   * - cts_10
+     - ``897adba``
+     - current main placement (47.3 %); tree as cts_9 with leaf buffers of small gated trees at
+       their registers and SRAM buffers midway to their drivers
+     - -115.1
+     - -14.10
+     - -7.0 (FF)
+     - -
+     - -
+     - 6,504
+     - 54,203
+     - cts_2.rst
+   * - cts_11
+     - ``897adba``
+     - as cts_10 with SRAM buffers at the place of the leaf they replace, design repair before
+       the timing repair
+     - -68.6
+     - -13.98
+     - -5.5 (FF)
+     - -
+     - -
+     - 6,459
+     - 53,853
+     - cts_2.rst
+   * - route_7
+     - ``897adba``
+     - global route of cts_11; stopped by hand during the first hold repair, no database
+     - -61.3 (global route, after the first setup repair)
+     - -
+     - -60.7 (global route, before the hold repair)
+     - 0 (first global route)
+     - -
+     - -
+     - -
+     - cts_2.rst
 
 The lane count and the instance count against the planned size are recorded in
 ``lanes.rst``.

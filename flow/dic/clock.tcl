@@ -43,10 +43,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
 # Each SRAM gets a BUFx8 of its own, fed from the net ahead of the leaf buffer that drove its
 # stand-in. The pin loads about 25 fF, and on a shared leaf it made that leaf the latest of the
 # tree, so the SRAM write data needed hold buffers on nearly every bit. The buffer takes the
-# place of that leaf buffer, where the tree builder ended the branch. Beside the pin it hung at
-# the end of a wire of up to 100 um on a net of 15 pins, with 253 ps of slew at its input, and
-# midway between the driver and the pin its long output wire made the SRAM clock 62 ps later
-# than the register mean at SS.
+# place of that leaf buffer. Beside the pin it hung at the end of a wire of up to 100 um on a net
+# of 15 pins, with 253 ps of slew at its input. Note that this place is not sound either: where
+# the leaf ended near its driver, the buffer drives a long wire to the SRAM (229 ps of slew at TT
+# on u_slot_w0_s3), and the SRAM pins come about 58 ps after the register mean at SS.
 set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 
 proc net_driver {net} {
