@@ -32,10 +32,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The SRAM supply pins are horizontal M4 bars, joined by stacks to the M9 straps above them.
 # The stacks take up to six cuts a layer, because each macro draws its current through the few
 # bars under one strap. Each cut adds 116 nm to the width of a stack's pads, and the deck bounds
-# that width: eight cuts at 114 nm made M7 pads 830 nm wide (M7.W.2, 640 nm at most, 250
-# markers in pass 1), and five made M5 pads of 480 nm, an even multiple of the M5 minimum width
-# (M5.W.3, 86 markers). At 116 nm, one to six cuts give M5 pads of 24 to 604 nm and M7 pads of
-# 32 to 612 nm, none an even multiple of its layer's minimum width.
+# that width: M7 pads may be at most 640 nm wide (M7.W.2), and an M5 pad must not be an even
+# multiple of the M5 minimum width (M5.W.3). At 116 nm, one to six cuts give M5 pads of 24 to
+# 604 nm and M7 pads of 32 to 612 nm, which meets both.
 # The grid has no halo. The floorplan keeps the rows clear of the macros, and a halo here would
 # block the stacks of the next macro wherever two macros abut.
 define_pdn_grid -macro -name sram -cells {fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeram7_64x28} \

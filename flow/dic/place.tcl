@@ -22,9 +22,8 @@ global_placement -timing_driven -routability_driven -density 0.5 -pad_left 1 -pa
 set_placement_padding -global -left 1 -right 1
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
-# The flow holds nets to 40 loads, a limit that the SDC does not set. In pass 2 a buffer drove
-# 103 gate inputs of the fetch unit's select logic, and 41 of the 57 pins over the slew limit at
-# SS were on that one net, at 375 ps where the estimates had passed it.
+# The flow holds nets to 40 loads, a limit that the SDC does not set, because the placement
+# estimates pass the slew of a net with a hundred loads that the extracted wires fail.
 estimate_parasitics -placement
 set_max_fanout 40 [current_design]
 buffer_ports -inputs -outputs -buffer_cell [lindex $::kit(buffer) 0]

@@ -52,13 +52,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
   estimate_parasitics -global_routing
 
   # SECOND REPAIR
-  # Legalising the new cells moves their neighbours. In pass 2 the first repair left setup at
-  # +26.0 ps and hold at its margin, and after legalisation and the incremental global route
-  # setup read -56.2 ps on four endpoints (BTB tag bank to the land registers, through long-wire
-  # buffers) and hold +4.4 ps. A second round on the new global route, with smaller margins,
-  # took that setup to +10.8 ps in 36 seconds on the stopped database. Slew is repaired again
-  # first, because the hold buffers of the first round came after its slew repair. Pass 2 left
-  # 57 pins over the slew limit at SS, hold buffers' outputs among the worst.
+  # Legalising the new cells moves their neighbours, so a second round repairs the new global
+  # route with smaller margins. Slew is repaired again first, because the hold buffers of the
+  # first round come after its slew repair.
   read_constraints
   puts [format "route: after the first repair setup WNS %.1f ps, hold WNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -89,10 +85,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # DETAILED ROUTE
   # The router alone runs at 14 threads, since it takes most of the run time. The routing layers
-  # are those of setup.tcl. Each pass visits the whole block, and at eight threads the first full
-  # route fell from 19,040 violations to 34 by its fifth pass (two hours) and then stalled at 14
-  # from the seventh pass on. The cap (ROUTE_END_ITER, the last pass run, counted from pass 0;
-  # 5 unless given, so six passes) stops the route there, and the violations left are reported.
+  # are those of setup.tcl. Each pass visits the whole block, and the violations stop falling
+  # after about the fifth. The cap (ROUTE_END_ITER, the last pass run, counted from pass 0;
+  # 5 unless given, so six passes) stops the route there, and the violations left are reported
+  # for the ECO.
   set_thread_count 14
   set end_iteration [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 5}]
   detailed_route -droute_end_iter $end_iteration -output_drc $pnr_dir/6_2_route_drc.rpt -verbose 1
