@@ -18,9 +18,14 @@ for one bundle per cycle on sustained fills (design review R20, RTL `897adba`), 
 grid gained its M8 straps (run pdn_2), the outline was fixed at RTL freeze, and the clock
 tree was changed to give each SRAM a clock buffer of its own (run cts_2). These changes close
 every item that `signoff/pending` held, so the list is empty, but no full run has been made
-with them yet. Run trial_5 (`runs/trial_5.rst`) built the new RTL and grid with the earlier
-tree to global route and found setup 170.5 ps short after the tree. The next full run is the
-closure run, `make signoff` from a clean checkout.
+with them yet, and none has passed global route. Run trial_5 (`runs/trial_5.rst`) built the
+new RTL and grid with the earlier tree and read setup -170.5 ps after the tree. With the new
+tree (run cts_11, `runs/cts_2.rst`) the tree stage reads -68.6 ps at SS, the port registers
+stay within 47.3 ps of their mean without the ECO's moves, and hold takes 5,465 cells, but
+the SRAM clock pins arrive about 58 ps after the register mean with up to 229 ps of slew at
+TT. Global route of that tree (route_7) started its repair at -346.1 ps, mostly on the
+landing register's inputs, and was stopped at -61.3 ps. Timing on the global route is the
+next work, ahead of the closure run (`make signoff` from a clean checkout).
 
 The table gives each target against the latest measured figure, with the run and commit
 that produced it. Figures from pass_4 are of RTL `a76f125`. Runs cts_4 and route_4 are the
