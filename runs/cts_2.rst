@@ -558,3 +558,20 @@ Not done, and weak points (current netlist)
   55 ps). The effect of the leaf buffer move on the global-route slew of the BTB entry registers
   is not measured.
 - No detailed route, extraction or sign-off was run.
+
+We then read the same global route in a session of its own, on the cts_11 database with the
+stage's placement padding and layer adjustment, before any repair. Setup read -143.7 ps at SS
+(TNS -77.6 ns), and the landing register's input ``u_fetch.land_q[190]`` only -15.2 ps:
+
+.. code-block:: text
+
+   u_fill.write_addr[13]_reg  to  u_miss.ahead_addr_q[29]_reg   -143.7 ps
+   u_fill.write_addr[13]_reg  to  u_miss.order_q[0][15]_reg     -132.6 ps
+   u_tag_w1.u_ram             to  u_fetch.land_q[190]_reg        -15.2 ps
+
+So the -346.1 ps at the landing registers came after ``repair_design`` on the global route,
+whose 210 buffers sit on those paths, and the worst path before it is in the new miss unit:
+from the fill address through the request table's compare and the 27-bit increment of the
+run-ahead address, behind a 130 ps hold cell at ``write_addr[13]``. Neither cause was worked
+on further in this session.
+
