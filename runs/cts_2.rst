@@ -569,8 +569,9 @@ stage's placement padding and layer adjustment, before any repair. Setup read -1
    u_fill.write_addr[13]_reg  to  u_miss.order_q[0][15]_reg     -132.6 ps
    u_tag_w1.u_ram             to  u_fetch.land_q[190]_reg        -15.2 ps
 
-So the -346.1 ps at the landing registers came after ``repair_design`` on the global route,
-whose 210 buffers sit on those paths, and the worst path before it is in the new miss unit:
+So the -346.1 ps at the landing registers came with ``repair_design`` on the global route
+(210 buffers in 130 nets; which of them lie on those paths was not traced), and the worst
+path before it is in the new miss unit:
 from the fill address through the request table's compare and the 27-bit increment of the
 run-ahead address, behind a 130 ps hold cell at ``write_addr[13]``. Neither cause was worked
 on further in this session.
