@@ -576,3 +576,24 @@ from the fill address through the request table's compare and the 27-bit increme
 run-ahead address, behind a 130 ps hold cell at ``write_addr[13]``. Neither cause was worked
 on further in this session.
 
+A further session on the same database repeated the stage's ``repair_design`` and read the
+paths before and after it. The stage's fanout limit of 40, set again with the SDC at global
+route, was met on three drivers (57, 48 and 44 loads, among them a leaf of the landing
+register's fill select, ``land_fill``) by a hold cell and a chain of BUFx2 buffers, five or
+six loads a stage:
+
+.. code-block:: text
+
+   rd_valid_q to u_fetch.land_q[190]   +7.6 ps before repair_design, -346.0 ps after
+   behind place13809/Y: fanout24979 (HB3xp67, 94.7 ps), then load_slew24987 to load_slew24981, 428 ps in all
+   the same steps with set_max_fanout 1000:  WNS -143.67 ps, land_q[190] -15.2 ps
+
+The global-route stage therefore no longer sets the fanout limit (``flow/dic/route.tcl``).
+The placement keeps it. No stage has been run with the change yet.
+
+The 130 ps hold cell at ``u_fill.write_addr[13]`` is needed at FF only on two side branches,
+the scan input of ``u_miss.wait_addr_q[22]`` (-15.3 ps without it) and the write data of
+``u_tag_w1`` (-12.4 ps), while the compare to ``lookup_addr_q``, the run-ahead step and the
+27-bit increment of ``ahead_addr_q`` (``rtl/dic_miss.v``) carry the setup path behind it.
+Moving such cells from the driver to the branches that need them was not tried.
+

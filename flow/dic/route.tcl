@@ -11,12 +11,13 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # The SDC picks the reference register of its port budgets when it is read, so it is read
   # again after each new estimate of the wires. The functional constraints hold the scan inputs
   # low, so the shift mode's hold budget is added. Without it the first flip-flop of three
-  # chains missed hold by up to 28 ps in shift after the clock tree. The flow's fanout limit is
-  # that of the placement.
+  # chains missed hold by up to 28 ps in shift after the clock tree. The placement's fanout
+  # limit is not set here, because repair_design meets it on a routed net with a chain of
+  # small buffers, which put 428 ps on the landing register's select. Slew still bounds the
+  # loads of every net.
   proc read_constraints {} {
     read_sdc constraints/func.sdc
     unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
-    set_max_fanout 40 [current_design]
     set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
     set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports {scan_in[7]}]
   }

@@ -23,9 +23,12 @@ new RTL and grid with the earlier tree and read setup -170.5 ps after the tree. 
 tree (run cts_11, `runs/cts_2.rst`) the tree stage reads -68.6 ps at SS, the port registers
 stay within 47.3 ps of their mean without the ECO's moves, and hold takes 5,465 cells, but
 the SRAM clock pins arrive about 58 ps after the register mean with up to 229 ps of slew at
-TT. Global route of that tree (route_7) started its repair at -346.1 ps, mostly on the
-landing register's inputs, and was stopped at -61.3 ps. Timing on the global route is the
-next work, ahead of the closure run (`make signoff` from a clean checkout).
+TT. Global route of that tree (route_7) started its repair at -346.1 ps and was stopped at
+-61.3 ps. The loss came from the stage's fanout limit, which the design repair met with
+chains of small buffers on the landing register's selects, and the stage no longer sets it.
+Before any repair that route reads -143.7 ps, worst in the new miss unit's run-ahead
+increment. Timing on the global route is the next work, ahead of the closure run
+(`make signoff` from a clean checkout).
 
 The table gives each target against the latest measured figure, with the run and commit
 that produced it. Figures from pass_4 are of RTL `a76f125`. Runs cts_4 and route_4 are the
