@@ -92,8 +92,9 @@ review or failing test that needs it:
 | `7132be5` | the miss unit requests a run of absent bundles ahead of the waiting stream from a 16-entry table, and the awaited fill is handed straight to delivery | design review R20 |
 | `897adba` | the awaited fill waits up to two cycles for its hand-over, waiting requests keep their order, and a redirect frees requests never presented | design review R20, review of the changed plan |
 
-Open items stand in `signoff/pending` with their figures. `runs/runs.rst` holds the table of
-runs and a record of each run that decided something.
+Misses of a sign-off run stand in `signoff/pending` with their figures, and the README and
+`runs/` give what later runs found. `runs/runs.rst` holds the table of runs and a record of
+each run that decided something.
 
 ## Tools
 
@@ -110,7 +111,8 @@ the lock, the design description, the testbench, coverage and mutants, builds th
 through placement, runs the early sign-off on the placed database, runs the project's
 floorplan, clock, Vt and size checks with their failing cases, checks the generated cases, runs
 the testbench with its scenario probes (`make bench`), and runs the open testbench cases
-(`make bench-open`), which pass only while those cases still fail.
+(`make bench-open`), which pass only while those cases still fail. No case is open at
+present.
 
 | Target | Result |
 |---|---|
