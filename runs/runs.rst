@@ -388,6 +388,18 @@ each data macro and 1.5 mW for each other macro).
      - -
      - -
      - cts_2.rst
+   * - pass_5
+     - ``897adba``
+     - ``make signoff`` from a clean checkout of ``eb356e1``, 12 threads; placement as before,
+       tree as cts_11; stopped in the global-route stage by the tool (``GRT-0228``)
+     - -112.2 (global route, after the first round)
+     - -69.82
+     - +5.0 (FF, global route)
+     - 0 (first global route)
+     - -
+     - 6,459 (tree)
+     - 53,853 (tree)
+     - pass_5.rst
 
 The lane count and the instance count against the planned size are recorded in
 ``lanes.rst``.
