@@ -400,6 +400,51 @@ each data macro and 1.5 mW for each other macro).
      - 6,459 (tree)
      - 53,853 (tree)
      - pass_5.rst
+   * - cts_12
+     - ``897adba``
+     - pass-5 placement; each SRAM clock pin fed by a pair of buffers from one level above its
+       leaf
+     - -26.0
+     - -
+     - +5.0 (FF)
+     - -
+     - -
+     - 6,461
+     - 53,822
+     - cts_3.rst
+   * - route_9
+     - ``897adba``
+     - global route of cts_12
+     - -11.9 (global route)
+     - -
+     - +12.0 (FF, global route)
+     - 0
+     - -
+     - 6,674
+     - 55,803
+     - cts_3.rst
+   * - cts_13
+     - ``897adba``
+     - as cts_12 with clock gates over 64 registers split by place
+     - -44.6
+     - -
+     - +5.0 (FF)
+     - -
+     - -
+     - 6,390
+     - 52,693
+     - cts_3.rst
+   * - route_10
+     - ``897adba``
+     - global route of cts_13
+     - -39.0 (global route)
+     - -
+     - +11.4 (FF, global route)
+     - 0
+     - -
+     - 6,604
+     - 54,659
+     - cts_3.rst
 
 The lane count and the instance count against the planned size are recorded in
 ``lanes.rst``.

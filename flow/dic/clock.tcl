@@ -6,6 +6,99 @@ unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 
 set block [ord::get_db_block]
 
+# CLOCK GATE SPLIT
+# A clock gate over hundreds of registers sits several buffer levels above them, so it is
+# clocked up to 300 ps before the registers and its enable loses that time (the fetch entry
+# gates, whose enables come from pkt_ready). Each gate with more than 64 registers is cloned,
+# one clone for each group of at most 64 registers, grouped by place. The clones share the
+# gate's clock, enable and test enable.
+set gate_group_size 64
+set split_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set count [llength $sinks]
+  if {$count <= $gate_group_size} {
+    continue
+  }
+
+  # Groups by k-means on the sink places, seeded along the longer side of their box.
+  set groups [expr {($count + $gate_group_size - 1) / $gate_group_size}]
+  set points [lmap iterm $sinks {[$iterm getInst] getLocation}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set centres {}
+  for {set group 0} {$group < $groups} {incr group} {
+    lappend centres [lindex $sorted [expr {($group * $count + $count / 2) / $groups}]]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $groups {}]
+    set index 0
+    foreach point $points {
+      set best 0
+      set best_distance {}
+      for {set group 0} {$group < $groups} {incr group} {
+        lassign [lindex $centres $group] centre_x centre_y
+        set distance [expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y)}]
+        if {$best_distance eq {} || $distance < $best_distance} {
+          set best $group
+          set best_distance $distance
+        }
+      }
+      lset members $best [concat [lindex $members $best] $index]
+      incr index
+    }
+    set centres [lmap group_members $members {
+      if {[llength $group_members] == 0} {
+        continue
+      }
+      list [expr {[tcl::mathop::+ {*}[lmap i $group_members {lindex $points $i 0}]] / [llength $group_members]}] \
+           [expr {[tcl::mathop::+ {*}[lmap i $group_members {lindex $points $i 1}]] / [llength $group_members]}]
+    }]
+    set groups [llength $centres]
+  }
+  set members [lmap group_members $members {expr {[llength $group_members] ? $group_members : [continue]}}]
+
+  # The first group stays on the gate, which moves to its centre.
+  set group 0
+  foreach group_members $members centre $centres {
+    if {$group == 0} {
+      set clone $inst
+    } else {
+      set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split$group]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gated getName]_split$group]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach i $group_members {
+        set iterm [lindex $sinks $i]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $clone setLocation {*}[lmap value $centre {expr {int($value)}}]
+    $clone setPlacementStatus PLACED
+    incr group
+  }
+  puts "clock: [$inst getName] split into $group gates over $count registers"
+  incr split_gates
+}
+puts "clock: $split_gates clock gates split"
+detailed_placement
+
 # SRAM CLOCK PINS
 # Left on the clock net, the 21 SRAMs would get a macro tree of their own, clocked well ahead of
 # the flip-flops. A flip-flop stands in for each SRAM clock pin while the tree is built instead,
@@ -40,14 +133,15 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
 
 # SRAM BUFFERS
-# Each SRAM gets a BUFx8 of its own, fed from the net ahead of the leaf buffer that drove its
-# stand-in. The pin loads about 25 fF, and on a shared leaf it made that leaf the latest of the
-# tree, so the SRAM write data needed hold buffers on nearly every bit. The buffer takes the
-# place of that leaf buffer. Beside the pin it hung at the end of a wire of up to 100 um on a net
-# of 15 pins, with 253 ps of slew at its input. Note that this place is not sound either: where
-# the leaf ended near its driver, the buffer drives a long wire to the SRAM (229 ps of slew at TT
-# on u_slot_w0_s3), and the SRAM pins come about 58 ps after the register mean at SS.
+# Each SRAM gets two buffers of its own: a BUFx8 beside its clock pin, so that the pin sees a
+# short wire, fed by a BUFx12f beside the driver of the net ahead of the stand-in's leaf buffer,
+# so that the long wire between carries one light load. The pair stands in for that driver and
+# the leaf buffer, so the SRAM pin is as many stages from the root as the registers are. Where
+# that driver is no plain buffer (a clock gate or the port), the pair hangs on the leaf buffer's
+# own input instead, one stage later. The pin loads about 25 fF: on a shared leaf it made that
+# leaf the latest of the tree, and the SRAM write data needed hold buffers on nearly every bit.
 set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -67,23 +161,56 @@ proc clock_input {inst} {
   return NULL
 }
 
+proc clock_net {name rule} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  return $net
+}
+
 foreach {pin stand_in} $stand_ins {
   set leaf [[$stand_in findITerm CLK] getNet]
   odb::dbInst_destroy $stand_in
   set leaf_buffer [[net_driver $leaf] getInst]
   set parent [[clock_input $leaf_buffer] getNet]
+  set feed_location [$leaf_buffer getLocation]
+  set parent_driver [net_driver $parent]
+  if {$parent_driver ne "NULL" && [string match BUF* [[[$parent_driver getInst] getMaster] getName]]} {
+    set parent [[clock_input [$parent_driver getInst]] getNet]
+    set feed_location [[$parent_driver getInst] getLocation]
+  }
   set name [string map {. _} [[$pin getInst] getName]]
+  set feed [odb::dbInst_create $block $sram_feed_master clkfeed_sram_$name]
+  set feed_net [clock_net clknet_feed_sram_$name [$parent getNonDefaultRule]]
   set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$name]
-  set net [odb::dbNet_create $block clknet_sram_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  set net [clock_net clknet_sram_$name [$parent getNonDefaultRule]]
+  [$feed findITerm A] connect $parent
+  [$feed findITerm Y] connect $feed_net
+  [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation {*}[$leaf_buffer getLocation]
+  $feed setLocation {*}$feed_location
+  $feed setPlacementStatus PLACED
+  # Outside the macro edge that holds the pin; the legaliser takes it to the nearest free site.
+  set box [$pin getBBox]
+  set outline [[$pin getInst] getBBox]
+  if {[$box xMin] - [$outline xMin] < [$outline xMax] - [$box xMax]} {
+    set buffer_x [expr {[$outline xMin] - [$sram_buffer_master getWidth] - 2 * [$block getDbUnitsPerMicron] / 10}]
+  } else {
+    set buffer_x [expr {[$outline xMax] + 2 * [$block getDbUnitsPerMicron] / 10}]
+  }
+  $buffer setLocation $buffer_x [$box yMin]
   $buffer setPlacementStatus PLACED
+  set leaf_parent [[clock_input $leaf_buffer] getNet]
   if {[llength [$leaf getITerms]] == 1} {
     odb::dbInst_destroy $leaf_buffer
     odb::dbNet_destroy $leaf
+  }
+  if {$leaf_parent ne $parent && [llength [$leaf_parent getITerms]] == 1} {
+    odb::dbInst_destroy [[net_driver $leaf_parent] getInst]
+    odb::dbNet_destroy $leaf_parent
   }
   puts "clock: [[$pin getInst] getName]/clk on [$net getName] from [$parent getName]"
 }
