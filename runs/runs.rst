@@ -445,6 +445,29 @@ each data macro and 1.5 mW for each other macro).
      - 6,604
      - 54,659
      - cts_3.rst
+   * - cts_14
+     - ``897adba``
+     - as cts_13 with the hold repair kept off nets of setup paths under 100 ps (first round
+       only at the tree)
+     - -44.6
+     - -
+     - -30.2 (FF)
+     - -
+     - -
+     - 6,390
+     - 52,691
+     - cts_3.rst
+   * - route_11
+     - ``897adba``
+     - global route of cts_14, both hold rounds
+     - -29.9 (global route)
+     - -
+     - +12.0 (FF, global route)
+     - 0
+     - -
+     - 6,606
+     - 54,642
+     - cts_3.rst
 
 The lane count and the instance count against the planned size are recorded in
 ``lanes.rst``.

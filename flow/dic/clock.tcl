@@ -512,7 +512,7 @@ unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 # 30 ps of failing.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_hold_off_setup_paths 5 100
 
 detailed_placement
 check_placement -verbose

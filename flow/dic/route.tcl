@@ -44,7 +44,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   read_constraints
   repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin 40
-  repair_timing -hold -hold_margin 12
+  repair_hold_off_setup_paths 12 100
 
   global_route -start_incremental
   detailed_placement
@@ -62,7 +62,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin 10
-  repair_timing -hold -hold_margin 12
+  repair_hold_off_setup_paths 12 100
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $pnr_dir/6_1_congestion_repaired.rpt

@@ -104,3 +104,36 @@ proc report_corner_slacks {report} {
   }
   close $file
 }
+
+# HOLD REPAIR OFF SETUP PATHS
+# The resizer puts a hold cell at the first driver of a short path whose loads need it, and
+# judges the setup cost by the best of those loads. A register output that feeds both SRAM
+# inputs and the miss unit's compare and increment thus took a 110 to 130 ps cell ahead of its
+# setup path. Nets on the worst setup path of every endpoint with less slack than the limit
+# are kept out of a first hold repair, so the cells go in further down the short paths.
+proc repair_hold_off_setup_paths {hold_margin setup_limit} {
+  set nets {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_limit -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+          dict set nets [get_full_name $net] 1
+        }
+      }
+    }
+  }
+  puts "hold: [dict size $nets] nets on setup paths under [format %.0f $setup_limit] ps kept out of the hold repair"
+  if {[dict size $nets] > 0} {
+    set kept [get_nets [dict keys $nets]]
+    set_dont_touch $kept
+    repair_timing -hold -hold_margin $hold_margin
+    unset_dont_touch $kept
+  }
+
+  # What is left has its short path on a kept net, such as a scan input on a register output
+  # that also feeds a setup path. The resizer then buffers the loads that need it alone.
+  repair_timing -hold -hold_margin $hold_margin
+}
