@@ -16,19 +16,20 @@ frozen, antenna, rebuilt, levels, faults, record) on RTL `a76f125`, with power s
 only and with three items open in `signoff/pending`. Since then the miss unit was redesigned
 for one bundle per cycle on sustained fills (design review R20, RTL `897adba`), the power
 grid gained its M8 straps (run pdn_2), the outline was fixed at RTL freeze, and the clock
-tree was changed to give each SRAM a clock buffer of its own (run cts_2). These changes close
-every item that `signoff/pending` held, so the list is empty, but no full run has been made
-with them yet, and none has passed global route. Run trial_5 (`runs/trial_5.rst`) built the
-new RTL and grid with the earlier tree and read setup -170.5 ps after the tree. With the new
-tree (run cts_11, `runs/cts_2.rst`) the tree stage reads -68.6 ps at SS, the port registers
-stay within 47.3 ps of their mean without the ECO's moves, and hold takes 5,465 cells, but
-the SRAM clock pins arrive about 58 ps after the register mean with up to 229 ps of slew at
-TT. Global route of that tree (route_7) started its repair at -346.1 ps and was stopped at
--61.3 ps. The loss came from the stage's fanout limit, which the design repair met with
-chains of small buffers on the landing register's selects, and the stage no longer sets it.
-Before any repair that route reads -143.7 ps, worst in the new miss unit's run-ahead
-increment. Timing on the global route is the next work, ahead of the closure run
-(`make signoff` from a clean checkout).
+tree was rebuilt. These changes close every item that `signoff/pending` held, so the list is
+empty. The closure run pass_5 (`make signoff` from a clean checkout of `eb356e1`,
+`runs/pass_5.rst`) stopped in the global-route stage with the tool's error `GRT-0228`, after
+its first round had left setup at -112.2 ps, so no run with these changes has been
+detailed-routed or signed off.
+
+Since pass_5 each SRAM clock pin is fed by a pair of buffers of its own, clock gates over 64
+registers are split by place, and the hold repair is kept off the nets of setup paths
+(`runs/cts_3.rst`). On the placement of pass_5 this tree (cts_14) brings the SRAM clock-pin
+slew at TT from 215.3 to under 30 ps, and its global route (route_11) ends at -29.9 ps of
+setup with hold met at its margin, inside the stage's gate of -50 ps. The tree leaves the
+port registers 62.7 ps from the register mean on placement estimates (cts_13, the same
+tree), against the limit of 58.1 ps, and two clock pins of `u_fill.slot[4]` at 60.3 ps at TT against 60. A closure run on
+the current commit is the next work.
 
 The table gives each target against the latest measured figure, with the run and commit
 that produced it. Figures from pass_4 are of RTL `a76f125`. Runs cts_4 and route_4 are the
