@@ -61,6 +61,10 @@ Changes
   proc is ``repair_hold_off_setup_paths`` in ``flow/dic/setup.tcl``. cts_14 (pairs and split
   gates) ran the first repair alone at the tree stage, which left hold at -30.2 ps there, and
   both at global route (route_11).
+- **Smaller gate groups** (cts_15, with the three changes above and both hold rounds at the
+  tree). Gates over 48 registers are split into groups of at most 48, which also splits the
+  eight fill slot gates and the BTB row-tag gate of 64 registers each (16 gates in all). The
+  worst clock pins of cts_14 were behind one of those slot gates.
 
 Results
 -------
@@ -73,71 +77,85 @@ Results
      - cts_12 pairs
      - cts_13 pairs, split
      - cts_14 as cts_13, hold off setup paths
+     - cts_15 as cts_14, gates over 48 split
    * - tree: setup WNS at SS after repair (ps)
      - -68.3
      - -26.0
      - -44.6
      - -44.6
+     - -0.6
    * - tree: hold WNS at FF before repair (ps)
      - -114.4
      - -87.3
      - -97.5
      - -97.5
+     - -84.8
    * - tree: hold cells (µm²)
      - 5,482 (556.7)
      - 5,414 (551.6)
      - 4,521 (460.8)
      - 4,519 (460.6)
+     - 4,223 (430.4)
    * - tree: clock cells, instances
      - 2,418, 48,841
      - 2,454, 48,810
      - 2,142, 47,681
      - 2,142, 47,679
+     - 1,899, 47,154
    * - tree: register mean and SRAM pins at SS, mean / max (ps)
      - 465.3; 523.5 / 551.3
      - 469.2; 496.4 / 530.6
      - 409.9; 445.7 / 478.4
      - as cts_13
+     - 395.6; 428.2 / 460.6
    * - tree: port registers off the mean at SS (ps, limit 58.1)
      - 47.3
      - 59.8
      - 62.7
      - as cts_13
+     - 59.6
    * - tree: worst clock-pin slew at TT, flip-flops; SRAMs (ps)
      - 160.1; 215.3
      - 55.9; 27.3
      - 49.7; 27.9
      - as cts_13
+     - 47.0; 27.2
    * - global route: setup WNS before repair (ps)
      - -143.7
      - -129.0
      - -144.4
      - -156.7
+     - not run
    * - global route: setup WNS after the first setup repair (ps)
      - -61.3
      - -30.3
      - -4.9
      - -40.5
+     - -
    * - global route: setup / hold WNS after the first round (ps)
      - -112.2 / +5.0
      - -32.4 / -4.8
      - -65.2 / +0.1
      - -41.0 / +6.9
+     - -
    * - global route: setup / hold WNS at the stage's end (ps)
      - stopped (``GRT-0228``)
      - -11.9 / +12.0
      - -39.0 / +11.4
      - -29.9 / +12.0
+     - -
    * - global route: hold cells (µm²), instances
      - -
      - 7,117 (723.6), 50,791
      - 6,158 (626.2), 49,647
      - 6,130 (623.3), 49,630
+     - -
    * - global route: worst clock-pin slew at TT, flip-flops; SRAMs (ps)
      - -
      - 74.0 (9 pins over 55); 27.8
      - 57.1 (4 pins over 55); 28.8
      - 60.3 (5 pins over 55); 27.4
+     - -
 
 The pairs take the SRAM pin slew from 215.3 to under 30 ps and bring the SRAM pins to within
 about 27 ps of the register mean, and the hold repair at the tree starts 27 ps better. The
@@ -151,11 +169,15 @@ stage ended at -29.9 ps with hold met at its 12 ps margin. Its first setup repai
 12 ps worse than cts_13's and ended at -40.5 ps, so the gain at the stage's end (9.1 ps over
 cts_13) is smaller than the 60 ps that the hold repair no longer takes.
 
+In cts_15 the tree stage ends at -0.6 ps of setup with 296 fewer hold cells than cts_14,
+the register skew at SS falls from 103.5 to 82.4 ps, and no clock pin reads over 47.0 ps at
+TT on a fresh global route of the tree. No global-route stage was run on cts_15.
+
 Weak points
 -----------
 
-- The port-register spread on placement estimates widened from 47.3 to 59.8 and 62.7 ps,
-  over the limit of 58.1 ps. In cts_13 the latest port registers are a few of
+- The port-register spread on placement estimates widened from 47.3 to 59.8, 62.7 and
+  59.6 ps (cts_15), over the limit of 58.1 ps. In cts_13 the latest port registers are a few of
   ``u_counters`` (458 to 473 ps against a mean of 410 ps), and the earliest are the
   ``u_fetch.entry1_q`` registers of one split gate (379 ps). The leaf latency step adds delay
   to early leaves only, and its fourth and last round still inserted stages in every run, so it

@@ -468,6 +468,17 @@ each data macro and 1.5 mW for each other macro).
      - 6,606
      - 54,642
      - cts_3.rst
+   * - cts_15
+     - ``897adba``
+     - as cts_14 with clock gates over 48 registers split, both hold rounds; no global route
+     - -0.6
+     - -
+     - +5.0 (FF)
+     - -
+     - -
+     - 6,319
+     - 52,166
+     - cts_3.rst
 
 The lane count and the instance count against the planned size are recorded in
 ``lanes.rst``.

@@ -9,10 +9,11 @@ set block [ord::get_db_block]
 # CLOCK GATE SPLIT
 # A clock gate over hundreds of registers sits several buffer levels above them, so it is
 # clocked up to 300 ps before the registers and its enable loses that time (the fetch entry
-# gates, whose enables come from pkt_ready). Each gate with more than 64 registers is cloned,
-# one clone for each group of at most 64 registers, grouped by place. The clones share the
-# gate's clock, enable and test enable.
-set gate_group_size 64
+# gates, whose enables come from pkt_ready). Each gate with more than 48 registers is cloned,
+# one clone for each group of at most 48 registers, grouped by place. The clones share the
+# gate's clock, enable and test enable. At 64 the fill slot gates, of 64 registers each, kept
+# clock pins at 60 ps of slew at TT.
+set gate_group_size 48
 set split_gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
