@@ -22,14 +22,15 @@ empty. The closure run pass_5 (`make signoff` from a clean checkout of `eb356e1`
 its first round had left setup at -112.2 ps, so no run with these changes has been
 detailed-routed or signed off.
 
-Since pass_5 each SRAM clock pin is fed by a pair of buffers of its own, clock gates over 64
+Since pass_5 each SRAM clock pin is fed by a pair of buffers of its own, clock gates over 48
 registers are split by place, and the hold repair is kept off the nets of setup paths
-(`runs/cts_3.rst`). On the placement of pass_5 this tree (cts_14) brings the SRAM clock-pin
-slew at TT from 215.3 to under 30 ps, and its global route (route_11) ends at -29.9 ps of
-setup with hold met at its margin, inside the stage's gate of -50 ps. The tree leaves the
-port registers 62.7 ps from the register mean on placement estimates (cts_13, the same
-tree), against the limit of 58.1 ps, and two clock pins of `u_fill.slot[4]` at 60.3 ps at TT against 60. A closure run on
-the current commit is the next work.
+(`runs/cts_3.rst`). On the placement of pass_5, the tree with gates over 64 registers split
+(cts_14) brings the SRAM clock-pin slew at TT from 215.3 to under 30 ps, and its global route
+(route_11) ends at -29.9 ps of setup with hold met at its margin, inside the stage's gate of
+-50 ps. The tree of the current commit (cts_15, gates over 48 split) reads -0.6 ps of setup
+at the tree stage and no clock pin over 47.0 ps at TT, but has not been through global route.
+It leaves the port registers 59.6 ps from the register mean on placement estimates, against
+the limit of 58.1 ps. A closure run on the current commit is the next work.
 
 The table gives each target against the latest measured figure, with the run and commit
 that produced it. Figures from pass_4 are of RTL `a76f125`. Runs cts_4 and route_4 are the
