@@ -55,14 +55,17 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # SECOND REPAIR
   # Legalising the new cells moves their neighbours, so a second round repairs the new global
   # route with smaller margins. Slew is repaired again first, because the hold buffers of the
-  # first round come after its slew repair.
+  # first round come after its slew repair. As in the first round, the repairs run outside an
+  # incremental global route: on global-route parasitics the resizer opens one of its own for
+  # each repair, and inside an outer one the edge usage was counted below zero (GRT-0228,
+  # usage 65535, in the setup repair of this round in run pass_5).
   read_constraints
   puts [format "route: after the first repair setup WNS %.1f ps, hold WNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin 10
   repair_hold_off_setup_paths 12 100
+  global_route -start_incremental
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $pnr_dir/6_1_congestion_repaired.rpt
