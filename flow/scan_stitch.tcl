@@ -16,8 +16,7 @@ proc scan_stitch {{chain_file build/pnr/scan_chains.txt}} {
     }
 
     # REGIONS
-    # The core flops are cut into vertical stripes of equal count, so the seven chains differ
-    # in length by one at most. The fabric domain is small and makes chain 7 alone.
+    # Seven core stripes, one hclk chain
     set core [lsort -command scan_by_x [dict get $flops clk]]
     set total [llength $core]
     set chains {}
@@ -69,8 +68,8 @@ proc scan_stitch {{chain_file build/pnr/scan_chains.txt}} {
             set previous [[$inst findITerm QN] getNet]
         }
 
-        # The RTL ties scan_out low. The tie's load (the port buffer, or the port itself) is
-        # moved onto the last flop, and the tie is removed once nothing else uses it.
+        # The RTL ties scan_out low, so the tie's load (the port buffer, or the port itself)
+        # moves onto the last flop and the tie is removed once nothing else uses it.
         set port [$block findBTerm "scan_out\[$chain_index\]"]
         if {$port eq "NULL" || [$port getNet] eq "NULL"} {
             error "scan_stitch: no driven port scan_out\[$chain_index\]"
@@ -103,8 +102,6 @@ proc scan_stitch {{chain_file build/pnr/scan_chains.txt}} {
     }
 
     # CHECK
-    # Each chain is walked from its port through SI and QN, and every scan flop must be
-    # met exactly once.
     set seen [dict create]
     set chain_index 0
     foreach chain $chains root [concat [lrepeat $core_chains clk] hclk] {
@@ -176,7 +173,7 @@ proc scan_stitch {{chain_file build/pnr/scan_chains.txt}} {
     return $flop_count
 }
 
-# The clock port behind a clock pin, through clock gates and single-input cells.
+# Clock port behind a clock net
 proc scan_clock_root {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         if {$net eq "NULL"} {
@@ -205,6 +202,7 @@ proc scan_clock_root {net} {
     return "a path deeper than 64 cells"
 }
 
+# Driver, inputs and x order
 proc scan_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -228,9 +226,9 @@ proc scan_by_x {a b} {
     return [expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}]
 }
 
-# Order of one region: down the west half in bands and back up the east half, so that the
-# chain starts and ends at the top, beside the scan ports. Bands of height sqrt(3 H W / n)
-# balance the runs across each band against the steps inside it.
+# Down the west half in bands and back up the east half, so that the chain starts and ends at
+# the top, beside the scan ports. Bands of height sqrt(3 H W / n) balance the runs across each
+# band against the steps inside it.
 proc scan_order {insts} {
     set count [llength $insts]
     if {$count == 0} {
@@ -274,7 +272,7 @@ proc scan_bands {insts direction} {
     return [lmap item $order {lindex $item 2}]
 }
 
-# True once scan_out[0] is driven by a scan flop, directly or through buffers.
+# Stitch check on scan_out[0]
 proc scan_stitched {} {
     set block [ord::get_db_block]
     set net [[$block findBTerm "scan_out\[0\]"] getNet]

@@ -13,8 +13,6 @@ proc scan_swap {{enable scan_en}} {
     }
 
     # FLIP-FLOPS AND THEIR TWINS
-    # A DFFHQN or DFFLQN takes the SDFH or SDFL of the same size and flavour. Any other flip-flop
-    # has no twin in the kit, so it stops the swap.
     set swaps {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
@@ -46,8 +44,8 @@ proc scan_swap {{enable scan_en}} {
         }
         [$scan findITerm SE] connect $enable_net
 
-        # SI is tied to the flip-flop's own QN until the chains are stitched in placement order. The
-        # pin is then driven, the cell only toggles in shift, and no tie cell has to be placed and removed.
+        # SI is tied to the cell's own QN until the chains are stitched, so that the pin is driven
+        # and no tie cell has to be placed and removed.
         [$scan findITerm SI] connect [[$scan findITerm QN] getNet]
 
         if {[$inst isPlaced]} {

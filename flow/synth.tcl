@@ -19,8 +19,8 @@ foreach cell $::kit(synth_dont_use) {
 }
 
 # RTL
-# The clock gate wrapper is read as a black box and replaced by one kit ICG cell, so its
-# behavioural latch never reaches synthesis. The SRAM macros stay black boxes from their Liberty.
+# The clock gate wrapper is read as a black box and replaced by one kit ICG cell, so that its
+# behavioural latch never reaches synthesis.
 read_slang --top $top --keep-hierarchy --blackboxed-module dic_clock_gate -j $::env(THREADS) {*}$::env(SYNTH_FILES)
 hierarchy -check -top $top
 techmap -D ICG_CELL=$::kit(clock_gate) -map flow/synth_map_icg.v
@@ -32,13 +32,12 @@ select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr
 tee -q -o $out/synth_stat_modules.txt stat -width
 
 # FINE, FLAT
-# No generic ABC pass and no full-adder cells. ABC maps the whole gate netlist once, for delay.
+# No generic ABC pass, since ABC maps the whole gate netlist once below, for delay.
 flatten
 synth -top $top -nofsm -noabc -run coarse:
 delete t:\$scopeinfo
 
 # REGISTER NAMES
-# Each flip-flop is named after the RTL register bit that it holds, for equivalence and scan.
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 
@@ -48,14 +47,14 @@ dfflibmap -liberty $::kit(seq_lib,SS) {*}$dont_use
 opt
 setundef -zero
 
-# The inputs see the port driver, and every mapped output a load of about four gate inputs.
+# Port driver and a load of about four gate inputs
 set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_R"
 puts $constraints "set_load 3.9"
 close $constraints
 
-# The script maps for least delay and then recovers area off the critical paths. On the fill
-# unit it gave 486 ps against 655 ps for Yosys's own script aimed at the period, for 1% more area.
+# The script maps for least delay and then recovers area off the critical paths, because
+# Yosys's own script, aimed at the period, leaves the fill unit far slower for little area saved.
 abc -script {+strash;dc2;dch -f;map -B 0.9;topo;buffer -c;upsize -c;dnsize -c} {*}$liberty {*}$dont_use -constr $out/abc.constr
 
 # CLEAN-UP

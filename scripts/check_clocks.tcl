@@ -24,7 +24,6 @@ proc fail {message} {
 }
 
 # TREE PRESENCE
-# A clock port that reaches a flip-flop or a macro without a buffer between has no tree.
 foreach clock $clocks {
   set net [[$block findBTerm $clock] getNet]
   foreach load [$net getITerms] {
@@ -37,7 +36,6 @@ foreach clock $clocks {
 }
 
 # CLOCK ARRIVALS
-# The rising edge at each clock pin, midway between early and late, by clock and corner, in ps.
 source flow/dic/clock_arrivals.tcl
 
 proc collect {name pins} {
@@ -63,7 +61,6 @@ array set groups {registers {} port_registers {} sram_pins {}}
 collect registers [dict values $flop_pins]
 
 # PORT REGISTERS
-# Registers that capture a data input or launch an output.
 collect port_registers [lmap name [port_register_names $flop_pins] {dict get $flop_pins $name}]
 
 # SRAM CLOCK PINS

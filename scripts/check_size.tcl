@@ -25,7 +25,6 @@ if {$block eq "NULL"} {
 }
 
 # COUNT
-# Taps, fill and decap are physical cells and are counted apart.
 set logic 0
 set physical 0
 set macros 0

@@ -7,12 +7,11 @@ unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 set block [ord::get_db_block]
 
 # CLOCK GATE SPLIT
-# A clock gate over hundreds of registers sits several buffer levels above them, so it is
-# clocked up to 300 ps before the registers and its enable loses that time (the fetch entry
-# gates, whose enables come from pkt_ready). Each gate with more than 48 registers is cloned,
-# one clone for each group of at most 48 registers, grouped by place. The clones share the
-# gate's clock, enable and test enable. At 64 the fill slot gates, of 64 registers each, kept
-# clock pins at 60 ps of slew at TT.
+# A gate over hundreds of registers is clocked several buffer levels ahead of them, and its
+# enable loses that time. Gates over 48 registers are cloned, one clone for each group of nearby
+# registers, and the clones share the gate's clock, enable and test enable. The limit is below 64
+# so that the fill slot gates, of 64 registers each, are split too and keep their clock pins
+# under the 60 ps slew limit.
 set gate_group_size 48
 set split_gates 0
 foreach inst [$block getInsts] {
@@ -31,7 +30,7 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # Groups by k-means on the sink places, seeded along the longer side of their box.
+  # K-means groups by place
   set groups [expr {($count + $gate_group_size - 1) / $gate_group_size}]
   set points [lmap iterm $sinks {[$iterm getInst] getLocation}]
   set xs [lmap point $points {lindex $point 0}]
@@ -71,7 +70,7 @@ foreach inst [$block getInsts] {
   }
   set members [lmap group_members $members {expr {[llength $group_members] ? $group_members : [continue]}}]
 
-  # The first group stays on the gate, which moves to its centre.
+  # Clones at group centres
   set group 0
   foreach group_members $members centre $centres {
     if {$group == 0} {
@@ -101,9 +100,9 @@ puts "clock: $split_gates clock gates split"
 detailed_placement
 
 # SRAM CLOCK PINS
-# Left on the clock net, the 21 SRAMs would get a macro tree of their own, clocked well ahead of
-# the flip-flops. A flip-flop stands in for each SRAM clock pin while the tree is built instead,
-# so the register tree reaches the SRAM's place.
+# A flip-flop stands in for each SRAM clock pin while the tree is built, so that the register
+# tree reaches the SRAM. Left on the clock net, the SRAMs would get a macro tree of their own,
+# clocked well ahead of the flip-flops.
 set stand_in_master [[ord::get_db] findMaster SDFHx4_ASAP7_75t_L]
 set stand_ins {}
 foreach inst [$block getInsts] {
@@ -128,22 +127,21 @@ if {[llength $stand_ins] != 42} {
 }
 
 # CLOCK TREES
-# LVT buffers only. The tree runs on M5, as setup.tcl tells the estimate.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
 
 # SRAM BUFFERS
-# Each SRAM gets two buffers of its own: a BUFx8 beside its clock pin, so that the pin sees a
-# short wire, fed by a BUFx12f beside the driver of the net ahead of the stand-in's leaf buffer,
-# so that the long wire between carries one light load. The pair stands in for that driver and
-# the leaf buffer, so the SRAM pin is as many stages from the root as the registers are. Where
-# that driver is no plain buffer (a clock gate or the port), the pair hangs on the leaf buffer's
-# own input instead, one stage later. The pin loads about 25 fF: on a shared leaf it made that
-# leaf the latest of the tree, and the SRAM write data needed hold buffers on nearly every bit.
+# Each SRAM clock pin gets a BUFx8 beside it, fed by a BUFx12f beside the driver one level above
+# the stand-in's leaf buffer, and the pair replaces that driver and the leaf buffer. The pin then
+# sees a short wire and is as many stages from the root as the registers are. Where that driver
+# is a clock gate or the port, the pair hangs on the leaf buffer's input, one stage later. The
+# pin loads about 25 fF, which on a shared leaf would make that leaf the latest of the tree and
+# put hold buffers on the SRAM write data.
 set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set sram_feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
+# Net and pin lookups
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -171,6 +169,7 @@ proc clock_net {name rule} {
   return $net
 }
 
+# Buffer pairs
 foreach {pin stand_in} $stand_ins {
   set leaf [[$stand_in findITerm CLK] getNet]
   odb::dbInst_destroy $stand_in
@@ -194,7 +193,7 @@ foreach {pin stand_in} $stand_ins {
   $pin connect $net
   $feed setLocation {*}$feed_location
   $feed setPlacementStatus PLACED
-  # Outside the macro edge that holds the pin; the legaliser takes it to the nearest free site.
+  # Buffer outside the pin's macro edge
   set box [$pin getBBox]
   set outline [[$pin getInst] getBBox]
   if {[$box xMin] - [$outline xMin] < [$outline xMax] - [$box xMax]} {
@@ -219,11 +218,10 @@ foreach {pin stand_in} $stand_ins {
 repair_clock_nets
 
 # LEAF BUFFERS
-# The small gated trees (the 64 BTB entries among them) have no sink clusters, so each of their
-# leaves is driven from a branch point of the tree at one corner of its registers. On the global
-# route such a leaf of 12 registers over 37 by 15 um read 71.5 ps of slew at SS. A leaf buffer
-# that drives only flip-flops is moved to the centre of its registers when that brings its
-# farthest register at least 5 um nearer, and its parent wire takes the difference.
+# The small gated trees (the 64 BTB entries among them) get no sink clusters, so a leaf is driven
+# from one corner of its registers and its slew can pass the limit. A leaf buffer that drives
+# only flip-flops moves to the centre of its registers when that brings the farthest one at
+# least 5 um nearer.
 set dbu [$block getDbUnitsPerMicron]
 set moved_leaves 0
 foreach net [$block getNets] {
@@ -270,12 +268,10 @@ foreach net [$block getNets] {
 puts "clock: $moved_leaves leaf buffers moved to their registers"
 
 # FAR CLOCK SINKS
-# Where a macro lies between the registers of one gated group, the tree builder moves its
-# buffers off the macro to one side and leaves the registers on the other side at the end of a
-# long leaf wire, far over the clock-pin slew limit. Registers more than 45 um from the cell that
-# drives their clock net are grouped by distance (30 um at most from the group's first register),
-# and each group gets a buffer of its own at its centre. The normal leaf spread here is under
-# 42 um, so only such split groups are touched.
+# Where a macro splits a gated group, the tree builder puts its buffers on one side and leaves
+# the registers on the other at the end of a long leaf wire, far over the slew limit. Registers
+# more than 45 um from their clock driver get a BUFx8 at the centre of each group within 30 um.
+# Normal leaves span under 42 um, so only such split groups are touched.
 set far_count 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -342,18 +338,15 @@ foreach net [$block getNets] {
 puts "clock: $far_count buffers for far clock sinks"
 
 # LEAF LATENCY
-# The tree builder balances the gated trees against the free one only coarsely, and the large
-# gated trees of the fetch unit spread over about 60 ps of their own. Each leaf is given the
-# number of BUFx4 delay stages that brings its registers nearest the mean of all registers at SS,
-# at 28 ps a stage (the delay of a stage at SS). Stages go in ahead of the highest clock buffer
-# or clock gate whose whole branch wants them, so that a gated tree that is early as a whole gets
-# one chain ahead of its gate. A branch that holds an SRAM buffer takes none, since the SRAM
-# write data would then need hold buffers again. Registers on a net that also feeds other
-# branches are split off behind a BUFx8 of their own. The arrivals are measured again after
-# each round, for up to four rounds, since the mean rises as the early leaves come up.
-# The arrivals are read on a global route. The placement estimate reads the long branch wires
-# of the gated trees 40 ps or more faster at FF than the global route does, and stages set from
-# that estimate made the leaves behind them the latest of the tree.
+# The tree builder balances the gated trees only coarsely. Each leaf gets the number of BUFx4
+# stages (28 ps each at SS) that brings its registers nearest the mean arrival of all registers
+# at SS. Stages go ahead of the highest buffer or gate whose whole branch wants them, and a branch
+# with an SRAM buffer takes none, to avoid hold buffers on the SRAM write data. Registers that
+# share a net with other branches are split off behind a BUFx8. Up to four rounds are run, since
+# the mean rises as the early leaves come up.
+# Arrivals are read on a global route, because the placement estimate reads the long branch
+# wires of the gated trees much faster at FF, and stages set from it would make those leaves
+# the latest of the tree.
 source flow/dic/clock_arrivals.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -361,13 +354,14 @@ unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 set stage_delay 28.0
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# Clock buffers get two free sites on each side, since the router's violations gathered where
-# BTB clock buffers stood side by side.
+# Two free sites on each side of the large clock buffers, because routing violations gather
+# where BTB clock buffers abut.
 set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -left 2 -right 2
 detailed_placement
 global_route
 
+# Branch stages
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -455,6 +449,7 @@ proc trim_branch {inst done} {
   }
 }
 
+# Delay stage rounds
 set trim_count 0
 for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -global_routing
@@ -493,24 +488,23 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 
-  # The resizer legalises a new cell itself during an incremental global route, and crashed
-  # there (SIGFPE in the placer's macro check), so the stages are legalised and routed afresh.
+  # Legalised and routed afresh, not incrementally, because the resizer's own legalisation in an
+  # incremental global route can crash (SIGFPE in the placer's macro check).
   detailed_placement
   global_route
 }
 puts "clock: $trim_count delay stages ahead of early branches"
 
 # CONSTRAINTS WITH THE TREE
-# Port delays count from the registers' mean clock arrival, and the SDC picks its reference
-# register when it is read, so it is read again once the tree is final and its wires estimated.
+# The SDC picks the reference register of its port delays when it is read, so it is read again
+# on the final tree.
 estimate_parasitics -placement
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 
 # TIMING REPAIR
-# Hold is repaired again on the global route, so the margin here covers only what the global
-# route estimate takes from these placement estimates: 5 ps covers 95 % of the endpoints within
-# 30 ps of failing.
+# Hold is repaired again on the global route, so the 5 ps hold margin need only cover most of
+# the gap between the placement and the global-route estimates.
 repair_design
 repair_timing -setup
 repair_hold_off_setup_paths 5 100

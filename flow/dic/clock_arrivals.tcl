@@ -1,9 +1,6 @@
-# CLOCK ARRIVALS AT REGISTERS
-# Shared by the ECO stage, which moves port registers whose clock arrives far from the mean, and
-# by the clock check, which reports the spread. Timing must be up to date (report_wns does it).
-
-# The arrival of the rising edge at a clock pin, midway between early and late, in ps, as a dict
-# of clock and corner. A pin reached by an ideal clock adds the key "ideal".
+# Rising-edge arrival at a clock pin, midway between early and late, in ps, by clock and
+# corner, with the key "ideal" if an ideal clock reaches the pin. Timing must be up to date
+# (report_wns updates it).
 proc clock_rise_arrivals {pin} {
   set vertex [lindex [$pin vertices] 0]
   set times {}
@@ -33,7 +30,7 @@ proc clock_rise_arrivals {pin} {
   return $found
 }
 
-# Flip-flop clock pins by instance name; the SRAM clock pins apart.
+# Flip-flop and SRAM clock pins
 proc register_clock_pins {} {
   set flops {}
   set macros {}
@@ -48,8 +45,8 @@ proc register_clock_pins {} {
 }
 
 # PORT REGISTERS
-# Registers that capture a data input or launch an output, by instance name. The resets reach
-# only synchronisers and the test controls are held by the mode, so they are left out.
+# Resets and test controls are skipped, because the resets reach only synchronisers and the
+# mode holds the test controls.
 proc port_register_names {flop_pins} {
   set skip {clk hclk rst_n hresetn scan_en test_mode}
   set inputs {}

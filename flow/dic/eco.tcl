@@ -1,12 +1,11 @@
 set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 
-# THRESHOLD-VOLTAGE SWAPS AT THE SLOW CORNER (ECO_STEP swap)
-# Setup is mended in a session with the slow corner alone, read as sign-off reads it, because a
-# session with both corners loaded reads the slow paths too well. Each round swaps every RVT cell
-# on the data path of each setup endpoint with less than 5 ps of slack for its LVT twin, straight
-# in the database. An LVT cell has its RVT twin's footprint and pins (the LEFs differ only in the
-# implant layer), so no wire changes. The resizer's own swap is not used, because it marks the
-# nets for the global router, which then drops their detailed wires.
+# THRESHOLD-VOLTAGE SWAPS (ECO_STEP swap)
+# The slow corner is loaded alone, as sign-off reads it, because with both corners loaded the
+# slow paths read too well. RVT cells on paths under 5 ps of slack are swapped for their LVT
+# twins in the database, which keeps every wire, since the twins share footprint and pins. The
+# resizer's swap is not used, because the global router then drops the detailed wires of the
+# nets it marks.
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "swap"} {
   source build/kit/kit.tcl
   define_corners slow
@@ -15,13 +14,15 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "swap"} {
   }
   read_db $pnr_dir/6_3_eco.odb
   set_dont_use $::kit(dont_use)
-  # The SPEF comes before the SDC. The port budgets count from the clock arrival of a reference
-  # register that the SDC picks when it is read, and without the wires it picks another one.
+  # SPEF before SDC, because the SDC picks the reference register of its port budgets when it
+  # is read, and without the wires it picks another one.
   read_spef $pnr_dir/6_3_eco.spef
   set ::clock_tree_built 1
   read_sdc constraints/func.sdc
   puts [format "eco: slow corner alone, setup WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   set swapped {}
+
+  # Swap rounds
   for {set round 1} {$round <= 5} {incr round} {
     set twins {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
@@ -61,12 +62,10 @@ set stage_input [expr {$::env(ECO_STEP) in {extract_repaired reroute} ? "$pnr_di
 source flow/dic/setup.tcl
 source flow/dic/clock_arrivals.tcl
 
-# EXTRACTION IN A SESSION OF ITS OWN
-# extract_parasitics drops the router's patches (the small shapes that meet minimum area and
-# via enclosure) from the database in memory, so a database saved after it fails DRC. The wires
-# are extracted here (ECO_STEP extract) and the ECO session reads the SPEF into an untouched
-# database.
-# The repaired database is extracted the same way (ECO_STEP extract_repaired) for the swaps.
+# EXTRACTION (ECO_STEP extract and extract_repaired)
+# Extraction runs in a session of its own, because extract_parasitics drops the router's patches
+# (minimum area and via enclosure) from the database in memory, and a database saved after it
+# fails DRC.
 if {$::env(ECO_STEP) in {extract extract_repaired}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -75,8 +74,7 @@ if {$::env(ECO_STEP) in {extract extract_repaired}} {
 }
 
 # ECO PROCEDURES
-# Placement of every instance, by name, so that the nets of added, resized or moved cells can be
-# found after legalisation.
+# Placement snapshot
 proc placement_snapshot {} {
   set before {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -85,9 +83,7 @@ proc placement_snapshot {} {
   return $before
 }
 
-# Cells that are as they were are locked while the new, resized and moved ones are legalised, so
-# that only those move, with the blockages given in place. Returns the signal nets of every cell
-# that changed, by name.
+# Legalisation of changed cells
 proc legalise_changes {before blockages} {
   set block [ord::get_db_block]
   set locked {}
@@ -126,8 +122,7 @@ proc legalise_changes {before blockages} {
   return $touched
 }
 
-# The router's violations in a report of detailed_route -output_drc, as a list of the type, the
-# nets and the marker's box in um.
+# Router violations from the DRC report
 proc router_violations {file} {
   set block [ord::get_db_block]
   set violations {}
@@ -157,11 +152,9 @@ proc router_violations {file} {
 }
 
 # CELLS BESIDE SUPPLY VIA STACKS
-# Each rail meets the straps above it in via stacks, whose landing pads block about two M3 tracks,
-# and a pin under a stack can leave the router no clean way out. For every violation between a
-# supply and a signal net, the signal net's cells in the two rows on either side of the rail are
-# moved clear of the stack, and a placement blockage over the stack keeps them from legalising
-# back. Returns the blockages.
+# A rail's via stacks block about two M3 tracks, and a pin under one can leave the router no clean
+# way out. For each violation between a supply and a signal net, the signal net's cells within two
+# rows of the rail move clear of the stack, and a placement blockage keeps them from moving back.
 proc clear_supply_stacks {violations} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -184,7 +177,7 @@ proc clear_supply_stacks {violations} {
     lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
     set x [expr {($x1 + $x2) / 2}]
     set y [expr {($y1 + $y2) / 2}]
-    # The stack: the supply's vias at the marker that are narrower than a strap.
+    # Stack extent at the marker
     set low $x1
     set high $x2
     foreach swire [[lindex $supply 0] getSWires] {
@@ -227,9 +220,7 @@ proc clear_supply_stacks {violations} {
   return $blockages
 }
 
-# The wires of the touched nets are destroyed and routed again, globally and then in detail, by
-# passes 0 to 4 at the router's 14 threads. Every pass visits the whole block, however few the
-# violations.
+# Reroute of the touched nets
 proc route_again {touched drc_report} {
   dict for {name net} $touched {
     set wire [$net getWire]
@@ -246,18 +237,16 @@ proc route_again {touched drc_report} {
   }
 }
 
-# PORT REGISTERS FAR FROM THE MEAN CLOCK ARRIVAL
-# The tree builder balances the gated trees only coarsely, and sign-off holds the clock arrival
-# at each port register to within a limit of the mean over all registers. This repairs what the
-# tree leaves. A port register later than 'late' or earlier than 'early' (ps, at either corner)
-# moves to another net of the same buffered tree, below the same clock gate and so on the same
-# clock: of the nets with a load within 15 um of the register, the one whose nearest load is
-# nearest the mean, if that is within 'target' ps at both corners. The input of the register's
-# own leaf buffer is one of the candidates. Returns the nets that changed.
+# PORT REGISTER ALIGNMENT
+# Sign-off bounds the clock arrival at each port register around the mean of all registers. A
+# port register later than late or earlier than early (ps) moves to the net of the same buffered
+# tree, under the same gate, whose nearest load within 15 um is nearest the mean, if that is
+# within target.
 proc clock_buffer {inst} {
   return [regexp {^BUF} [[$inst getMaster] getName]]
 }
 
+# Nets of the buffered tree
 proc clock_tree_nets {net} {
   while {1} {
     set driver NULL
@@ -292,10 +281,9 @@ proc clock_tree_nets {net} {
 }
 
 proc align_port_registers {late early target} {
-  # A net whose slew at the nearest load exceeds 55 ps at the slow corner would break the 60 ps
-  # clock-pin limit, so the register hangs from it through a BUFx12f at its own place, counted
-  # at about 20 ps slow and 12 ps fast (the delay of a BUFx12f with one flip-flop, after an
-  # input slew of 150 ps).
+  # A register on a net with over 55 ps of slew at its nearest load goes behind a BUFx12f, to
+  # keep the 60 ps clock-pin limit. The buffer is counted at 20 ps slow and 12 ps fast (one
+  # flip-flop load after 150 ps of input slew).
   array set buffer_delay {slow 20.0 fast 12.0}
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -402,11 +390,9 @@ proc align_port_registers {late early target} {
 }
 
 # SECOND ROUND (ECO_STEP reroute)
-# When the routed repair leaves violations, the cells beside the supply via stacks among them
-# are moved, and their nets, with the nets of every violation left, are routed again. Those
-# nets lose their non-default rule, whose doubled spacing the router could not keep where they
-# met. Clock nets among them are root nets that run a few micrometres from a gate to its first
-# buffers.
+# The nets of the violations left are routed again without their non-default rule, whose doubled
+# spacing the router cannot keep where they meet. The clock nets among them are short root nets
+# from a gate to its first buffers.
 if {$::env(ECO_STEP) eq "reroute"} {
   set violations [router_violations $pnr_dir/6_3_eco_drc.rpt]
   puts "eco: [llength $violations] violations left by the routed repair"
@@ -432,8 +418,7 @@ if {$::env(ECO_STEP) eq "reroute"} {
   exit
 }
 
-# EXTRACTED WIRES
-# They are read before the SDC, which picks the reference register of its port budgets.
+# EXTRACTED WIRES BEFORE THE SDC
 foreach corner {slow fast} {
   read_spef -corner $corner $pnr_dir/6_2_route.spef
 }
@@ -443,6 +428,7 @@ unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports {scan_in[7]}]
 
+# Routed timing reports
 set report $pnr_dir/6_3_eco.rpt
 file delete $report
 report_corner_slacks $report
@@ -453,14 +439,8 @@ set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_wns]
 
 # REPAIR
-# ECO_REPAIR picks the repair:
-#   route (the default) first buffers slow clock loads and bare input ports, repairs slew,
-#     setup and hold with new and resized cells, and routes the changed nets and those of the
-#     router's last violations again in place; the swaps then follow on the wires extracted
-#     afresh.
-#   swap leaves this session's database as it is, and the swap session that follows
-#     (ECO_STEP swap, above) mends setup by threshold-voltage swaps alone.
-#   0 passes the database through, and no swaps follow.
+# ECO_REPAIR is route (the default, a routed repair and then the swaps), swap (the swaps alone)
+# or 0 (no repair and no swaps).
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "route"}]
 if {$repair ni {swap route 0}} {
   error "eco: ECO_REPAIR is $repair, not swap, route or 0"
@@ -468,19 +448,17 @@ if {$repair ni {swap route 0}} {
 set block [ord::get_db_block]
 if {$repair eq "route"} {
   # PLACEMENT BEFORE REPAIR
-  # Every instance is recorded, so that the wires of each net whose pins were added, resized or
-  # moved can be destroyed and routed again.
   set before [placement_snapshot]
   global_route -start_incremental
 
-  # Port registers far from the mean clock arrival, while every wire is still extracted. The
-  # window is 40 ps late and 50 ps early, inside the limit of 58.1 ps.
+  # Port registers first, while every wire is still extracted. The window of 40 ps late and
+  # 50 ps early is inside the limit of 58.1 ps.
   set clock_moves [align_port_registers 40 50 45]
 
   # SLOW CLOCK WIRES
-  # The resizer leaves clock nets alone. The slow loads of each clock net get one buffer at
-  # their centre: clock buffers with more than 90 % of the 320 ps slew limit, and flip-flop
-  # clock pins over 60 ps at SS (the specification's 60 ps at TT reads about 64 ps at SS).
+  # The resizer leaves clock nets alone, so the slow loads of each clock net get one buffer at
+  # their centre. Slow is over 90 % of the 320 ps limit at a clock buffer and over 60 ps at a
+  # flip-flop clock pin, both at SS. The 60 ps limit at TT reads about 64 ps at SS.
   set slow_loads {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -517,8 +495,8 @@ if {$repair eq "route"} {
   }
 
   # PORT BUFFERS
-  # Every input port drives buffers (BUF, or HB hold cells) alone. The scan stitch joins each
-  # scan_in port straight to the first flip-flop of its chain, which may get no hold buffer.
+  # Every input port drives only buffers or hold cells, because the scan stitch joins each
+  # scan_in port straight to the first flip-flop of its chain, which may then get no hold buffer.
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
@@ -543,19 +521,16 @@ if {$repair eq "route"} {
   }
 
   # REPAIR ON EXTRACTED WIRES
-  # The margins are small, because these are the wires that sign-off reads.
   repair_design -slew_margin 5
   repair_timing -setup -skip_pin_swap
   repair_timing -hold -hold_margin 5
 
-  # Cells beside supply via stacks where the route left a short are moved clear of them, and
-  # every new, resized or moved cell is legalised among cells that stay where they are.
+  # Stack clearance and legalisation
   set violations [router_violations $pnr_dir/6_2_route_drc.rpt]
   set touched [legalise_changes $before [clear_supply_stacks $violations]]
   set touched [dict merge $touched $clock_moves]
 
-  # NETS OF THE ROUTER'S LAST VIOLATIONS
-  # They are routed again too, among wires that no longer move.
+  # ROUTE AGAIN
   foreach violation $violations {
     foreach net [lindex $violation 1] {
       if {![$net isSpecial]} {
@@ -567,6 +542,7 @@ if {$repair eq "route"} {
   route_again $touched $pnr_dir/6_3_eco_drc.rpt
 }
 
+# Timing after repair
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: after the repair (%s) setup WNS %.1f ps, hold WNS %.1f ps" $repair $setup_wns $hold_wns]

@@ -3,8 +3,7 @@ set stage_input $pnr_dir/6_3_eco.odb
 source flow/dic/setup.tcl
 
 # FILLER CELLS
-# Every gap in every row gets a decap or a filler cell, and the taps stay. Each gap takes cells
-# of its neighbours' threshold voltage, so both flavours are given.
+# Both flavours are given, because each gap takes fill of its neighbours' threshold voltage.
 set fillers [concat $::kit(fill) [string map {75t_L 75t_R} $::kit(fill)]]
 filler_placement $fillers
 check_placement -verbose
@@ -13,7 +12,7 @@ global_connect
 write_db $pnr_dir/6_final.odb
 write_def $pnr_dir/6_final.def
 
-# The netlist leaves out the taps, decaps and fillers, which have no function.
+# Netlist without physical cells
 write_verilog -remove_cells [concat $::kit(tap) $fillers] $pnr_dir/6_final.v
 
 # EXTRACTION

@@ -5,6 +5,7 @@ source flow/dic/setup.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
+# Units and snapping
 proc microns {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
@@ -27,8 +28,7 @@ foreach inst [$block getInsts] {
 }
 
 # DIE AND CORE
-# The outline is fixed at RTL freeze: 2:1 with the long edge south, sized for 46 % at the
-# frozen netlist. The core is inset by the margin on every side and holds 526 rows.
+# Outline fixed at RTL freeze
 set die_width 292.68
 set die_height 146.34
 set margin 2.16
@@ -44,8 +44,6 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, co
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # MACROS BY ROLE
-# Slot bank (way, slot), tag bank of each way, the two halves of the BTB packet store and the
-# BTB tag bank. Every macro must take exactly one place.
 set slot_master fakeram_256x64
 set tag_master fakeram7_256x32
 set btb_data_master fakeram7_64x256
@@ -74,6 +72,7 @@ if {[array size slot_bank] != 16 || [array size tag_bank] != 2 || [array size bt
   error "expected 16 slot banks, 2 tag banks, 2 BTB data banks and 1 BTB tag bank"
 }
 
+# Macro sizes and pins
 proc master_size {master_name} {
   set master [[ord::get_db] findMaster $master_name]
   return [list [microns [$master getWidth]] [microns [$master getHeight]]]
@@ -96,10 +95,9 @@ lassign [master_size $btb_tag_master] btb_tag_width btb_tag_height
 set column_width [expr {max($tag_width, $btb_tag_width)}]
 
 # CHANNELS
-# The width left beside the macros is shared out in proportion to the SRAM signal pins that
-# face each channel, since every SRAM input takes about five hold buffers near its pin and the
-# read and write data leave over the banks on M5 to M7. A slot channel faces four slot banks.
-# The control channel faces both BTB data banks, both tag banks and the BTB tag bank.
+# Channel widths follow the SRAM signal pins that face each channel, because every SRAM input
+# takes several hold buffers near its pin. The read and write data leave over the banks on M5
+# to M7.
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
 set core_right [microns [$core xMax]]
@@ -119,12 +117,9 @@ if {$slot_channel - 2 * $halo < $min_row} {
 }
 
 # BANDS
-# The north band is as tall as the BTB data stack is taller than the bank rows, so the centre
-# column and the bank rows end on one line above the south band. Macro origins sit on the M4
-# pitch, which puts every SRAM pin on an M4 track.
-# Stacked macros stand two M4 tracks apart. An SRAM's lowest read-data pin lies 48 nm above its
-# bottom edge, and the M4 obstruction of an abutting macro below counts as wide metal, which
-# needs 72 nm.
+# Macro origins sit on the M4 pitch, which puts every SRAM pin on an M4 track. Stacked macros
+# stand two M4 tracks apart, because an SRAM's lowest read-data pin lies 48 nm above its bottom
+# edge, and the M4 obstruction of the macro below counts as wide metal, which needs 72 nm.
 set m4_pitch [microns [[$tech findLayer M4] getPitch]]
 set stack_gap [expr {2 * $m4_pitch}]
 set north_band [expr {2 * $btb_data_height - 2 * $bank_height}]
@@ -135,9 +130,7 @@ set btb_hi_y [snap_down [expr {$core_top - $btb_data_height}] $m4_pitch]
 set tag_w1_y [snap_down [expr {$core_top - $tag_height}] $m4_pitch]
 
 # MACRO PLACEMENT
-# West to east: slot pairs 0-1 and 2-3, the BTB data stack, the control channel, the tag
-# column, then slot pairs 4-5 and 6-7. Even slots are mirrored so that each pair faces its
-# channel, and the backs of neighbouring columns abut.
+# Even slots are mirrored, so that each pair faces its channel.
 proc place_bank {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
@@ -172,11 +165,8 @@ puts [format "floorplan: slot channels %.2f um, control channel %.2f um, north b
   $slot_channel $control_channel $north_band $south_band]
 
 # PINS
-# 978 south pins sit on vertical M5 tracks (48 nm pitch). A slot's 65 pins at four tracks
-# (192 nm) take 12.5 um of its quarter of the west or east span, and the 458 centre pins take
-# 88 um at four tracks or 66 um at three under the centre column. Each group uses the widest
-# pitch of two to four tracks that fits, so neighbouring pins always keep a free track between
-# them, and is centred under its column.
+# Each group takes the widest pitch of two to four M5 tracks that fits, so that neighbouring
+# pins keep a free track between them, and is centred under its column.
 set pin_layer M5
 set pin_grid [$block findTrackGrid [$tech findLayer $pin_layer]]
 lassign [$pin_grid getGridPatternX 0] track_origin track_count track_step
@@ -185,6 +175,7 @@ set track_pitch [microns $track_step]
 set pin_width [microns [[$tech findLayer $pin_layer] getWidth]]
 set pin_depth 0.48
 
+# Spans by edge and column
 set slot_span [expr {($centre_left - $core_left) / 4}]
 for {set slot 0} {$slot < 4} {incr slot} {
   set span(south,slot$slot) [list [expr {$core_left + $slot * $slot_span}] [expr {$core_left + ($slot + 1) * $slot_span}]]
@@ -196,6 +187,7 @@ set span(north,west) [list $core_left $centre_left]
 set span(north,centre) [list $control_left $control_right]
 set span(north,east) [list $centre_right $core_right]
 
+# Pin order file
 set pin_groups {}
 set pin_file [open flow/dic/pin_order.txt]
 foreach line [split [read $pin_file] "\n"] {
@@ -222,6 +214,7 @@ foreach line [split [read $pin_file] "\n"] {
 }
 close $pin_file
 
+# Pin placement
 foreach group $pin_groups {
   lassign $group edge column
   if {![info exists span($edge,$column)]} {
@@ -252,9 +245,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # ROWS AND TAPS
-# Rows are cut around the macros with a halo, and a row left shorter than 14 um is removed,
-# because it would get no tap. Row ends and every 25 um of row get a tap, so no cell is more
-# than 30 um from one along either well.
+# A row shorter than 14 um is removed, because it would get no tap. Taps at the row ends and
+# every 25 um keep every cell within 30 um of one along either well.
 tapcell -halo_width_x $halo -halo_width_y $halo -row_min_width $min_row \
   -distance 25 -tapcell_master $::kit(tap) -endcap_master $::kit(tap)
 

@@ -13,23 +13,21 @@ scan_swap scan_en
 global_connect
 
 # GLOBAL PLACEMENT
-# Cells fill about a fifth of the free rows. A target density of one half keeps the logic near
-# its pins and leaves room beside the SRAM pins for the hold buffers that come with the tree.
-# Every cell is padded by one site on each side, here and in every later legalisation, because
-# the detailed router spent most of its time on M2 pin access where abutting cells filled the
-# rows of the south band.
+# A density of one half keeps the logic near its pins and leaves room beside the SRAM pins for
+# the hold buffers of the tree. One free site beside every cell, kept by every later
+# legalisation, so that detailed routing finds pin access on M2 in the dense south band.
 global_placement -timing_driven -routability_driven -density 0.5 -pad_left 1 -pad_right 1
 set_placement_padding -global -left 1 -right 1
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
-# The flow holds nets to 40 loads, a limit that the SDC does not set, because the placement
-# estimates pass the slew of a net with a hundred loads that the extracted wires fail.
+# Nets are held to 40 loads, a limit that the SDC does not set, because the placement estimates
+# pass the slew of large nets that the extracted wires fail.
 estimate_parasitics -placement
 set_max_fanout 40 [current_design]
 buffer_ports -inputs -outputs -buffer_cell [lindex $::kit(buffer) 0]
 repair_design
 
-# Synthesis shares one tie cell among many loads, so each load gets its own beside it.
+# One tie cell per load
 repair_tie_fanout -separation 1 [join $::kit(tie_lo) /]
 repair_tie_fanout -separation 1 [join $::kit(tie_hi) /]
 
@@ -37,13 +35,10 @@ repair_tie_fanout -separation 1 [join $::kit(tie_hi) /]
 detailed_placement
 
 # SCAN CHAINS
-# The chains are stitched in placement order once the cells have legal places.
 source flow/scan_stitch.tcl
 scan_stitch $pnr_dir/scan_chains.txt
 
 # REPAIR AFTER STITCHING
-# Each chain link is a second load on a flip-flop output, often far away, so slew and setup are
-# repaired once the chains are in.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -1,7 +1,7 @@
 set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 
-# Global routing and its repair (ROUTE_STEP global) and detailed routing (ROUTE_STEP detail)
-# run in sessions of their own, so that a detailed route starts from the saved global route.
+# Global route (ROUTE_STEP global) and detailed route (ROUTE_STEP detail) run in separate
+# sessions, so that a detailed route starts from the saved global route.
 if {$::env(ROUTE_STEP) eq "global"} {
   set stage_input $pnr_dir/5_cts.odb
   source flow/dic/setup.tcl
@@ -9,12 +9,11 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # CONSTRAINTS
   # The SDC picks the reference register of its port budgets when it is read, so it is read
-  # again after each new estimate of the wires. The functional constraints hold the scan inputs
-  # low, so the shift mode's hold budget is added. Without it the first flip-flop of three
-  # chains missed hold by up to 28 ps in shift after the clock tree. The placement's fanout
-  # limit is not set here, because repair_design meets it on a routed net with a chain of
-  # small buffers, which put 428 ps on the landing register's select. Slew still bounds the
-  # loads of every net.
+  # again after each new wire estimate. The functional constraints hold the scan inputs low, so
+  # the shift mode's hold budget is added, or the first flip-flop of a chain can miss hold in
+  # shift. The placement's fanout limit is left out, because repair_design meets it on a routed
+  # net with a chain of small buffers that adds a long delay to the landing register's select.
+  # Slew still bounds the loads of every net.
   proc read_constraints {} {
     read_sdc constraints/func.sdc
     unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
@@ -23,29 +22,28 @@ if {$::env(ROUTE_STEP) eq "global"} {
   }
 
   # CELL SPACING
-  # One free site beside every cell, kept by every later legalisation. Without it, detailed
-  # routing spent most of its time on M2 pin access where cells fill 60 to 85 % of the rows in
-  # the centre of the south band, and was left with 2,920 violations after four passes.
+  # One free site beside every cell, kept by every later legalisation, so that detailed routing
+  # finds pin access on M2 in the dense south band.
   set_placement_padding -global -left 1 -right 1
   set_placement_padding -masters {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -left 2 -right 2
   detailed_placement
 
   # GLOBAL ROUTE
-  # Signals stay on M2 to M7 and the clock on M4 to M7 (setup.tcl), under the power straps.
   set_global_routing_layer_adjustment M2-M7 0.25
   pin_access
   global_route -congestion_report_file $pnr_dir/6_1_congestion.rpt -verbose
 
   # REPAIR ON GLOBAL ROUTE PARASITICS
   # The extracted wires read worse than these estimates, so slew, capacitance and setup are
-  # repaired with margins. The hold margin of 12 ps covers 99 % of the endpoints within 30 ps of
-  # failing, and the routed ECO takes the rest.
+  # repaired with margins. The 12 ps hold margin covers nearly all of the gap to the extracted
+  # wires, and the routed ECO takes the rest.
   estimate_parasitics -global_routing
   read_constraints
   repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin 40
   repair_hold_off_setup_paths 12 100
 
+  # Legalisation on an incremental route
   global_route -start_incremental
   detailed_placement
   check_placement -verbose
@@ -54,11 +52,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # SECOND REPAIR
   # Legalising the new cells moves their neighbours, so a second round repairs the new global
-  # route with smaller margins. Slew is repaired again first, because the hold buffers of the
-  # first round come after its slew repair. As in the first round, the repairs run outside an
-  # incremental global route: on global-route parasitics the resizer opens one of its own for
-  # each repair, and inside an outer one the edge usage was counted below zero (GRT-0228,
-  # usage 65535, in the setup repair of this round in run pass_5).
+  # route with a smaller setup margin. Slew is repaired again first, because the first round's
+  # hold buffers come after its slew repair. The repairs run outside an incremental global route,
+  # because on global-route parasitics the resizer opens one of its own for each repair, and
+  # inside an outer one the edge usage underflows (GRT-0228).
   read_constraints
   puts [format "route: after the first repair setup WNS %.1f ps, hold WNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -73,8 +70,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
   estimate_parasitics -global_routing
 
   # TIMING GATE
-  # Detailed routing takes most of the run, so it starts only when global route leaves setup and
-  # hold close to met. Extraction after detailed routing usually gains setup over these estimates.
+  # Detailed routing takes most of the run, so it starts only when setup and hold are close to
+  # met. Extraction after detailed routing usually gains setup over these estimates.
   set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts [format "route: global route setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_wns]
@@ -88,11 +85,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
   source flow/dic/setup.tcl
 
   # DETAILED ROUTE
-  # The router alone runs at 14 threads, since it takes most of the run time. The routing layers
-  # are those of setup.tcl. Each pass visits the whole block, and the violations stop falling
-  # after about the fifth. The cap (ROUTE_END_ITER, the last pass run, counted from pass 0;
-  # 5 unless given, so six passes) stops the route there, and the violations left are reported
-  # for the ECO.
+  # The router alone runs at 14 threads, since it takes most of the run time. The violations
+  # stop falling after about five passes, so ROUTE_END_ITER (the last pass, counted from 0, and
+  # 5 unless given) ends the route there, and the ECO takes the violations left.
   set_thread_count 14
   set end_iteration [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 5}]
   detailed_route -droute_end_iter $end_iteration -output_drc $pnr_dir/6_2_route_drc.rpt -verbose 1

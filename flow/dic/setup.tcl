@@ -1,11 +1,9 @@
-# Every stage sets stage_input (the netlist or the previous database) and sources this file.
-
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 source build/kit/kit.tcl
 
 # CORNERS
-# The SRAM views are typical only, so both corners read the same macro Liberty. Their extra 10 %
-# derate, like the 5 % on everything else, is set in the SDC.
+# The SRAM views are typical only, so both corners read the same macro Liberty. Their derate of
+# 10 %, against 5 % for everything else, is set in the SDC.
 define_corners slow fast
 foreach lib [concat $::kit(libs,SS) $::kit(macro_libs)] {
   read_liberty -corner slow $lib
@@ -40,14 +38,12 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -clock -layer M5
 
 # ROUTING LAYERS
-# Routing layers need tracks, which the floorplan makes.
+# Only on a database, because the layers need the floorplan's tracks.
 if {[string match *.odb $stage_input]} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
 # PATH GROUPS
-# Failing endpoints of one path type, grouped by start and end register or port with the bit
-# indices dropped, worst first, appended to a report file.
 proc report_path_groups {report {type max}} {
   set groups {}
   foreach path_end [find_timing_paths -path_delay $type -group_path_count 5000 -endpoint_path_count 1 \
@@ -83,7 +79,6 @@ proc report_path_groups {report {type max}} {
 }
 
 # SLACK BY CORNER
-# Worst and total negative slack of setup and hold at each corner, appended to a report file.
 # A path end lives only until the next path search, so each slack is read at once.
 proc report_corner_slacks {report} {
   set file [open $report a]
@@ -106,11 +101,10 @@ proc report_corner_slacks {report} {
 }
 
 # HOLD REPAIR OFF SETUP PATHS
-# The resizer puts a hold cell at the first driver of a short path whose loads need it, and
-# judges the setup cost by the best of those loads. A register output that feeds both SRAM
-# inputs and the miss unit's compare and increment thus took a 110 to 130 ps cell ahead of its
-# setup path. Nets on the worst setup path of every endpoint with less slack than the limit
-# are kept out of a first hold repair, so the cells go in further down the short paths.
+# The resizer puts a hold cell at the first driver of a short path and judges the setup cost by
+# the best of its loads, so a register output that also feeds a critical path can take a large
+# delay cell ahead of it. Nets on the worst setup path of every endpoint under the setup limit
+# are dont_touch for a first hold repair, so that the cells go further down the short paths.
 proc repair_hold_off_setup_paths {hold_margin setup_limit} {
   set nets {}
   foreach path_end [find_timing_paths -path_delay max -slack_max $setup_limit -group_path_count 100000 \
@@ -133,7 +127,6 @@ proc repair_hold_off_setup_paths {hold_margin setup_limit} {
     unset_dont_touch $kept
   }
 
-  # What is left has its short path on a kept net, such as a scan input on a register output
-  # that also feeds a setup path. The resizer then buffers the loads that need it alone.
+  # Second hold repair, nets free
   repair_timing -hold -hold_margin $hold_margin
 }

@@ -7,16 +7,15 @@ set step $::env(VIEW_STEP)
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "SS"}]
 
 # ONE CORNER
-# Each session loads one corner only. With several corners loaded, every timing model would get
-# the slow clock to output, which hides hold at the next level.
+# With several corners loaded, every timing model would get the slow clock to output, which
+# hides hold at the next level.
 foreach lib [concat $::kit(libs,$corner) $::kit(macro_libs)] {
   read_liberty $lib
 }
 
 # BARE READ OF THE HAND-OFF
-# The netlist, the SPEF and one mode's SDC, read on the kit's views with no script of the flow.
-# Every global that this script has set is removed before the SDC is read, so that the SDC
-# cannot lean on one.
+# Globals set by this script are removed before the SDC is read, so that the SDC cannot lean on
+# one.
 if {$step eq "read"} {
   read_lef $::kit(tech_lef)
   foreach lef [concat $::kit(cell_lefs) $::kit(macro_lefs)] {
@@ -47,7 +46,6 @@ if {$step eq "read"} {
   report_worst_slack -min
 
   # SCAN CHAINS
-  # Every flip-flop of the chain list is a scan flip-flop of the netlist, and no other is.
   set file [open $::env(VIEWS_DIR)/scan_chains.txt]
   set chained {}
   foreach line [split [read $file] \n] {
@@ -71,6 +69,7 @@ if {$step eq "read"} {
   exit 0
 }
 
+# FINAL DATABASE
 read_db $final.odb
 set block [ord::get_db_block]
 set failures 0
@@ -81,9 +80,8 @@ proc fail {message} {
 }
 
 # TIMING MODEL
-# The functional constraints without the port driver, which would otherwise be counted into
-# every arc of the model. ASAP7 has one set of extraction rules, so the final SPEF serves every
-# corner and the corners differ in their cells only.
+# The constraints leave out the port driver, which would otherwise be counted into every arc of
+# the model. ASAP7 has one set of extraction rules, so one SPEF serves every corner.
 if {$step eq "model"} {
   set ::clock_tree_built 1
   read_spef $final.spef
@@ -91,8 +89,6 @@ if {$step eq "model"} {
   write_timing_model -library_name dic_$corner -cell_name dic $views_dir/dic_$corner.lib
 
   # CLOCK LATENCY
-  # Rising edge at the register clock pins, midway between early and late, in ps, first with an
-  # ideal edge at the clock ports as in the timing model, then with the port driver of sign-off.
   source flow/dic/clock_arrivals.tcl
   report_wns > /dev/null
   lassign [register_clock_pins] flop_pins macro_pins
@@ -180,8 +176,6 @@ if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
 }
 
 # OBSTRUCTIONS
-# Every routing layer that carries a shape in the database, in a wire, a supply strap or via, or
-# a placed master, must be obstructed in the abstract.
 set occupied {}
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
@@ -243,8 +237,6 @@ foreach layer $routing_layers {
 puts $line
 
 # PINS
-# Every block pin of the database must come back with its layer and rectangle, and the supply
-# pins with every strap.
 proc pin_shapes {pins method} {
   set shapes {}
   foreach pin $pins {
@@ -287,7 +279,6 @@ if {[llength [$master getMTerms]] != [llength [$block getBTerms]]} {
 puts "views: $signal_pins signal pins, supply pin shapes [dict get $supply_layers]"
 
 # PIN ORDER
-# The abstract's pins on each edge, west to east, against the pin order that travels with it.
 set order {south {} north {}}
 set file [open $views_dir/pin_order.txt]
 foreach line [split [read $file] \n] {
@@ -335,8 +326,8 @@ if {[dict exists $placed_order side]} {
 }
 
 # TIMING MODELS
-# The clock to output of every output at the smallest load, by corner. The fast model must be
-# below the slow one on every output, or it was written with the slow corner loaded.
+# The fast model must be below the slow one on every output, or it was written with the slow
+# corner loaded.
 proc clock_to_output {lib} {
   set arcs {}
   set pin ""
@@ -376,7 +367,7 @@ foreach model {SS TT FF} {
     [dict size $arcs] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# An output without an arc must be driven by a tie cell, through buffers at most.
+# Tie-driven outputs
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -404,6 +395,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "views: [llength $constants] outputs without an arc, each driven by a tie cell: $constants"
 
+# Fast against slow
 set slower 0
 dict for {arc fast} [dict get $models FF] {
   if {![dict exists $models SS $arc] || $fast >= [dict get $models SS $arc]} {
