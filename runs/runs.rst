@@ -479,6 +479,18 @@ each data macro and 1.5 mW for each other macro).
      - 6,319
      - 52,166
      - cts_3.rst
+   * - pass_6
+     - ``897adba``
+     - ``make signoff`` from a clean checkout of ``e18ec66``, 12 threads (router 14); placement
+       as pass 5, tree as cts_15; detailed route to pass 4 at the time of the record
+     - -12.4 (global route)
+     - -
+     - +10.5 (FF, global route)
+     - 0
+     - 20 (router, after pass 4)
+     - 6,556 (global route)
+     - 54,303 (global route)
+     - pass_6.rst
 
 The lane count and the instance count against the planned size are recorded in
 ``lanes.rst``.

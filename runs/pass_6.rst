@@ -1,0 +1,94 @@
+Pass 6: closure run on the split-gate tree
+==========================================
+
+Pass 6 is ``make signoff THREADS=12`` from a clean clone of ``e18ec66`` (RTL ``897adba``)
+with an empty build folder, the router at 14 threads. It carries every change since pass 5:
+a buffer pair at each SRAM clock pin, clock gates over 48 registers split by place, the hold
+repair kept off setup paths (``cts_3.rst``), and the second global-route round's repairs run
+outside an incremental route.
+
+Stages
+------
+
+.. list-table:: Pass 6, func at SS unless given
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - synthesis
+     - 35,813 cells, 19,039.4 µm² (11,553 LVT, 24,239 RVT, no SLVT), the netlist of pass 5
+       byte for byte
+   * - floorplan
+     - die 292.68 x 146.34 µm as given, 47.3 % starting utilization
+   * - placement
+     - setup WNS -0.09 ps on placement estimates, no overflow; the database of pass 5 byte for
+       byte
+   * - clock tree
+     - the database of cts_15 byte for byte; setup -8.7 ps and hold +11.5 ps in the stage
+       report; 1,899 clock cells, 4,223 hold cells (430.4 µm²), 47,154 instances without taps
+   * - global route, first round
+     - -132.4 ps before repair; -17.4 ps after the setup repair (2,511 cells resized, 132
+       buffers, 51 clones); 1,303 hold cells; -20.9 / +1.6 ps after legalisation
+   * - global route, second round
+     - 9 buffers and 68 resized cells for setup, 28 hold cells; setup -12.4 ps, hold +10.5 ps
+       at FF; no overflow (M3 the fullest layer at 36.8 %); 49,291 instances without taps,
+       6,556 µm² of cells
+   * - detailed route
+     - passes 0 to 4: 20,188, 3,894, 3,228, 128 and 20 violations, in 33.9, 57.1, 37.6, 28.0
+       and 20.7 minutes at 14 threads (peak 28.8 GB); no shorts left after pass 4
+
+The synthesis, placement and clock-tree databases are those of pass 5 and cts_15 to the byte
+(same checksums), so the runs of ``cts_3.rst`` read this run's tree. The global route passed
+its gate without the tool's error of pass 5. Its first round ended 20 ps better than route_11
+(-20.9 against -41.0 ps), and the second round took setup to -12.4 ps with hold at +10.5 ps.
+
+Global route
+------------
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 2224 endpoints with setup violations.
+       final |  0 | 2511 | 132 | 51 | 285 | +0.2% | -17.405 | -68161.5 | -165.3 | 762 | u_fetch.admit_two_q_reg/D
+   [INFO RSZ-0032] Inserted 1300 hold buffers.
+   route: after the first repair setup WNS -20.9 ps, hold WNS 1.6 ps
+       final |  9 |   68 |   9 |  1 |  33 | +0.0% | -10.704 | -68149.3 |  -55.8 |  27 | u_fetch.admit_two_q_reg/D
+   [INFO RSZ-0032] Inserted 28 hold buffers.
+   route: global route setup WNS -12.4 ps, hold WNS 10.5 ps
+
+On the global-route database, the clock check (``scripts/check_clocks.tcl``, placement
+estimates) read the port registers 59.5 ps off the register mean at SS and 56.1 ps at FF,
+against the limit of 58.1 ps; the ECO's register move is meant to take the rest. The same
+database, streamed to GDS without signal wires, passed sign-off's ``drc`` check on the cells
+and the power grid with its M8 straps (``--only drc -D stage=6_1_grt``, 90 of 450 windows,
+a copy of this route made at 4 threads that reached the same figures).
+
+Detailed route
+--------------
+
+.. code-block:: text
+
+   Viol/Layer       M2   M3   M4   V4   M5   M6   V6   M7      (after pass 4)
+   CutSpcTbl         0    0    0    1    0    0    1    0
+   EOL               0    0    0    0    0    0    0    1
+   Metal Spacing     4    5    1    0    2    1    0    1
+   eolKeepOut        0    0    0    0    0    0    0    3
+
+Pass 0 left mostly M2 end-of-line keep-outs (5,766) and M2 and M3 shorts (1,607 and 1,210).
+The route took 2 h 57 min up to pass 4, an hour longer than the route of pass 3, for a
+similar count after each pass (``pass_3.rst``: 17,857, 3,202, 2,512, 190 and 41).
+
+Pass 5 of the router, the ECO stage, fill, the views and sign-off had not ended when this
+record was written (22:55 UTC, 5 h 32 min into the run). The run cannot end within one
+working session of eight hours: its stages took about 2 min (synthesis), 15 min (floorplan
+and placement), 63 min (tree), 42 min (global route) and over 3 h 20 min (detailed route),
+and the ECO stage took 1 to 2 h in pass 4 (two routed rounds of about 50 to 75 minutes each).
+
+Not done
+--------
+
+- No ECO, final database, views or sign-off from pass 6 at the time of this record; the
+  design stays not signed off.
+- The port-register spread stood at 59.5 ps at SS on global-route estimates, and the ECO's
+  register move had not run.
+- The time of the whole run is over a session. The detailed route's first three passes
+  (2 h 9 min) and the ECO's routed rounds are the largest shares.

@@ -17,20 +17,20 @@ only and with three items open in `signoff/pending`. Since then the miss unit wa
 for one bundle per cycle on sustained fills (design review R20, RTL `897adba`), the power
 grid gained its M8 straps (run pdn_2), the outline was fixed at RTL freeze, and the clock
 tree was rebuilt. These changes close every item that `signoff/pending` held, so the list is
-empty. The closure run pass_5 (`make signoff` from a clean checkout of `eb356e1`,
-`runs/pass_5.rst`) stopped in the global-route stage with the tool's error `GRT-0228`, after
-its first round had left setup at -112.2 ps, so no run with these changes has been
-detailed-routed or signed off.
+empty. The closure run pass_5 stopped in the global-route stage with the tool's error `GRT-0228`
+(`runs/pass_5.rst`).
 
 Since pass_5 each SRAM clock pin is fed by a pair of buffers of its own, clock gates over 48
-registers are split by place, and the hold repair is kept off the nets of setup paths
-(`runs/cts_3.rst`). On the placement of pass_5, the tree with gates over 64 registers split
-(cts_14) brings the SRAM clock-pin slew at TT from 215.3 to under 30 ps, and its global route
-(route_11) ends at -29.9 ps of setup with hold met at its margin, inside the stage's gate of
--50 ps. The tree of the current commit (cts_15, gates over 48 split) reads -0.6 ps of setup
-at the tree stage and no clock pin over 47.0 ps at TT, but has not been through global route.
-It leaves the port registers 59.6 ps from the register mean on placement estimates, against
-the limit of 58.1 ps. A closure run on the current commit is the next work.
+registers are split by place, the hold repair is kept off the nets of setup paths
+(`runs/cts_3.rst`), and the second global-route round repairs outside an incremental route.
+The closure run pass_6 (`make signoff THREADS=12` from a clean checkout of `e18ec66`,
+`runs/pass_6.rst`) carries all of them. Its tree (cts_15) reads no clock pin over 47.0 ps at
+TT, its global route ends at -12.4 ps of setup and +10.5 ps of hold with no overflow, and its
+detailed route left 20 violations after pass 4. The ECO stage, fill, views and sign-off of
+pass_6 had not ended at the time of that record, so no run with these changes has been signed
+off. The whole run takes longer than one eight-hour working session (the detailed route alone
+took over 3 h 20 min), and shortening it is the next work. The commits after `e18ec66` change
+only comments in the scripts and the records.
 
 The table gives each target against the latest measured figure, with the run and commit
 that produced it. Figures from pass_4 are of RTL `a76f125`. Runs cts_4 and route_4 are the
@@ -40,7 +40,7 @@ that route, at `0d4a88c` and `ad5450b`, and `runs/signoff.csv` holds the figures
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, setup at SS (func) | 860.16 MHz, WNS >= 0 | 0.0 ps placed (ideal clock); -27.4 ps after the clock tree; +14.7 ps after global route; +10.0 ps at sign-off (estimate) | pass_3 (placement), cts_4, route_4, pass_4 (`ad5450b`) |
+| core clock, setup at SS (func) | 860.16 MHz, WNS >= 0 | 0.0 ps placed (ideal clock); -27.4 ps after the clock tree; +14.7 ps after global route; +10.0 ps at sign-off (estimate). Current commit: -12.4 ps after global route, not signed off | pass_3 (placement), cts_4, route_4, pass_4 (`ad5450b`); pass_6 (`e18ec66`) |
 | hold at FF (func) | met | +5.7 ps at sign-off (estimate) | pass_4 |
 | fabric clock | 400 MHz | met | pass_4 |
 | scan shift | 100 MHz | setup +578.5 ps, hold +5.7 ps at sign-off (estimate) | pass_4 |
@@ -55,7 +55,7 @@ that route, at `0d4a88c` and `ad5450b`, and `runs/signoff.csv` holds the figures
 | detailed route | no violation | sign-off `routing` passes (no short, no open); the router's own report keeps one M2 spacing that breaks only the doubled spacing of a clock net's tree rule (18 nm, the layer's minimum) | pass_4 |
 | DRC | clean | sign-off `drc` passes | pass_4 |
 | clock at the port registers | within 5 % of the period of their mean | 44.8 ps at SS, 35.2 ps at TT, 30.1 ps at FF, against 58.1 ps | pass_4 |
-| clock-pin slew | 60 ps at TT | 57.5 ps | pass_4 |
+| clock-pin slew | 60 ps at TT | 57.5 ps; current commit 47.0 ps at the tree on a fresh global route, not yet on extracted wires | pass_4; cts_15 |
 | signal slew | Liberty's 0.32 ns | no pin over | pass_4 |
 | static IR drop | under 3 % per rail | 2.50 % on VDD, 1.83 % on VSS at sign-off (estimate) | pass_4 |
 | power | estimate | 121 mW (estimate) | pass_4 |
