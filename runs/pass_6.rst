@@ -34,8 +34,12 @@ Stages
        at FF; no overflow (M3 the fullest layer at 36.8 %); 49,291 instances without taps,
        6,556 µm² of cells
    * - detailed route
-     - passes 0 to 4: 20,188, 3,894, 3,228, 128 and 20 violations, in 33.9, 57.1, 37.6, 28.0
-       and 20.7 minutes at 14 threads (peak 28.8 GB); no shorts left after pass 4
+     - passes 0 to 5: 20,188, 3,894, 3,228, 128, 20 and 0 violations, in 3 h 34 min at 14
+       threads (peak 28.8 GB)
+   * - ECO, routed repair
+     - extracted route -22.0 ps setup, -7.1 ps hold; 4 port registers moved, 16 slew buffers,
+       12 cells resized for setup (-20.0 ps left), 46 hold buffers; its router under way at
+       the time of this record
 
 The synthesis, placement and clock-tree databases are those of pass 5 and cts_15 to the byte
 (same checksums), so the runs of ``cts_3.rst`` read this run's tree. The global route passed
@@ -77,18 +81,46 @@ Pass 0 left mostly M2 end-of-line keep-outs (5,766) and M2 and M3 shorts (1,607 
 The route took 2 h 57 min up to pass 4, an hour longer than the route of pass 3, for a
 similar count after each pass (``pass_3.rst``: 17,857, 3,202, 2,512, 190 and 41).
 
-Pass 5 of the router, the ECO stage, fill, the views and sign-off had not ended when this
-record was written (22:55 UTC, 5 h 32 min into the run). The run cannot end within one
-working session of eight hours: its stages took about 2 min (synthesis), 15 min (floorplan
-and placement), 63 min (tree), 42 min (global route) and over 3 h 20 min (detailed route),
-and the ECO stage took 1 to 2 h in pass 4 (two routed rounds of about 50 to 75 minutes each).
+Pass 5 of the router ended with no violation, 3 h 34 min after the route began (29 h 15 min
+of CPU at 14 threads, peak 28.8 GB).
+
+ECO
+---
+
+The extracted route read worse than the global-route estimate, both corners loaded in one
+session:
+
+.. code-block:: text
+
+   eco: routed setup WNS -22.0 ps, hold WNS -7.1 ps
+   eco: clk arrives at 7505 registers, mean 364.8 ps slow, 215.3 ps fast
+   eco: port register u_counters.count_btb_hit_reg moves from clknet_leaf_3_clk_regs
+        (+48.8 ps slow, +47.9 ps fast) to clknet_feed_sram_u_slot_w0_s2_u_ram through a buffer
+   eco: port register u_counters.snapshot_value\[28\]_reg moves from clknet_leaf_16_clk_regs
+        (+65.9 ps slow, +65.4 ps fast) to clknet_feed_sram_u_slot_w1_s2_u_ram
+   [INFO RSZ-0038] Inserted 16 buffers in 15 nets.
+       final | 0 | 12 | 0 | 0 | 0 | +0.0% | -19.999 | -66668.1 | -73.0 | 8 | u_fetch.land_q\[284\]_reg/D
+   [INFO RSZ-0032] Inserted 46 hold buffers.
+   eco: 0 violations left by the router
+   eco: 151 nets routed again
+
+Four port registers of ``u_counters`` moved, three of them behind a buffer, onto the feed nets
+of the SRAM clock pairs, whose arrival lies nearest the register mean. The setup repair left
+-20.0 ps with both corners loaded, and the swap session on the slow corner alone was still to
+come. The ECO's router (passes 0 to 4 over the whole block) had just started when this record
+was written (23:10 UTC, 5 h 47 min into the run).
+
+The run cannot end within one working session of eight hours: its stages took about 2 min
+(synthesis), 15 min (floorplan and placement), 63 min (tree), 42 min (global route) and
+3 h 34 min (detailed route), and the ECO stage took 1 to 2 h in pass 4 (two routed rounds of
+about 50 to 75 minutes each).
 
 Not done
 --------
 
-- No ECO, final database, views or sign-off from pass 6 at the time of this record; the
-  design stays not signed off.
-- The port-register spread stood at 59.5 ps at SS on global-route estimates, and the ECO's
-  register move had not run.
+- No final database, views or sign-off from pass 6 at the time of this record; the design
+  stays not signed off.
+- Setup on the extracted route (-22.0 ps) is 9.6 ps worse than the global-route estimate, so
+  the stage's gate of -50 ps leaves the ECO more to mend than planned.
 - The time of the whole run is over a session. The detailed route's first three passes
   (2 h 9 min) and the ECO's routed rounds are the largest shares.

@@ -482,12 +482,13 @@ each data macro and 1.5 mW for each other macro).
    * - pass_6
      - ``897adba``
      - ``make signoff`` from a clean checkout of ``e18ec66``, 12 threads (router 14); placement
-       as pass 5, tree as cts_15; detailed route to pass 4 at the time of the record
-     - -12.4 (global route)
+       as pass 5, tree as cts_15; detailed route clean after pass 5; ECO under way at the
+       time of the record
+     - -12.4 (global route); -22.0 (extracted route, both corners loaded)
      - -
-     - +10.5 (FF, global route)
+     - +10.5 (FF, global route); -7.1 (extracted route)
      - 0
-     - 20 (router, after pass 4)
+     - 0 (router, after pass 5)
      - 6,556 (global route)
      - 54,303 (global route)
      - pass_6.rst

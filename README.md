@@ -26,10 +26,11 @@ registers are split by place, the hold repair is kept off the nets of setup path
 The closure run pass_6 (`make signoff THREADS=12` from a clean checkout of `e18ec66`,
 `runs/pass_6.rst`) carries all of them. Its tree (cts_15) reads no clock pin over 47.0 ps at
 TT, its global route ends at -12.4 ps of setup and +10.5 ps of hold with no overflow, and its
-detailed route left 20 violations after pass 4. The ECO stage, fill, views and sign-off of
-pass_6 had not ended at the time of that record, so no run with these changes has been signed
-off. The whole run takes longer than one eight-hour working session (the detailed route alone
-took over 3 h 20 min), and shortening it is the next work. The commits after `e18ec66` change
+detailed route ended with no violation after pass 5. The extracted route read -22.0 ps of
+setup and -7.1 ps of hold (both corners in one session) before the ECO. The ECO stage, fill,
+views and sign-off of pass_6 had not ended at the time of that record, so no run with these
+changes has been signed off. The whole run takes longer than one eight-hour working session
+(the detailed route alone took 3 h 34 min), and shortening it is the next work. The commits after `e18ec66` change
 only comments in the scripts and the records.
 
 The table gives each target against the latest measured figure, with the run and commit
