@@ -110,6 +110,26 @@ of the SRAM clock pairs, whose arrival lies nearest the register mean. The setup
 come. The ECO's router (passes 0 to 4 over the whole block) had just started when this record
 was written (23:10 UTC, 5 h 47 min into the run).
 
+The worst path on the extracted route, read with the slow corner alone (-22.0 ps, as with
+both corners), runs from the tag bank ``u_tag_w1`` through the tag compare and its buffered
+select into ``u_fetch.land_q[284]``. Its clock reaches the SRAM at 442.8 ps and the landing
+register at 330.3 ps, against a register mean of 364.8 ps, so the path gives up 112.5 ps to
+skew. On placement estimates the tree put the SRAM pins 33 ps after the register mean on
+average and 65 ps at most (cts_15, ``cts_3.rst``). On the routed wires the register mean fell
+to 364.8 ps while this SRAM pin stayed at 442.8 ps, 78 ps after it, and the landing registers
+of that gate are 34 ps early. The last stage of the path also drives 27.3 fF through
+a BUFx8 to a single AO21, a long wire to a register placed far from the compare:
+
+.. code-block:: text
+
+                      442.8  442.8   clock network delay (propagated)
+       2   15.1   13.5  239.8  682.6 ^ u_tag_w1.u_ram/rd_out[13] (fakeram7_256x32)
+       ...
+       1   27.3   38.3   51.0 1371.2 v place11824/Y (BUFx8_ASAP7_75t_L)
+       1    0.6   15.3   89.4 1460.6 v _44862_/Y (AO21x1_ASAP7_75t_L)
+                      330.3 1492.9   clock network delay (propagated)
+                             -22.04   slack (VIOLATED)
+
 The run cannot end within one working session of eight hours: its stages took about 2 min
 (synthesis), 15 min (floorplan and placement), 63 min (tree), 42 min (global route) and
 3 h 34 min (detailed route), and the ECO stage took 1 to 2 h in pass 4 (two routed rounds of
@@ -122,5 +142,9 @@ Not done
   stays not signed off.
 - Setup on the extracted route (-22.0 ps) is 9.6 ps worse than the global-route estimate, so
   the stage's gate of -50 ps leaves the ECO more to mend than planned.
+- The clock pin of ``u_tag_w1`` arrives 78 ps after the register mean on the routed wires,
+  against 33 ps on average for the SRAM pins on placement estimates, and the tag-to-landing
+  paths lose that skew. The tree stage judges
+  the SRAM arrivals on placement estimates only.
 - The time of the whole run is over a session. The detailed route's first three passes
   (2 h 9 min) and the ECO's routed rounds are the largest shares.
