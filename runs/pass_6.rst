@@ -38,8 +38,8 @@ Stages
        threads (peak 28.8 GB)
    * - ECO, routed repair
      - extracted route -22.0 ps setup, -7.1 ps hold; 4 port registers moved, 16 slew buffers,
-       12 cells resized for setup (-20.0 ps left), 46 hold buffers; its router under way at
-       the time of this record
+       12 cells resized for setup (-20.0 ps left), 46 hold buffers; its router left 1,312
+       violations after pass 0 and was under way at the time of this record
 
 The synthesis, placement and clock-tree databases are those of pass 5 and cts_15 to the byte
 (same checksums), so the runs of ``cts_3.rst`` read this run's tree. The global route passed
@@ -107,8 +107,9 @@ session:
 Four port registers of ``u_counters`` moved, three of them behind a buffer, onto the feed nets
 of the SRAM clock pairs, whose arrival lies nearest the register mean. The setup repair left
 -20.0 ps with both corners loaded, and the swap session on the slow corner alone was still to
-come. The ECO's router (passes 0 to 4 over the whole block) had just started when this record
-was written (23:10 UTC, 5 h 47 min into the run).
+come. The ECO's router (passes 0 to 4 over the whole block) left 1,312 violations after its pass 0,
+which took 38 minutes (pass 4's first ECO round: 960). Its pass 1 was under way when this
+record was last written (00:12 UTC, 6 h 49 min into the run).
 
 The worst path on the extracted route, read with the slow corner alone (-22.0 ps, as with
 both corners), runs from the tag bank ``u_tag_w1`` through the tag compare and its buffered
