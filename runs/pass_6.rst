@@ -108,7 +108,7 @@ Four port registers of ``u_counters`` moved, three of them behind a buffer, onto
 of the SRAM clock pairs, whose arrival lies nearest the register mean. The setup repair left
 -20.0 ps with both corners loaded, and the swap session on the slow corner alone was still to
 come. The ECO's router (passes 0 to 4 over the whole block) left 1,312 violations after its pass 0,
-which took 38 minutes (pass 4's first ECO round: 960). Its pass 1 was under way when this
+which took 40 minutes (pass 4's first ECO round: 960). Its pass 1 was under way when this
 record was last written (00:12 UTC, 6 h 49 min into the run).
 
 The worst path on the extracted route, read with the slow corner alone (-22.0 ps, as with
