@@ -501,6 +501,48 @@ puts "clock: $trim_count delay stages ahead of early branches"
 source flow/dic/repairs.tcl
 estimate_parasitics -global_routing
 buffer_bare_ports [bare_input_ports]
+
+# LATE SRAM CLOCKS
+# An SRAM whose clock pin arrives over 20 ps after the register mean on this estimate takes its
+# feed buffer's input from one buffer level higher, because its read paths into the registers
+# lose that skew. The move never crosses a clock gate.
+report_wns > /dev/null
+lassign [register_clock_pins] flop_pins macro_pins
+set sum 0.0
+set count 0
+foreach pin [dict values $flop_pins] {
+  set found [clock_rise_arrivals $pin]
+  if {[dict exists $found clk slow]} {
+    set sum [expr {$sum + [dict get $found clk slow]}]
+    incr count
+  }
+}
+set mean [expr {$sum / $count}]
+set advanced 0
+foreach pin $macro_pins {
+  set found [clock_rise_arrivals $pin]
+  if {![dict exists $found clk slow] || [dict get $found clk slow] - $mean <= 20} {
+    continue
+  }
+  set name [string map {. _} [get_full_name [$pin instance]]]
+  set feed [$block findInst clkfeed_sram_$name]
+  set input [clock_input $feed]
+  set driver [net_driver [$input getNet]]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set higher [[clock_input [$driver getInst]] getNet]
+  puts [format "clock: %s arrives %+.1f ps from the register mean, its feed moves from %s to %s" \
+    [get_full_name $pin] [expr {[dict get $found clk slow] - $mean}] [[$input getNet] getName] [$higher getName]]
+  $input disconnect
+  $input connect $higher
+  incr advanced
+}
+if {$advanced > 0} {
+  global_route
+  estimate_parasitics -global_routing
+}
+
 align_port_registers 35 45 40 1
 
 # CONSTRAINTS WITH THE TREE
