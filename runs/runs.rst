@@ -566,7 +566,8 @@ each data macro and 1.5 mW for each other macro).
      - trial_7.rst
    * - trial_8
      - ``897adba``
-     - trial_7 with each late SRAM's feed moved one level up the tree (not committed)
+     - trial_7 with each late SRAM's feed moved one level up the tree (joined the flow at
+       ``2f01b5e``); first global-route setup repair ended at +5.2 ps (trial_7: -6.0 ps)
      - -10.9 (tree)
      - -0.04 (tree)
      - +8.1 (tree)

@@ -57,8 +57,46 @@ the limit with 16 ps to spare. The SRAM feed move takes the tree stage's setup f
 -10.9 ps. It also loads the nets one level up, so the registers below them come later and
 the register skew grows by 8.8 ps.
 
+Global route
+------------
+
+Both global routes stopped when the session that ran them ended, in the hold repair of the
+first round, so neither wrote a database. The first round's setup repair (``repair_timing
+-setup -setup_margin 40`` in ``flow/dic/route.tcl``) had ended by then:
+
+.. code-block:: text
+
+   trial 7   0* |  ... | -151.556 |  -81471.8 |  -58712.4 |   2207 | u_fetch.entry0_q\[447\]_reg/D
+           final |  ... |   -5.996 |  -68216.4 |      -6.0 |    229 | u_fetch.land_q\[412\]_reg/D
+   trial 8   0* |  ... | -127.624 |  -82496.7 |  -48160.8 |   2251 | u_fill.slot\[6\].slot_q\[31\]_reg/D
+           final |  ... |   +5.165 |  -68182.1 |       0.0 |    579 | u_miss.ahead_addr_q\[31\]_reg/D
+
+.. list-table:: First global-route setup repair, global-route estimate at SS
+   :header-rows: 1
+
+   * - Figure
+     - Trial 6
+     - Trial 7
+     - Trial 8
+   * - WNS before the repair
+     - -149.2 ps
+     - -151.6 ps
+     - -127.6 ps
+   * - WNS after the repair
+     - -37.5 ps
+     - -6.0 ps
+     - +5.2 ps
+   * - worst endpoint after the repair
+     - ``u_fetch.land_q[486]``
+     - ``u_fetch.land_q[412]``
+     - ``u_miss.ahead_addr_q[31]``
+
+With the late SRAM feeds moved, the paths from ``u_tag_w1`` into the landing register are
+no longer the worst after the repair, and the repair ends above zero. The move joined the
+flow at ``2f01b5e`` on this evidence, without a routed figure of its own.
+
 Not done
 --------
 
-- The global routes of trials 7 and 8 were under way when this record was written, so no
-  figure on global-route or extracted wires comes from either trial yet.
+- Neither trial reached the end of its global route, so no figure on extracted wires and no
+  hold figure after global route comes from either.
