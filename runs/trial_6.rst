@@ -94,7 +94,11 @@ Not done
 - Setup at SS misses by 36.5 ps on the tag-to-landing paths, whose cause pass 6 showed: the
   tag bank's clock pin arrives late. Between the repair (-31.1 ps, both corners, first
   extraction) and the swaps (-63.2 ps, slow corner alone, second extraction) the paths lost
-  32 ps. The routed repair's router went over every net again (route_2c), and this record
-  does not separate that from the corner setting.
+  32 ps. A later session loaded the routed database and its extraction as the swap step
+  loads them, with the slow corner alone, and read -43.46 ps at ``u_fetch.land_q[412]``,
+  the same as both corners gave. The corner setting is therefore not the cause. The loss
+  came with the routed repair, whose router went over every net again (route_2c), and with
+  the extraction of its wires. Which endpoint read -63.2 ps before the swaps was not
+  written down.
 - Trial 6 is not a closure run: it began from pass 6's placement in a clone with an
   uncommitted change, so its sign-off record is not in ``runs/signoff.csv``.
