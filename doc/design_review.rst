@@ -335,7 +335,10 @@ found twelve cases. The plan, the interface and the RTL were changed for nine of
        a cycle that breaks a hand-over.
      - The allocation waits for the run's fills, and updates are excluded from the
        sustained-rate limit. Both are stated in the interface.
-     - no dedicated run
+     - ``test=update_during_run``, two updates 640 or 1000 packets into a run of 1040 absent
+       bundles with the L1 at 11 and at 1 cycle. Every packet of the run is accepted once, in
+       order, one per cycle and 5 cycles after its fill, and each branch is then followed by
+       its target
    * - R29
      - medium
      - The window of the sustained rate was not defined. Counted from the redirect, about
@@ -349,7 +352,9 @@ found twelve cases. The plan, the interface and the RTL were changed for nine of
        fall-through packet.
      - The BTB hit takes precedence, and the restart goes to the successor of the last
        packet delivered. The RTL already worked so, and the plan now says it.
-     - no dedicated run
+     - ``test=btb_hit_at_restart``, a head with a BTB entry whose run has its second, ninth
+       or last bundle filled first. The handed-over head must be followed by the target and
+       the target by its successor
    * - R31
      - low
      - The plan's BTB address select left out the hand-over's lookup.

@@ -215,6 +215,24 @@ Runs
        must come as soon after its fill with ``pkt_ready`` low while nothing is queued as
        with it high. The L1 keeps its fill on the port through some of the sweeps.
      - R20
+   * - ``update_during_run``
+     - Two updates presented back to back 640 or 1000 packets into a run of 1040 absent
+       bundles, with the L1 in order at 11 cycles and at 1 cycle. Branches and targets are
+       bundles that the run has just delivered. Every packet of the run is accepted exactly
+       once, in order, one per cycle and 5 cycles after the edge that accepts its fill (a
+       hand-over), and 1000 fills and 1000 packets fall in the 1000 cycles from the first.
+       Both updates must be accepted within 400 cycles once the front end has parked after
+       the run, and 64 cycles later a redirect to each branch must be followed by its target.
+     - R28
+   * - ``btb_hit_at_restart``
+     - An update gives an absent head a BTB entry whose target is resident. With the L1
+       holding the head's run of 16 requests, it lets the second, ninth or last bundle of the
+       run go first and the head 16 cycles later. The head must be presented 5 cycles after its
+       fill and followed by the target, never the fall-through, and the target by its
+       successor. The front end follows the block's prediction in this run, so that the
+       packet after the target is seen. A later redirect to the resident head must also be
+       followed by the target.
+     - R30
 
 .. list-table:: Figure lines of the workload
    :header-rows: 1
@@ -237,7 +255,8 @@ Results
 
 The sign-off command takes at most 12 runs, so it runs the review cases one after the
 other as ``test=review`` (``long_operations``, ``correction_hazard``,
-``invalidate_during_miss``, ``redirect_edge``, ``fill_sustained`` and ``request_ahead``),
+``invalidate_during_miss``, ``redirect_edge``, ``fill_sustained``, ``request_ahead``,
+``update_during_run`` and ``btb_hit_at_restart``),
 while ``make bench`` runs them one by one. It builds the testbench without the scenario
 probes, so its runs of the review cases are not confirmed as reached there. ``make bench``
 builds them with the probes, and CI runs both.
@@ -294,6 +313,62 @@ an earlier case fetched now starts from a sweep, the marked-alone case of
 The figures for RTL ``a76f125`` were taken with an earlier form of the run, 256 bundles
 timed from the 64th fill to the 192nd. Before this change the workload's
 ``fill_per_kcycle`` counted unrequested fills, which are dropped, and showed 1000.
+
+Updates during a run and BTB hits at a restart
+----------------------------------------------
+
+Design review rows R28 and R30 have their own runs, ``update_during_run`` and
+``btb_hit_at_restart``. Both take their rules from *Interface of the decoded-instruction
+cache*, sections Packet delivery, Bundle requests and fills and Taken-branch updates. A
+packet that is handed over from its fill with ``pkt_ready`` high and nothing queued is
+presented 5 edges after the edge that accepts the fill, as in the ``L + 9`` start-up of a
+run. With the L1 in order within 11 cycles every fill of a run is the awaited one, and no
+allocation can take a cycle while the run's fills are written, so ``update_during_run``
+requires that spacing for every packet of the run and no gap between them.
+
+Their probes confirm the case in each run. ``update_during_run`` counts fills written
+(``u_fetch.fill_write``) while an update waits at the port with ``upd_ready`` low or in
+the block (``u_miss.alloc_pending``). ``btb_hit_at_restart`` counts writes of the other
+bundle (``u_fetch.wr_addr``) before the head's fill is let go, and it also requires at the
+ports that the other fill was accepted first and that the head came 5 cycles after its
+own.
+
+We ran them on RTL ``897adba`` with the testbench of this section. ``make bench`` passed
+all 20 runs, the longest (``redirect``) in 2.3 s, ``update_during_run`` in 0.6 s and
+``btb_hit_at_restart`` in 0.1 s. ``test=review`` with the two new cases passed and ended
+at cycle 51,259, well inside its watchdog.
+
+.. list-table:: What the two runs printed
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - updates at packet 640, L1 at 11 cycles
+     - 1000 written and 1000 delivered in 1000 cycles. The first update was accepted at once,
+       and the second waited at the port until 4 cycles after the run's last packet. 399
+       fills were written while one of them waited.
+   * - updates at packet 640, L1 at 1 cycle
+     - as at 11 cycles, 399 fills written while one waited
+   * - updates at packet 1000, L1 at 11 cycles
+     - as above, 39 fills written while one waited
+   * - every branch after the run
+     - followed by its target
+   * - head with its second, ninth or last bundle filled first
+     - presented 5 cycles after its fill, followed by the target and then by the target's
+       successor, in 3 of 3 cases. The same head on a later hit was followed by the target.
+
+Each new run was seen to fail on a copy of the testbench whose case lies outside the
+promise that the run checks. None of these copies was committed.
+
+- ``pkt_ready`` held low for one cycle 50 packets after the updates (a lost cycle, as in the
+  failing case of R28) gave ``packet 00c05640 of the run came 6 cycles after its fill, a
+  hand-over takes 5``, one packet 2 cycles after the one before it and ``999 bundles
+  written and 999 delivered per 1000 cycles``.
+- Targets 600 bundles further back, whose sets the run had written twice since, so the
+  block drops the updates, gave ``branch 00c04f80 updated during the run is followed by
+  00c04fa0, its target 00c00380 expected`` for all six branches.
+- ``CTRL.btb_enable`` cleared before the head was fetched gave ``handed-over packet 00b00800
+  is followed by 00b00820, its BTB target 00b00000 expected (the fall-through)``.
 
 Surviving mutants
 -----------------
@@ -444,6 +519,16 @@ Known weaknesses
 - The monitor allows a transfer at the edge at which a command is seen, but marks the front
   end idle at the same edge, so such a transfer would be reported as accepted with no
   stream. It did not occur.
+- The interface gives no time by which an accepted update has been allocated.
+  ``update_during_run`` fetches each branch 64 cycles after the last update was accepted,
+  so an allocation that is slower but still correct would fail the run.
+- ``update_during_run`` judges every packet of the 1040, while the interface states the rate
+  over the first 1000 cycles only. Updates during a run with fills out of order, or with
+  back-pressure, are not run.
+- The restart from the banks after the head's hand-over in ``btb_hit_at_restart`` is not
+  seen at the ports, and the probe confirms only that the other bundle was written while
+  the stream waited for the head. In that run the front end does not redirect when a
+  packet leaves the program's path.
 
 Each check that this section adds was seen to fail once. The fill rate failed at 153 and
 250 on RTL ``a76f125``, and ``request_ahead`` failed there at its first full table. The

@@ -6,7 +6,7 @@ BENCH_PERIOD  := 1.16257
 # A run is a test name, with :N for a seed other than 1.
 BENCH_RUNS    := workload redirect loops backpressure replace replace:2 invalidate core_reset fabric_reset malformed \
                  registers long_operations correction_hazard invalidate_during_miss redirect_edge fill_sustained \
-                 request_ahead request_ahead:2
+                 request_ahead request_ahead:2 update_during_run btb_hit_at_restart
 # Runs that the design does not pass yet. Each must end in its own BENCH FAIL line.
 BENCH_OPEN    :=
 BENCH_DUT     ?= $(RTL)

@@ -4207,6 +4207,323 @@ module dic_tb;
       report_latency();
    endtask
 
+   // UPDATES DURING A FILL RUN
+   // Updates come while a run of absent bundles streams with the L1 in order. Their allocation
+   // waits for the run's fills, so every packet of the run is still handed over from its own
+   // fill and the run keeps one bundle per cycle. Branches and targets lie just behind the
+   // stream, where no later bundle of the run writes their sets twice, so both stay resident
+   // until the allocation. After the run each branch must be followed by its target.
+   localparam logic [31:0] UPDATE_REGION = 32'h00C0_0000;
+   localparam int HANDOVER_CYCLES = 5;      // fill transfer to packet transfer through the fill pipeline and landing register
+   localparam int ALLOCATION_SETTLE = 64;
+
+   int update_wait_writes = 0;              // fills written while an update waited at the port or in the block
+
+`ifdef DIC_PROBE
+   always @(posedge clk)
+      if (run_span != 0 && dut.u_fetch.fill_write === 1'b1
+          && ((upd_valid === 1'b1 && upd_ready !== 1'b1) || dut.u_miss.alloc_pending === 1'b1))
+         update_wait_writes++;
+`endif
+
+   function automatic int accepted_of(input logic [31:0] address);
+      return accepted_count.exists(address) ? accepted_count[address] : 0;
+   endfunction
+
+   function automatic string run_position(input longint when);
+      int position;
+      position = 0;
+      foreach (run_packet_cycles[k])
+         if (run_packet_cycles[k] <= when)
+            position++;
+      if (position < run_packet_cycles.size())
+         return $sformatf("at packet %0d", position);
+      return $sformatf("%0d cycles after the last packet", when - run_packet_cycles[$]);
+   endfunction
+
+   task automatic update_in_run(input logic [31:0] region, input int latency, input int lead);
+      logic [31:0] branch [2];
+      logic [31:0] target [2];
+      logic [31:0] address;
+      int earlier [RUN_BUNDLES];
+      longint accepted [2];
+      longint started;
+      longint seen;
+      int taken;
+      int waited;
+      int rate;
+      int delivered;
+      int late;
+      int gaps;
+      int writes;
+
+      ideal_traffic();
+      l1_latency = latency;
+      l1_in_order = 1'b1;
+      for (int k = 0; k < RUN_BUNDLES; k++)
+         earlier[k] = accepted_of(region + 32'h20 * k);
+      run_fill_cycles.delete();
+      run_packet_cycles.delete();
+      run_base = region;
+      run_span = 32'h20 * RUN_BUNDLES;
+      writes = update_wait_writes;
+      redirect_accepted(region, started);
+
+      waited = 0;
+      while (run_packet_cycles.size() < lead) begin
+         cycles(1);
+         waited++;
+         if (waited > 4 * RUN_BUNDLES) begin
+            fail($sformatf("run from %h did not reach packet %0d", region, lead));
+            finish_run();
+         end
+      end
+
+      // two updates back to back, so that the second may wait at the port
+      for (int k = 0; k < 2; k++) begin
+         branch[k] = region + 32'h20 * (lead - 4 + 2 * k);
+         target[k] = region + 32'h20 * (lead - 12 - 8 * k);
+         updates.push_back('{branch: branch[k], target: target[k]});
+      end
+      seen = update_cycle;
+      taken = 0;
+      waited = 0;
+      while (run_packet_cycles.size() < RUN_BUNDLES) begin
+         cycles(1);
+         if (update_cycle != seen && taken < 2) begin
+            accepted[taken] = update_cycle;
+            taken++;
+         end
+         seen = update_cycle;
+         waited++;
+         if (waited > 4 * RUN_BUNDLES) begin
+            fail($sformatf("run from %h did not reach its last bundle (%0d written, %0d delivered)", region,
+                           run_fill_cycles.size(), run_packet_cycles.size()));
+            finish_run();
+         end
+      end
+      run_span = '0;
+      run_program(entry[ENTRY_SINGLES], 2000);
+      l1_latency = 0;
+      l1_in_order = 1'b0;
+
+      // every packet of the run once, in order, one per cycle, and handed over from its fill
+      late = 0;
+      gaps = 0;
+      for (int k = 0; k < RUN_BUNDLES; k++) begin
+         address = region + 32'h20 * k;
+         if (accepted_of(address) != earlier[k] + 1) begin
+            fail($sformatf("packet %h of the run accepted %0d times", address, accepted_of(address) - earlier[k]));
+         end else if (packet_cycle[address] - fill_seen_cycle[address] != HANDOVER_CYCLES) begin
+            late++;
+            if (late <= 4)
+               fail($sformatf("packet %h of the run came %0d cycles after its fill, a hand-over takes %0d", address,
+                              packet_cycle[address] - fill_seen_cycle[address], HANDOVER_CYCLES));
+         end
+         if (k > 0 && accepted_of(address) == earlier[k] + 1) begin
+            if (packet_cycle[address] <= packet_cycle[address - 32'h20])
+               fail($sformatf("packet %h of the run came before %h", address, address - 32'h20));
+            else if (packet_cycle[address] != packet_cycle[address - 32'h20] + 1) begin
+               gaps++;
+               if (gaps <= 4)
+                  fail($sformatf("packet %h of the run came %0d cycles after %h", address,
+                                 packet_cycle[address] - packet_cycle[address - 32'h20], address - 32'h20));
+            end
+         end
+      end
+      if (late != 0 || gaps != 0)
+         fail($sformatf("run from %h: %0d packets not handed over from their fills, %0d gaps between packets", region,
+                        late, gaps));
+      if (run_fill_cycles.size() != RUN_BUNDLES)
+         fail($sformatf("%0d requested fills of the run written, %0d bundles", run_fill_cycles.size(), RUN_BUNDLES));
+      rate = in_window(run_fill_cycles);
+      delivered = in_window(run_packet_cycles);
+      if (rate < RUN_WINDOW || delivered < RUN_WINDOW)
+         fail($sformatf("run with updates, L1 at %0d cycles: %0d bundles written and %0d delivered per 1000 cycles, one per cycle is required",
+                        latency, rate, delivered));
+
+      // the updates may have waited at the port until the run's fills stopped
+      waited = 0;
+      while (taken < 2) begin
+         cycles(1);
+         if (update_cycle != seen) begin
+            accepted[taken] = update_cycle;
+            taken++;
+         end
+         seen = update_cycle;
+         waited++;
+         if (waited > 400) begin
+            fail($sformatf("%0d of 2 updates accepted 400 cycles after the run from %h stopped", taken, region));
+            finish_run();
+         end
+      end
+      $display("run from %h, L1 latency %0d: %0d written and %0d delivered in %0d cycles, updates presented at packet %0d accepted %0s and %0s, %0d fills written while one waited",
+               region, latency, rate, delivered, RUN_WINDOW, lead, run_position(accepted[0]), run_position(accepted[1]),
+               update_wait_writes - writes);
+      if (probe && update_wait_writes == writes)
+         fail($sformatf("no fill of the run from %h was written while an update waited", region));
+      cycles(ALLOCATION_SETTLE);
+
+      // each branch is now predicted
+      for (int k = 0; k < 2; k++) begin
+         follower.delete(branch[k]);
+         redirect(branch[k]);
+         waited = 0;
+         while (!follower.exists(branch[k])) begin
+            cycles(1);
+            waited++;
+            if (waited > 400) begin
+               fail($sformatf("no packet after the branch %h within 400 cycles", branch[k]));
+               finish_run();
+            end
+         end
+         run_program(entry[ENTRY_SINGLES], 2000);
+         if (follower[branch[k]] != target[k])
+            fail($sformatf("branch %h updated during the run is followed by %h, its target %h expected", branch[k],
+                           follower[branch[k]], target[k]));
+      end
+   endtask
+
+   task automatic test_update_during_run();
+      int latencies [3] = '{L1_LATENCY, 1, L1_LATENCY};
+      int leads [3] = '{640, 640, 1000};
+      start();
+      foreach (latencies[k])
+         update_in_run(UPDATE_REGION + 32'h10000 * k, latencies[k], leads[k]);
+      check_counters("update during run");
+      report_latency();
+   endtask
+
+   // BTB HIT AT A RESTART
+   // The L1 lets the fill of another bundle of the run go before the head's, so the stream
+   // restarts from the banks after the head's hand-over. The head has a BTB entry, and the
+   // packet after it must be the target's, never the fall-through, followed by the target's
+   // successor.
+   int restart_other_writes = 0;            // fills of the other bundle written while the stream waited for the head
+   bit restart_watch_on = 1'b0;
+   logic [31:0] restart_other = '0;
+
+`ifdef DIC_PROBE
+   always @(posedge clk)
+      if (restart_watch_on && dut.u_fetch.fill_write === 1'b1 && dut.u_fetch.wr_addr[31:5] == restart_other[31:5])
+         restart_other_writes++;
+`endif
+
+   task automatic wait_follower(input logic [31:0] address, input int limit);
+      int waited;
+      waited = 0;
+      while (!follower.exists(address)) begin
+         cycles(1);
+         waited++;
+         if (waited > limit) begin
+            fail($sformatf("no packet after %h within %0d cycles", address, limit));
+            finish_run();
+         end
+      end
+   endtask
+
+   task automatic restart_after_branch(input int other_index, output bit reached);
+      logic [31:0] target;
+      logic [31:0] head;
+      logic [31:0] other;
+      longint accepted;
+      int writes;
+      int waited;
+      int handover;
+
+      // resident target and a BTB entry for the absent head
+      target = next_run();
+      head = next_run();
+      other = head + 32'h20 * other_index;
+      ideal_traffic();
+      stream_through(target, 32'h20 * 7);
+      drain_l1(400);
+      cycles(FILL_BOUND);
+      updates.push_back('{branch: head, target: target});
+      waited = 0;
+      while (updates.size() != 0 || update_presented) begin
+         cycles(1);
+         waited++;
+         if (waited > 200) begin
+            fail($sformatf("update of %h not accepted within 200 cycles", head));
+            finish_run();
+         end
+      end
+      cycles(ALLOCATION_SETTLE);
+
+      // The front end takes whatever the block predicts here, so that the packet after the
+      // target is seen too and not cut off by a redirect back to the fall-through.
+      l1_hold = 1'b1;
+      follower.delete(head);
+      follower.delete(target);
+      present_watch = head;
+      present_watch_on = 1'b1;
+      redirect_accepted(head, accepted);
+      on_path = 1'b0;
+      waited = 0;
+      while (outstanding() < REQUEST_TABLE && waited < 100) begin
+         cycles(1);
+         waited++;
+      end
+      if (outstanding() != REQUEST_TABLE)
+         fail($sformatf("run from %h has %0d requests outstanding with the L1 holding, %0d expected", head,
+                        outstanding(), REQUEST_TABLE));
+
+      writes = restart_other_writes;
+      restart_other = other;
+      restart_watch_on = 1'b1;
+      l1_pass[other] = 1'b1;
+      cycles(FILL_BOUND);
+      restart_watch_on = 1'b0;
+      l1_pass[head] = 1'b1;
+      wait_follower(head, 200);
+      if (follower[head] == target)
+         wait_follower(target, 200);
+      l1_hold = 1'b0;
+      run_program(entry[ENTRY_SINGLES], 2000);
+      release_l1();
+      cycles(FILL_BOUND);
+
+      handover = fill_seen_cycle.exists(head) ? int'(present_cycle - fill_seen_cycle[head]) : -1;
+      reached = fill_seen_cycle.exists(other) && fill_seen_cycle.exists(head) && fill_seen_cycle[other] > accepted
+                && fill_seen_cycle[other] < fill_seen_cycle[head] && handover == HANDOVER_CYCLES
+                && (!probe || restart_other_writes != writes);
+      $display("run from %h with %h filled first: head presented %0d cycles after its fill, followed by %h%0s",
+               head, other, handover, follower[head],
+               follower.exists(target) ? $sformatf(", then %h", follower[target]) : "");
+      if (follower[head] != target)
+         fail($sformatf("handed-over packet %h is followed by %h, its BTB target %h expected%s", head, follower[head],
+                        target, follower[head] == head + 32'h20 ? " (the fall-through)" : ""));
+      else if (follower[target] != target + 32'h20)
+         fail($sformatf("BTB target %h is followed by %h, %h expected", target, follower[target], target + 32'h20));
+
+      // the same branch on a plain hit
+      follower.delete(head);
+      redirect(head);
+      wait_follower(head, 400);
+      run_program(entry[ENTRY_SINGLES], 2000);
+      if (follower[head] != target)
+         fail($sformatf("resident branch %h is followed by %h on a hit, its BTB target %h expected", head, follower[head],
+                        target));
+   endtask
+
+   task automatic test_btb_hit_at_restart();
+      int others [3] = '{1, 8, REQUEST_TABLE - 1};
+      int count;
+      bit reached;
+      start();
+      count = 0;
+      foreach (others[k]) begin
+         restart_after_branch(others[k], reached);
+         count += reached;
+      end
+      $display("restarts after a handed-over branch with another fill of its run written first: %0d of 3", count);
+      if (count != 3)
+         fail($sformatf("only %0d of 3 cases had another fill of the run written before the head's hand-over", count));
+      check_counters("btb hit at restart");
+      report_latency();
+   endtask
+
    task automatic run_test();
       case (test_name)
          "workload": test_workload();
@@ -4230,9 +4547,13 @@ module dic_tb;
             test_redirect_edge();
             test_fill_sustained();
             test_request_ahead();
+            test_update_during_run();
+            test_btb_hit_at_restart();
          end
          "fill_sustained": test_fill_sustained();
          "request_ahead": test_request_ahead();
+         "update_during_run": test_update_during_run();
+         "btb_hit_at_restart": test_btb_hit_at_restart();
          default: fail($sformatf("no test named %s", test_name));
       endcase
    endtask
