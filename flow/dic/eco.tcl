@@ -289,8 +289,8 @@ if {$repair ni {swap route 0}} {
 set block [ord::get_db_block]
 
 # Need for a routed repair
-# The router's next run goes over every net again and takes as long as its first pass
-# (route_2), so the routed repair runs only for what the swaps cannot mend.
+# The router's next run goes over every net again and takes as long as its first pass, so
+# the routed repair runs only for what the swaps cannot mend.
 set needs {}
 if {$repair eq "route"} {
   set violations [router_violations $pnr_dir/6_2_route_drc.rpt]
