@@ -576,6 +576,17 @@ each data macro and 1.5 mW for each other macro).
      - -
      - -
      - trial_7.rst
+   * - pass_7
+     - ``897adba``
+     - clean checkout of ``2f01b5e``: stopped at the global-route timing gate
+     - -73.4 (global route)
+     - -
+     - +18.1 (global route)
+     - 0
+     - -
+     - -
+     - 52,174 (global route)
+     - pass_7.rst
 
 The lane count and the instance count against the planned size are recorded in
 ``lanes.rst``.
