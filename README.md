@@ -23,20 +23,20 @@ empty. The closure run pass_5 stopped in the global-route stage with the tool's 
 Since pass_5 each SRAM clock pin is fed by a pair of buffers of its own, clock gates over 48
 registers are split by place, the hold repair is kept off the nets of setup paths
 (`runs/cts_3.rst`), and the second global-route round repairs outside an incremental route.
-The closure run pass_6 (`make signoff THREADS=12` from a clean checkout of `e18ec66`,
-`runs/pass_6.rst`) carries all of them. Its global route ended at -12.4 ps of setup and
-+10.5 ps of hold with no overflow, and its detailed route took 3 h 34 min, so the run
-could not end within a working session. The router spent most of that time on the clock
-tree's spacing rules (run route_2), so the tree is now built without them. Trial 6
-(`runs/trial_6.rst`, from pass 6's placement) then routed in 28 min 53 s and ran from the
-tree to the end of sign-off in 3 h 33 min. It ended in SIGNOFF FAIL with every check passed
-but slack: setup at SS misses by 36.5 ps on the paths from the tag bank `u_tag_w1` into the
-landing register, whose SRAM clock pin arrives late. Since then the tree stage also moves the
-port registers and buffers bare input ports, the global route repairs hold to 20 ps, and
-the ECO routes again only where it must (trial_7). No run of the current commit has been
-signed off. A move of late SRAM clock feeds one level up the tree (trial_8, branch
-`sram-feed-lift`) took the tree stage's setup from -28.0 to -10.9 ps and waits for its
-global-route figures.
+The clock tree is built without spacing rules, since the router spent most of pass_6's
+3 h 34 min detailed route on them (run route_2). Trial 6 (`runs/trial_6.rst`) then routed in
+28 min 53 s and ended in SIGNOFF FAIL with every check passed but slack: setup at SS misses
+by 36.5 ps on the paths from the tag bank `u_tag_w1` into the landing register. The tree
+stage now also moves the port registers and buffers bare input ports (trial_7), and moves
+the feed of each late SRAM clock one level up the tree (trial_8, `2f01b5e`).
+
+The closure run pass_7 (`make signoff THREADS=12` from a clean checkout of `2f01b5e`,
+`runs/pass_7.rst`) stopped at the global-route timing gate with setup at -73.4 ps and hold at
++18.1 ps. Its repairs read +5.2 and +10.0 ps, and legalising the new cells lost 54.7 and
+83.4 ps. The worst landing paths cross the block twice: the tag compare ends beside the tag
+banks, the way select runs about 95 µm east to the gates that merge it with the landing data,
+and the result runs 89 µm back west to the register (171 ps on the global route). No run of
+the current commit has been signed off, and the release is not made.
 
 The table gives each target against the latest measured figure, with the run and commit
 that produced it. Figures from pass_4 are of RTL `a76f125`. Runs cts_4 and route_4 are the
@@ -46,7 +46,7 @@ that route, at `0d4a88c` and `ad5450b`, and `runs/signoff.csv` holds the figures
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, setup at SS (func) | 860.16 MHz, WNS >= 0 | 0.0 ps placed (ideal clock); -27.4 ps after the clock tree; +14.7 ps after global route; +10.0 ps at sign-off (estimate). With the tree built without spacing rules: -22.6 ps after global route, -36.5 ps at sign-off (estimate), not signed off | pass_3 (placement), cts_4, route_4, pass_4 (`ad5450b`); trial_6 (`7c97126`'s flow) |
+| core clock, setup at SS (func) | 860.16 MHz, WNS >= 0 | 0.0 ps placed (ideal clock); -27.4 ps after the clock tree; +14.7 ps after global route; +10.0 ps at sign-off (estimate). With the tree built without spacing rules: -22.6 ps after global route, -36.5 ps at sign-off (estimate), not signed off. Closure run of `2f01b5e`: -73.4 ps at the global-route gate, no detailed route | pass_3 (placement), cts_4, route_4, pass_4 (`ad5450b`); trial_6 (`7c97126`'s flow); pass_7 |
 | hold at FF (func) | met | +5.7 ps at sign-off (estimate) | pass_4 |
 | fabric clock | 400 MHz | met | pass_4 |
 | scan shift | 100 MHz | setup +578.5 ps, hold +5.7 ps at sign-off (estimate) | pass_4 |
