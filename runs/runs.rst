@@ -587,6 +587,28 @@ each data macro and 1.5 mW for each other macro).
      - -
      - 52,174 (global route)
      - pass_7.rst
+   * - trial_9
+     - ``897adba``
+     - global route of ``5ec8135``'s flow on trial 7's tree (no SRAM feed move)
+     - -64.0 (after the first legalisation)
+     - -
+     - +9.4 (same)
+     - -
+     - -
+     - -
+     - -
+     - trial_9.rst
+   * - trial_10
+     - ``897adba``
+     - pass 7's placement with the SRAM read paths timed 50 ps late (not committed)
+     - -74.3 (placement)
+     - -10.4 (placement)
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - trial_9.rst
 
 The lane count and the instance count against the planned size are recorded in
 ``lanes.rst``.

@@ -35,8 +35,10 @@ The closure run pass_7 (`make signoff THREADS=12` from a clean checkout of `2f01
 +18.1 ps. Its repairs read +5.2 and +10.0 ps, and legalising the new cells lost 54.7 and
 83.4 ps. The worst landing paths cross the block twice: the tag compare ends beside the tag
 banks, the way select runs about 95 µm east to the gates that merge it with the landing data,
-and the result runs 89 µm back west to the register (171 ps on the global route). No run of
-the current commit has been signed off, and the release is not made.
+and the result runs 89 µm back west to the register (171 ps on the global route). Without the
+SRAM feed move the same stage loses more (trial_9), and timing the SRAM read paths 50 ps late
+at placement spread these paths further (trial_10, rejected; both in `runs/trial_9.rst`).
+No run of the current commit has been signed off, and the release is not made.
 
 The table gives each target against the latest measured figure, with the run and commit
 that produced it. Figures from pass_4 are of RTL `a76f125`. Runs cts_4 and route_4 are the
