@@ -30,6 +30,9 @@ from the legalisation's.
    * - second setup repair, at its end
      - +10.9
      - +10.0
+   * - after the second legalisation (the gate's figure)
+     - -71.1
+     - -73.4
    * - hold buffers, first round
      - 1,299
      - 719
@@ -74,7 +77,8 @@ The idea was rejected at placement and the trial stopped. Nothing of it is commi
 Not done
 --------
 
-- Neither trial ran a detailed route or a sign-off.
+- Neither trial ran a detailed route or a sign-off. Trial 9 stopped at the same gate as
+  pass 7, with hold at +9.6 ps.
 - The landing paths' cause stands: the gates that merge the way select with the landing data
   sit by the data, far from the tag compare and from the register. Placement that keeps
   them together, or a landing select registered one stage earlier (an RTL change after
