@@ -346,6 +346,12 @@ puts "clock: $far_count buffers for far clock sinks"
 # Arrivals are read on a global route, because the placement estimate reads the long branch
 # wires of the gated trees much faster at FF, and stages set from it would make those leaves
 # the latest of the tree.
+# The landing register's leaves aim two stages (56 ps at SS) after the mean. Its data comes from
+# the tag compare and way select, whose paths cross the block, while its own paths into the
+# output queue and the slot-bank writes have over 400 ps to spare on placement estimates. Its
+# hold paths from the fill slot registers have 45 ps at placement, and about 30 ps at FF goes to
+# the two stages.
+set late_leaves {u_fetch.land_q* 56.0}
 source flow/dic/clock_arrivals.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -472,7 +478,19 @@ for {set round 1} {$round <= 4} {incr round} {
   set mean [expr {$sum / [dict size $::leaf_loads]}]
   set ::leaf_stages {}
   dict for {net times} $arrivals {
-    dict set ::leaf_stages $net [expr {round(($mean - [tcl::mathop::+ {*}$times] / [llength $times]) / $stage_delay)}]
+    set target $mean
+    foreach {pattern offset} $late_leaves {
+      set matched 1
+      foreach iterm [dict get $::leaf_pins $net] {
+        if {![string match $pattern [[$iterm getInst] getName]]} {
+          set matched 0
+        }
+      }
+      if {$matched} {
+        set target [expr {$mean + $offset}]
+      }
+    }
+    dict set ::leaf_stages $net [expr {round(($target - [tcl::mathop::+ {*}$times] / [llength $times]) / $stage_delay)}]
   }
   set ::branch {}
   set ::inserted 0
