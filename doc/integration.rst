@@ -236,7 +236,7 @@ have typical views only, which sign-off times with a 10 % derate. Power is taken
      - 417.0 mW
 
 Sign-off reports 110.2 mW for the macros, almost twice the 58.5 mW that the specification's
-figures give. We have not traced the difference, so the core's budget should take the
+figures give. The difference has not been traced, so the core's budget should take the
 higher total until it is settled.
 
 Routing over the block
@@ -246,9 +246,9 @@ The abstract obstructs M1 to M9 over the whole block outside the 2.16 µm bands 
 and east edges, so the core routes no signal over it. The obstructions also cover the pin
 rectangles, which are reached from outside the die edge. The block has no
 cell closer than 2.16 µm to its edge (the core inset), and each SRAM keeps a 1.08 µm halo
-inside the block. We suggest a placement halo of 2.16 µm around the block in the core, so
-that the core's repeaters on the 978 south pins have room, but this was not tried at the
-core level.
+inside the block. A placement halo of 2.16 µm around the block in the core would leave
+room for the core's repeaters on the 978 south pins; this has not been tried at the core
+level.
 
 Clocks
 ------

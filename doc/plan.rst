@@ -248,7 +248,7 @@ write stage, and the pipeline takes one bundle per cycle. A bundle that matches 
 request leaves the write stage in its first cycle without being written. The write stage
 holds while a restart takes the banks.
 
-The lane count is the parameter ``LANES`` of ``dic``, from 4 to 8, and we plan 8. With 8
+The lane count is the parameter ``LANES`` of ``dic``, from 4 to 8, and the plan is 8. With 8
 lanes the pipeline expands one bundle per cycle. With fewer, a bundle of more instructions
 than lanes takes two passes. The count is chosen from the placed and hold-repaired
 instance count, and 8 stays unless that count runs clearly over the size. Each lane
@@ -382,11 +382,11 @@ per cycle needs ``L + 5`` entries:
      - 21
      - 16 / 21 = 0.76
 
-We take 16 entries, which hold the rate for an L1 that answers within 11 cycles. When the
+The table has 16 entries, which hold the rate for an L1 that answers within 11 cycles. When the
 stream waits for the bundle of the request made in cycle ``c``, the run is ``L + 5``
 addresses ahead of it, so the distance limit of 16 and the table give the same bound. The
 table costs 16 x 31 flip-flops, the order queue 16 x 4, and two sets of 16 address
-comparators (the request candidate and the fill in the decode stage). We planned about
+comparators (the request candidate and the fill in the decode stage). The plan allowed about
 2,200 cells for them, and synthesis of the whole change measured more (section Instance
 budget).
 
@@ -458,7 +458,7 @@ before the synchronised request that qualifies it is used.
 Each reset is synchronised in its domain into a synchronous active-high reset (``rst`` on
 ``clk``, ``hrst`` on ``hclk``), and no flip-flop has an asynchronous reset. ``test_mode``
 holds both inactive. What a reset of one domain alone does at the ports is given in
-*Interface of the decoded-instruction cache*, section Resets. We implement it as follows:
+*Interface of the decoded-instruction cache*, section Resets. The RTL implements it as follows:
 
 - A core reset returns the core units to idle and clears the counters. SRAM contents
   survive it, so ``dic_sweep`` then writes both tag banks one set per cycle for 256
@@ -669,7 +669,7 @@ across the block for a parent that feeds fewer points. The pdn stage fails on an
 PDN-0178, PDN-0179 or PDN-0195, and the floorplan check holds both nets to straps on M8
 and M9 (run pdn_2).
 
-We assume 3 mW for each data macro (16 slot banks and 2 BTB data banks) and 1.5 mW for
+The plan assumes 3 mW for each data macro (16 slot banks and 2 BTB data banks) and 1.5 mW for
 each other macro (2 tag banks and the BTB tag bank), 58.5 mW of macros in all. Cell power
 comes from the activity of the testbench workload. Static IR drop must stay under 3 % of
 the supply on each rail. An IR drop or power figure that rests on the assumed macro power
@@ -824,7 +824,7 @@ Instance budget
      - 39,900
 
 Synthesis gives the first five rows, 31,800 instances. The last five are added in
-placement, clock tree synthesis and repair. We count the SRAM inputs from the macros' pins
+placement, clock tree synthesis and repair. The SRAM inputs are counted from the macros' pins
 (address, chip enable, write enable and write data), and leave out the clock pins, which
 belong to the clock tree:
 

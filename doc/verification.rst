@@ -261,7 +261,7 @@ while ``make bench`` runs them one by one. It builds the testbench without the s
 probes, so its runs of the review cases are not confirmed as reached there. ``make bench``
 builds them with the probes, and CI runs both.
 
-We ran the testbench on the miss unit of RTL ``897adba``, with the testbench as committed
+The testbench was run on the miss unit of RTL ``897adba``, with the testbench as committed
 with this section. ``make bench`` passed all 18 runs, each in under 1.5 s. The runs of
 design review rows R6 (``invalidate``), R7 (``replace``), R18 (``invalidate_during_miss``)
 and R19 (``redirect_edge``) were among them and check what they checked before. The new
@@ -333,7 +333,7 @@ bundle (``u_fetch.wr_addr``) before the head's fill is let go, and it also requi
 ports that the other fill was accepted first and that the head came 5 cycles after its
 own.
 
-We ran them on RTL ``897adba`` with the testbench of this section. ``make bench`` passed
+They were run on RTL ``897adba`` with the testbench of this section. ``make bench`` passed
 all 20 runs, the longest (``redirect``) in 2.3 s, ``update_during_run`` in 0.6 s and
 ``btb_hit_at_restart`` in 0.1 s. ``test=review`` with the two new cases passed and ended
 at cycle 51,259, well inside its watchdog.
@@ -374,7 +374,7 @@ Surviving mutants
 -----------------
 
 The mutant run on RTL ``a76f125`` (the last one before the miss unit changed) left four
-survivors. We ran ``signoff run signoff/dic.toml --only mutants`` twice more: once on the
+survivors. ``signoff run signoff/dic.toml --only mutants`` was run twice more: once on the
 first miss unit of R20 (``7132be5``), and once on the miss unit after the review of its plan
 (``897adba``), since the RTL had changed in between. Each survivor was then written into a
 copy of the RTL and simulated on the runs of ``make bench``.
@@ -477,7 +477,7 @@ must come exactly two cycles after it. On RTL ``897adba`` the gap came 6 cycles 
 edge that accepted a current fill and 8 after an older one, at both release points, in
 ``request_ahead`` with seeds 1 to 8.
 
-We wrote both forms into copies of RTL ``897adba`` and ran ``request_ahead`` on them with the
+Both forms were written into copies of RTL ``897adba``, and ``request_ahead`` was run on them with the
 scenario probes. The copy that never loads the register failed with ``gap 8 cycles after an
 older fill and 8 after a current one, 2 more expected`` at both release points, and the copy
 that always sets it failed with 6 and 6, with seeds 1 and 2. On the first copy the stream

@@ -525,7 +525,7 @@ setup repair on the global-route estimate then started at -346.1 ps on 2,045 end
 
 The repair took setup to -61.3 ps (worst ``u_fetch.land_q[446]``, 927 endpoints left), and the
 hold repair then started at -60.7 ps on 1,817 endpoints at FF, worst at
-``u_fetch.entry0_q[464]``. We stopped the run there, after 33 minutes, to keep to the time
+``u_fetch.entry0_q[464]``. The run was stopped there, after 33 minutes, to keep to the time
 given for this work, so it wrote no database. The first repair had not ended, and the second
 round and the timing gate were not reached:
 
@@ -559,7 +559,7 @@ Not done, and weak points (current netlist)
   is not measured.
 - No detailed route, extraction or sign-off was run.
 
-We then read the same global route in a session of its own, on the cts_11 database with the
+The same global route was then read in a session of its own, on the cts_11 database with the
 stage's placement padding and layer adjustment, before any repair. Setup read -143.7 ps at SS
 (TNS -77.6 ns), and the landing register's input ``u_fetch.land_q[190]`` only -15.2 ps:
 

@@ -2,7 +2,7 @@ Lane count and instance count
 =============================
 
 The lane count is the sizing parameter of the block, and the specification allows 4 to 8
-lanes. We keep 8.
+lanes. The block keeps 8.
 
 First synthesis of the fill unit alone (ASAP7 SS, RVT) gave these counts and the fill
 rate with the instruction count spread evenly from 1 to 8:

@@ -117,8 +117,8 @@ two cuts for the whole row, and lost its stacks to M9:
    VDD VIA23_1_2_114_114 at x = 146.34                              (the rail's one stack)
 
 On the current M9 grid (a2) that stack was blocked in the slot channels between banks 2
-and 3 and between banks 4 and 5, which left those rails unconnected. We did not find what
-blocks it there. On the new M9 grid (a3) every rail connected, but a cell at the far end
+and 3 and between banks 4 and 5, which left those rails unconnected. What
+blocks it there was not found. On the new M9 grid (a3) every rail connected, but a cell at the far end
 of such a rail reads 703 mV of drop at (284.50, 2.43), more than the supply, since the
 analysis is linear. Option A fails on drop, and would need a stack every few micrometres
 along the rail to recover, each through the M3 to M7 tracks.

@@ -10,7 +10,7 @@ detailed placement, with no timing repair. Func at SS on placement parasitics:
    tns max -415159.47
    wns max -360.04
 
-We grouped the failing endpoints by start and end register:
+The failing endpoints, grouped by start and end register:
 
 .. code-block:: text
 

@@ -2,8 +2,8 @@ Route 2: where the detailed router spends its time
 ==================================================
 
 Pass 6 took 3 h 34 min in the detailed router and 40 minutes in the first pass of the ECO's
-router, so the whole ``make signoff`` ran longer than a working session. We ran the router's
-first pass on copies of pass 6's databases to find which part of the design costs the time,
+router, so the whole ``make signoff`` ran longer than a working session. The router's
+first pass was run on copies of pass 6's databases to find which part of the design costs the time,
 each run from ``/var/cache``, with the scripts of ``922b7ce`` and one change made in the
 session before the router starts. The global route is pass 6's ``6_1_grt.odb`` and the routed
 database its ``6_2_route.odb``.
@@ -50,7 +50,7 @@ database its ``6_2_route.odb``.
 
 The supply stacks are not what makes the router slow. With them removed, route_2a reached
 each tenth of the pass at the same time as pass 6 did at twice the threads (50 % after
-19 min 1 s against 9 min 38 s), and we stopped it at 60 %.
+19 min 1 s against 9 min 38 s), and it was stopped at 60 %.
 
 The tree rules are. The clock tree builder gives its trunk nets a rule of doubled spacing
 (153 rules on 373 of the 1,899 clock nets). Without them the pass took half the CPU time of
@@ -70,11 +70,11 @@ A router started on a routed database routes every net again. In route_2c the da
 pass 6, clean after its pass 5, was read and routed with no change (12 threads). The pass ran
 through every region at more than the cost of a first pass, 8 h 17 min of CPU in 48 min
 34 s, and left 859 violations. That is what the ECO's router did in pass 6 (1,312 violations
-after a 40-minute pass 0). In the same session we then ran the ECO's routed repair (983 nets
-routed again, including those of the 859 violations) and called the router a second time.
+after a 40-minute pass 0). In the same session the ECO's routed repair then ran (983 nets
+routed again, including those of the 859 violations), and the router was called a second time.
 It assigned tracks to every net again and reached 40 % of its pass 0 after 8 min 55 s at 14
 threads, with 3,263 violations at 30 %, so a second call in the router's own session costs
-as much as one in a new session. We stopped it there.
+as much as one in a new session. It was stopped there.
 
 The routed repair therefore runs only when the routed wires leave something that the swaps
 cannot mend: a router violation, a hold miss, a port register off the mean, a slow clock

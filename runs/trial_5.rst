@@ -1,7 +1,7 @@
 Trial 5: the new miss unit and grid with the earlier clock tree
 ================================================================
 
-We built a clean checkout of ``e96b5a6`` to global route: the miss unit of design review R20
+A clean checkout of ``e96b5a6`` was built to global route: the miss unit of design review R20
 (RTL ``897adba``), the M8 and M9 grid of run pdn_2 and the fixed outline, with the clock
 tree of pass 3. Synthesis ran at four threads, placement at eight, the tree and global route
 at six.
