@@ -1,5 +1,5 @@
 Pass 4: a routed ECO for the port-register clocks and the via-stack shorts
-=========================================================================
+==========================================================================
 
 Pass 3 left three items open at sign-off: two M3 shorts to VDD via stacks (routing and
 LVS) and the clock arrival at the port registers (74.7 ps off their mean at SS against
