@@ -346,12 +346,12 @@ puts "clock: $far_count buffers for far clock sinks"
 # Arrivals are read on a global route, because the placement estimate reads the long branch
 # wires of the gated trees much faster at FF, and stages set from it would make those leaves
 # the latest of the tree.
-# The landing register's leaves aim three stages (84 ps at SS) after the mean. Its data comes
-# from the tag compare and way select, whose paths cross the block, while its own paths into the
+# The landing register's leaves aim two stages (56 ps at SS) after the mean. Its data comes from
+# the tag compare and way select, whose paths cross the block, while its own paths into the
 # output queue and the slot-bank writes have over 400 ps to spare on placement estimates. Its
-# hold paths from the fill slot registers have 45 ps at placement, and the hold repair takes
-# what the stages cost at FF.
-set late_leaves {u_fetch.land_q* 84.0}
+# hold paths from the fill slot registers have 45 ps at placement, and about 30 ps at FF goes to
+# the two stages.
+set late_leaves {u_fetch.land_q* 56.0}
 source flow/dic/clock_arrivals.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
