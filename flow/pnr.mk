@@ -95,28 +95,52 @@ $(PNR)/6_2_route.odb: $(call content,route,flow/dic/setup.tcl flow/dic/route.tcl
 # a router violation, a hold miss, a port register off the mean, a slow clock load, a bare input
 # port or a slew or load violation, these are repaired with new cells and the changes are routed
 # again, and the swaps then read the wires extracted afresh. ECO_REPAIR=swap runs the swaps alone, and
-# ECO_REPAIR=0 passes the database through unchanged. When the routed repair leaves any
-# violation, a second round (ECO_STEP=reroute) moves the cells beside the supply via stacks
-# among them and routes the nets of every violation again.
+# ECO_REPAIR=0 passes the database through unchanged. When a routed repair leaves any router
+# violation, a reroute (ECO_STEP=reroute) moves the cells beside the supply via stacks among
+# them and routes the nets of every violation again. A second routed repair (ECO_ROUND=2) reads
+# the fresh extraction and mends what the first one's new wires left, and its changes are
+# extracted again before the swaps.
 ECO_REPAIR ?= route
+ECO_ROUTED := $(PNR)/6_3_eco_drc.rpt $(PNR)/6_3_reroute_drc.rpt $(PNR)/6_3_eco2_drc.rpt $(PNR)/6_3_reroute2_drc.rpt
+
+# $(call eco_round,ROUND,DRC_IN,SUFFIX): a routed repair, a reroute when it leaves router
+# violations, and the extraction of the result
+define eco_round
+	ECO_STEP=repair ECO_ROUND=$(1) ECO_REPAIR=route ECO_DRC_IN=$(2) ECO_DRC_OUT=$(PNR)/6_3_eco$(3)_drc.rpt \
+	  $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_eco$(3).log 2>&1 \
+	  || { grep -E '^eco:|Error' $(PNR)/6_3_eco$(3).log; exit 1; }
+	grep -E '^eco:|Number of violations' $(PNR)/6_3_eco$(3).log | tail -3
+	if grep -q '^eco: routed repair for nothing' $(PNR)/6_3_eco$(3).log; then \
+	  echo "eco: round $(1) repairs nothing"; \
+	else \
+	  if grep -q '^violation type:' $(PNR)/6_3_eco$(3)_drc.rpt; then \
+	    ECO_STEP=reroute ECO_DRC_IN=$(PNR)/6_3_eco$(3)_drc.rpt ECO_DRC_OUT=$(PNR)/6_3_reroute$(3)_drc.rpt \
+	      $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_reroute$(3).log 2>&1 \
+	      || { grep -E '^eco:|Error' $(PNR)/6_3_reroute$(3).log; exit 1; }; \
+	    grep -E '^eco:|Number of violations' $(PNR)/6_3_reroute$(3).log | tail -3; \
+	  fi; \
+	  ECO_STEP=extract_repaired $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_extract_repaired$(3).log 2>&1 \
+	    || { grep -E 'Error' $(PNR)/6_3_extract_repaired$(3).log; exit 1; }; \
+	fi
+endef
+
 $(PNR)/6_3_eco.odb: $(call content,eco,flow/dic/setup.tcl flow/dic/clock_arrivals.tcl flow/dic/repairs.tcl flow/dic/eco.tcl flow/pnr.mk \
                       constraints/func.sdc) $(PNR)/6_2_route.odb
-	rm -f $@ $(PNR)/6_2_route.spef $(PNR)/6_3_eco.spef $(PNR)/6_3_eco_drc.rpt $(PNR)/6_3_reroute_drc.rpt
+	rm -f $@ $(PNR)/6_2_route.spef $(PNR)/6_3_eco.spef $(ECO_ROUTED)
 	ECO_STEP=extract $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_extract.log 2>&1 \
 	  || { grep -E 'Error' $(PNR)/6_3_extract.log; exit 1; }
 	test -s $(PNR)/6_2_route.spef
-	ECO_STEP=repair ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_eco.log 2>&1 \
+ifeq ($(ECO_REPAIR),route)
+	cp $(PNR)/6_2_route.odb $@
+	cp $(PNR)/6_2_route.spef $(PNR)/6_3_eco.spef
+	$(call eco_round,1,$(PNR)/6_2_route_drc.rpt,)
+	$(call eco_round,2,$$(ls -t $(PNR)/6_2_route_drc.rpt $(PNR)/6_3_eco_drc.rpt $(PNR)/6_3_reroute_drc.rpt 2>/dev/null | head -1),2)
+else
+	ECO_STEP=repair ECO_REPAIR=$(ECO_REPAIR) ECO_DRC_IN=$(PNR)/6_2_route_drc.rpt ECO_DRC_OUT=$(PNR)/6_3_eco_drc.rpt \
+	  $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_eco.log 2>&1 \
 	  || { grep -E '^eco:|Error' $(PNR)/6_3_eco.log; exit 1; }
-	grep -E '^eco:|Number of violations' $(PNR)/6_3_eco.log | tail -3
-	if [ "$(ECO_REPAIR)" = route ] && grep -q '^violation type:' $(PNR)/6_3_eco_drc.rpt; then \
-	  ECO_STEP=reroute $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_reroute.log 2>&1 \
-	    || { grep -E '^eco:|Error' $(PNR)/6_3_reroute.log; exit 1; }; \
-	  grep -E '^eco:|Number of violations' $(PNR)/6_3_reroute.log | tail -3; \
-	fi
-	if [ "$(ECO_REPAIR)" = route ]; then \
-	  ECO_STEP=extract_repaired $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_extract_repaired.log 2>&1 \
-	    || { grep -E 'Error' $(PNR)/6_3_extract_repaired.log; exit 1; }; \
-	else cp $(PNR)/6_2_route.spef $(PNR)/6_3_eco.spef; fi
+	cp $(PNR)/6_2_route.spef $(PNR)/6_3_eco.spef
+endif
 	test -s $(PNR)/6_3_eco.spef
 	[ "$(ECO_REPAIR)" = 0 ] || ECO_STEP=swap $(OPENROAD) flow/dic/eco.tcl > $(PNR)/6_3_swap.log 2>&1 \
 	  || { grep -E '^eco:|Error' $(PNR)/6_3_swap.log; exit 1; }

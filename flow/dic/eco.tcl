@@ -58,7 +58,11 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "swap"} {
   exit
 }
 
-set stage_input [expr {$::env(ECO_STEP) in {extract_repaired reroute} ? "$pnr_dir/6_3_eco.odb" : "$pnr_dir/6_2_route.odb"}]
+# ECO_ROUND 2 repeats the routed repair on the repaired database and its fresh extraction, for
+# what the first round's new wires left: a slew, load or hold miss read only once they are routed.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set repaired [expr {$::env(ECO_STEP) in {extract_repaired reroute} || $round > 1}]
+set stage_input [expr {$repaired ? "$pnr_dir/6_3_eco.odb" : "$pnr_dir/6_2_route.odb"}]
 source flow/dic/setup.tcl
 source flow/dic/clock_arrivals.tcl
 source flow/dic/repairs.tcl
@@ -238,9 +242,11 @@ proc route_again {touched drc_report} {
   }
 }
 
-# SECOND ROUND (ECO_STEP reroute)
+# REROUTE (ECO_STEP reroute)
+# ECO_DRC_IN names the router report of the routed repair, and ECO_DRC_OUT the report of this
+# route.
 if {$::env(ECO_STEP) eq "reroute"} {
-  set violations [router_violations $pnr_dir/6_3_eco_drc.rpt]
+  set violations [router_violations $::env(ECO_DRC_IN)]
   puts "eco: [llength $violations] violations left by the routed repair"
   set before [placement_snapshot]
   global_route -start_incremental
@@ -254,14 +260,15 @@ if {$::env(ECO_STEP) eq "reroute"} {
       dict set touched [$net getName] $net
     }
   }
-  route_again $touched $pnr_dir/6_3_reroute_drc.rpt
+  route_again $touched $::env(ECO_DRC_OUT)
   write_db $pnr_dir/6_3_eco.odb
   exit
 }
 
 # EXTRACTED WIRES BEFORE THE SDC
+set spef [expr {$round > 1 ? "$pnr_dir/6_3_eco.spef" : "$pnr_dir/6_2_route.spef"}]
 foreach corner {slow fast} {
-  read_spef -corner $corner $pnr_dir/6_2_route.spef
+  read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -270,14 +277,14 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_in[0] scan_in[1
 set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports {scan_in[7]}]
 
 # Routed timing reports
-set report $pnr_dir/6_3_eco.rpt
+set report [expr {$round > 1 ? "$pnr_dir/6_3_eco$round.rpt" : "$pnr_dir/6_3_eco.rpt"}]
 file delete $report
 report_corner_slacks $report
 report_path_groups $report max
 report_path_groups $report min
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps" $setup_wns $hold_wns]
+puts [format "eco: round %d, routed setup WNS %.1f ps, hold WNS %.1f ps" $round $setup_wns $hold_wns]
 
 # REPAIR
 # ECO_REPAIR is route (the default, a routed repair and then the swaps), swap (the swaps alone)
@@ -293,7 +300,7 @@ set block [ord::get_db_block]
 # the routed repair runs only for what the swaps cannot mend.
 set needs {}
 if {$repair eq "route"} {
-  set violations [router_violations $pnr_dir/6_2_route_drc.rpt]
+  set violations [router_violations $::env(ECO_DRC_IN)]
   set late_registers [align_port_registers 40 50 45 0]
   set slow_loads [slow_clock_loads]
   set bare_ports [bare_input_ports]
@@ -342,11 +349,14 @@ if {[llength $needs] > 0} {
     }
   }
   puts "eco: [llength $violations] violations left by the router"
-  route_again $touched $pnr_dir/6_3_eco_drc.rpt
+  route_again $touched $::env(ECO_DRC_OUT)
 }
 
 # Timing after repair
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: after the repair (%s) setup WNS %.1f ps, hold WNS %.1f ps" $repair $setup_wns $hold_wns]
-write_db $pnr_dir/6_3_eco.odb
+puts [format "eco: round %d, after the repair (%s) setup WNS %.1f ps, hold WNS %.1f ps" $round $repair $setup_wns \
+  $hold_wns]
+if {$round == 1 || [llength $needs] > 0} {
+  write_db $pnr_dir/6_3_eco.odb
+}
