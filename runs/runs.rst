@@ -609,6 +609,18 @@ each data macro and 1.5 mW for each other macro).
      - -
      - -
      - trial_9.rst
+   * - pass_8
+     - ``897adba``
+     - clean checkout of ``cacd5cf`` (landing register two stages late): SIGNOFF FAIL on one
+       hold miss at FF and four slew pins, every other check passed
+     - +3.9 (sign-off)
+     - 0.0 (sign-off)
+     - -2.8 (sign-off, FF)
+     - 0
+     - 0
+     - 6,685.6
+     - 52,105 (placed)
+     - pass_8.rst
 
 The lane count and the instance count against the planned size are recorded in
 ``lanes.rst``.
