@@ -424,7 +424,9 @@ copy of the RTL and simulated on the runs of ``make bench``.
        marked requests, and that check failed on a copy of ``a76f125`` whose lookups
        ignored marked entries.
    * - ``current_q`` never loaded (``a76f125`` and ``897adba``)
-     - caught by ``request_ahead`` and ``request_ahead`` with seed 2, see below
+     - caught by ``request_ahead`` and ``request_ahead`` with seed 2 on a copy whose
+       register starts at zero, see below; not caught in the sign-off's own draw, see
+       the known weaknesses
 
 The two mutants of ``write_branch_q`` are equivalent:
 
@@ -486,6 +488,15 @@ caught.
 
 Known weaknesses
 ----------------
+
+- The sign-off's mutant check on RTL ``897adba`` (run pass_8) catches 30 of 30 mutants over
+  all modules and 18 of 20 in control logic. Its two survivors are the enable of
+  ``write_branch_q`` (shown equivalent above) and mutant 97, the load enable of ``current_q``
+  stuck at 0 (``rtl/dic_miss.v``). Verilator starts that register from random values, and
+  in ``request_ahead`` and ``review`` with seeds 1 and 2 the entries of both fill-write
+  cases then read as in the design (gaps 6 and 8 cycles), so every run passes. A case that
+  takes one table entry through an older and then a current fill would catch it from any
+  start value; it is not written.
 
 - The testbench sees requests only at the port, so it cannot tell a request ahead from one
   that a lookup made. A request for a resident bundle is judged by its predecessor and by
