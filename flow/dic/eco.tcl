@@ -127,6 +127,71 @@ proc legalise_changes {before blockages} {
   return $touched
 }
 
+# SLEW LEFT BY THE RESIZER
+# The resizer buffers no net whose driver is a scan flip-flop, so such a net with a long branch
+# stays over the slew limit. Each net with a pin still over the limit after repair_design takes a
+# buffer beside its driver, which drives every load farther than 10 um from it, or every load
+# if none is that far.
+proc buffer_slew_violations {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set report [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] eco_slew_[pid].txt]
+  report_check_types -max_slew -violators > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  file delete $report
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$pin eq ""} {
+        error "eco: the slew report names $name, which is no pin"
+      }
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "eco: net $name is over the slew limit and has no driving cell"
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set near {}
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > 10 * $dbu} {
+        lappend far [get_pins [$iterm getName]]
+      } else {
+        lappend near [get_pins [$iterm getName]]
+      }
+    }
+    set loads [expr {[llength $far] > 0 ? $far : $near}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_slew_buf \
+      -net_name eco_slew_net
+    puts [format "eco: net %s over the slew limit, a buffer beside its driver %s takes %d of its %d loads" \
+      $name [[$driver getInst] getName] [llength $loads] [expr {[llength $near] + [llength $far]}]]
+  }
+  return [dict size $nets]
+}
+
 # Router violations from the DRC report
 proc router_violations {file} {
   set block [ord::get_db_block]
@@ -333,6 +398,7 @@ if {[llength $needs] > 0} {
 
   # REPAIR ON EXTRACTED WIRES
   repair_design -slew_margin 5
+  buffer_slew_violations
   repair_timing -setup -skip_pin_swap
   repair_timing -hold -hold_margin 5
 
