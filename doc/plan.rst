@@ -144,7 +144,8 @@ The tag compare and the BTB hit select only the landing register's input, one mu
 over about 512 loads. The queue entries load from the landing register and from each
 other, with selects and clock-gate enables that come from flip-flops. The land stage was
 added after the first placement, where the compare fanned out into all three queue
-entries and missed setup by 358 ps (see the runs record).
+entries and missed setup by 358 ps on placement estimates (run place_1; an estimate, as is
+every timing figure through an SRAM).
 
 The next-packet pointer in each tag entry names the set and way expected to hold the
 packet at the entry's address plus 32. It is always sequential, so the address expected

@@ -621,6 +621,30 @@ each data macro and 1.5 mW for each other macro).
      - 6,685.6
      - 52,105 (placed)
      - pass_8.rst
+   * - trial_11
+     - ``897adba``
+     - pass 8's route with the second routed repair of ``e6b62ee``: SIGNOFF FAIL on the same
+       four slew pins, hold met
+     - +3.9 (sign-off)
+     - 0.0 (sign-off)
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0
+     - -
+     - -
+     - trial_11.rst
+   * - trial_12
+     - ``897adba``
+     - pass 8's route with the ECO of ``a73d90e`` (a buffer for each net that the resizer
+       leaves over the slew limit): SIGNOFF PASS, own checks passed
+     - +2.8 (sign-off)
+     - 0.0 (sign-off)
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0
+     - -
+     - 52,138
+     - trial_11.rst
 
 The lane count and the instance count against the planned size are recorded in
 ``lanes.rst``.
