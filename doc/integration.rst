@@ -13,11 +13,11 @@ Hand-off set
 ``make views`` builds the set under ``build/views`` from the final database, after ``make
 final`` (a clean checkout runs the whole flow first). Every file is checked before
 ``dic.sha256``, the checksum list of the set, is written, and a missing file or a failed
-check stops the target. The figures below come from the views built on the database of run
-pass_4, the run that the sign-off command passes in both modes at every corner (see the runs
-record, pass 4).
+check stops the target. The figures below come from the views that ``make signoff`` built
+in run pass_9, the release run, from a clean checkout of ``a73d90e``, on the database that
+the sign-off command passes in both modes at every corner (see the runs record, pass 9).
 
-.. list-table:: Hand-off files (views of run pass_4)
+.. list-table:: Hand-off files (views of run pass_9)
    :header-rows: 1
 
    * - File
@@ -31,7 +31,8 @@ record, pass 4).
      - each SRAM instance with its master, orientation, origin and outline
    * - ``dic.lef``
      - ``flow/dic/views.tcl`` (``write_abstract_lef``)
-     - 1,086 signal pins on M5, 45 ``VDD`` and 45 ``VSS`` straps on M9, obstructions
+     - 1,086 signal pins on M5, 52 ``VDD`` and 51 ``VSS`` straps on M9, obstructions on M1
+       to M9
    * - ``dic_SS.lib``, ``dic_TT.lib``, ``dic_FF.lib``
      - ``flow/dic/views.tcl`` (``write_timing_model``)
      - the timing model at each corner, 619 clock-to-output arcs
@@ -68,7 +69,7 @@ under three names, and the corners differ in their cells only.
 Checks of the set
 -----------------
 
-``make check-views`` runs the checks on its own. On the views of pass_4 they gave:
+``make check-views`` runs the checks on its own. On the views of pass_9 they gave:
 
 - GDS: the 21 SRAM instances of ``dic_srams.txt`` are present with their masters,
   orientations and origins, and nothing else of those masters.
@@ -77,17 +78,17 @@ Checks of the set
   M9, one rectangle each). The pins of each edge, sorted west to east, equal the expanded
   pin order (978 south, 108 north).
 - Timing models: the three models hold the same arcs. At the smallest load the clock to
-  output runs from 332.5 to 797.6 ps at SS, 235.4 to 590.2 ps at TT and 179.5 to 469.9 ps
+  output runs from 339.1 to 819.7 ps at SS, 234.0 to 593.8 ps at TT and 174.3 to 461.3 ps
   at FF, and every FF arc is below its SS arc. The 12 outputs without an arc are driven by
   tie cells through buffers (``ahb_hresp``, ``miss_addr[4:0]``, ``pkt_addr[4:0]``,
   ``pkt_slot_valid[0]``).
 - Netlist, SPEF and SDC: each mode is read into a session that holds only the kit's LEF and
   SS Liberty, ``dic.v`` and ``dic_SS.spef``. The session defines no variable or procedure of
-  the flow, and any warning fails the check. With the views alone, ``func`` gives +9.98 ps
-  setup and +21.23 ps hold at SS, and ``shift`` gives +578.48 ps and +8.85 ps, as at
-  sign-off. These slacks are estimates, since paths through the SRAMs are timed on their
+  the flow, and any warning fails the check. With the views alone, ``func`` gives +2.80 ps
+  setup and +6.68 ps hold at SS, as at sign-off, and ``shift`` gives +544.64 ps and
+  +35.35 ps. These slacks are estimates, since paths through the SRAMs are timed on their
   typical-only views with a 10 % derate.
-- Scan: the netlist holds 7,073 scan flip-flops, and every entry of ``scan_chains.txt`` is
+- Scan: the netlist holds 7,564 scan flip-flops, and every entry of ``scan_chains.txt`` is
   one of them.
 - Technology set-up: the copy equals the script that built the kit, and no Liberty file of
   the kit holds an SLVT cell.
@@ -106,7 +107,7 @@ of them as an empty cell named after its master, placed as in ``dic_srams.txt``.
 Integration must merge the SRAM layouts into these cells, by name, before DRC and LVS of the
 core. Until then the core's DRC and LVS see the SRAMs as black boxes.
 
-.. list-table:: SRAM cells in the GDS (run pass_4)
+.. list-table:: SRAM cells in the GDS (run pass_9)
    :header-rows: 1
 
    * - Master (GDS cell)
@@ -148,7 +149,7 @@ The block's supply pins are vertical M9 straps over its whole height. They are t
 supply connection, and the standard-cell rails and SRAM supply bars are fed from them by
 via stacks inside the block.
 
-.. list-table:: Supply straps (from ``flow/dic/pdn.tcl``, grid of run trial_5)
+.. list-table:: Supply straps (from ``flow/dic/pdn.tcl``, grid of run pass_9)
    :header-rows: 1
 
    * - Layer
@@ -188,9 +189,8 @@ via stacks inside the block.
      - x 5.44 to 286.64 µm, cut where the grid meets a macro
 
 The M9 straps are the block's supply pins. The M8 straps lie midway between standard-cell
-rails, are joined only to the M9 straps above them, and are not pins. The pass_4 database
-that the views below were checked on still has the earlier grid (45 M9 straps of 1.6 µm
-at 6.4 µm for each net, no M8), and its abstract shows it.
+rails, are joined only to the M9 straps above them, and are not pins. The floorplan check
+of pass_9 counted 230 ``VDD`` and 232 ``VSS`` segments on M8, and 52 and 51 straps on M9.
 
 The core's grid joins the block on M9. Each block strap must be met by a core M9 strap of
 the same net and width at the same x position, which enters the block's edge band (y below
@@ -201,12 +201,12 @@ table. No other core strap on M1 to M9 may cross the block.
 IR drop
 ~~~~~~~
 
-Sign-off of pass_4 found a static drop of 17.5 mV on ``VDD`` (2.50 %) and 12.8 mV on
-``VSS`` (1.83 %), both at the BTB tag bank, with ideal supplies at the 45 M9 pins of each net.
-The core's drop to those pins adds to the block's. If the specification's limit of 3 % per
-rail is kept for the whole path, the core's grid may drop at most 0.50 % (3.5 mV at
-0.70 V) on ``VDD`` and 1.17 % (8.2 mV) on ``VSS`` up to the block's pins. Both block figures
-rest on the assumed macro power below and are estimates.
+Sign-off of pass_9 found a static drop of 7.49 mV on ``VDD`` (1.07 %) and 11.3 mV on
+``VSS`` (1.62 %), both at the BTB tag bank, with ideal supplies at the 52 and 51 M9 pins of
+the two nets. The core's drop to those pins adds to the block's. If the specification's
+limit of 3 % per rail is kept for the whole path, the core's grid may drop at most 1.93 %
+(13.5 mV at 0.70 V) on ``VDD`` and 1.38 % (9.7 mV) on ``VSS`` up to the block's pins. Both
+block figures rest on the SRAM power below and are estimates.
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -216,26 +216,26 @@ The specification assumes 3 mW for each data macro (16 slot banks, 2 BTB data ba
 have typical views only, which sign-off times with a 10 % derate. Power is taken at TT in
 ``func`` on the activity of the testbench workload.
 
-.. list-table:: Power per block, estimates (sign-off of run pass_4)
+.. list-table:: Power per block, estimates (sign-off of run pass_9)
    :header-rows: 1
 
    * - Item
      - One instance
      - Six instances
-   * - standard cells (clock 3.7, sequential 3.1, combinational 4.2 mW)
-     - 11.0 mW
-     - 66.0 mW
+   * - standard cells (clock 5.4, sequential 3.9, combinational 3.8 mW)
+     - 13.1 mW
+     - 78.4 mW
    * - SRAM macros, as sign-off reports them
-     - 110.2 mW
-     - 661.3 mW
+     - 110.5 mW
+     - 662.9 mW
    * - total, as sign-off reports it
-     - 121.2 mW
-     - 727.3 mW
-   * - total with the specification's macro power (11.0 + 58.5 mW)
-     - 69.5 mW
-     - 417.0 mW
+     - 123.6 mW
+     - 741.4 mW
+   * - total with the specification's macro power (13.1 + 58.5 mW)
+     - 71.6 mW
+     - 429.4 mW
 
-Sign-off reports 110.2 mW for the macros, almost twice the 58.5 mW that the specification's
+Sign-off reports 110.5 mW for the macros, almost twice the 58.5 mW that the specification's
 figures give. The difference has not been traced, so the core's budget should take the
 higher total until it is settled.
 
@@ -258,12 +258,12 @@ Clocks
 - The SRAM clock pins hang on the register tree of ``clk``, so the block's insertion delay is
   that of its flip-flops.
 - Inputs carry scalar setup and hold constraints at the pin. Because the port registers are
-  clocked about 340 ps after the ``clk`` port at SS, the hold requirement at an input pin
-  reaches 243.8 ps at SS and 161.1 ps at FF (``fill_valid``: 173.8 and 131.8 ps). The core
+  clocked about 327 ps after the ``clk`` port at SS, the hold requirement at an input pin
+  reaches 235.2 ps at SS and 159.2 ps at FF (``fill_valid``: 151.7 and 120.3 ps). The core
   meets it by launching the block's ``clk`` early by the latency below, not by delaying
   data.
 
-.. list-table:: Clock arrival at the block's registers, mean and range in ps (final tree of run pass_4)
+.. list-table:: Clock arrival at the block's registers, mean and range in ps (final tree of run pass_9)
    :header-rows: 1
 
    * - Clock
@@ -273,41 +273,41 @@ Clocks
      - BUFx2_R at the port: all registers
    * - ``clk``
      - SS
-     - 362.9 (314.1 to 433.7)
-     - 340.6 (318.7 to 389.8)
-     - 427.1 (377.6 to 501.1)
+     - 333.0 (300.1 to 398.1)
+     - 327.2 (300.1 to 353.1)
+     - 393.2 (359.7 to 457.7)
    * - ``clk``
      - TT
-     - 276.9 (239.4 to 334.9)
-     - 259.6 (242.1 to 304.8)
-     - 313.6 (275.7 to 373.6)
+     - 254.1 (231.3 to 314.6)
+     - 249.9 (232.3 to 277.3)
+     - 288.5 (265.3 to 350.6)
    * - ``clk``
      - FF
-     - 228.3 (196.6 to 278.2)
-     - 213.6 (198.3 to 256.2)
-     - 251.5 (219.7 to 301.8)
+     - 209.1 (189.4 to 272.2)
+     - 205.7 (193.3 to 235.8)
+     - 230.6 (210.9 to 294.0)
    * - ``hclk``
      - SS
-     - 46.8 (45.9 to 47.4)
-     - 46.3 (45.9 to 46.8)
-     - 68.6 (67.6 to 69.2)
+     - 46.8 (46.1 to 47.9)
+     - 47.0 (46.8 to 47.1)
+     - 68.8 (68.0 to 69.8)
    * - ``hclk``
      - TT
-     - 35.8 (34.9 to 36.3)
-     - 35.3 (34.9 to 35.7)
-     - 49.5 (48.6 to 50.0)
+     - 35.9 (35.0 to 37.0)
+     - 36.0 (35.8 to 36.1)
+     - 49.6 (48.8 to 50.7)
    * - ``hclk``
      - FF
-     - 29.7 (28.7 to 30.2)
-     - 29.2 (28.7 to 29.6)
-     - 38.9 (38.0 to 39.4)
+     - 29.7 (28.8 to 31.0)
+     - 29.9 (29.7 to 30.1)
+     - 39.0 (38.1 to 40.2)
 
 An arrival is the rising edge at a clock pin, midway between early and late. The timing
 models were written with an ideal edge at the clock ports, as in the first two columns, and
 their arcs depend on the output load only. The clock to output in the models includes this
 latency. The core must therefore balance its tree to the block's ``clk`` port against the
 port registers' latency at each corner, and must add the difference that its own driver
-makes (the last column shows sign-off's BUFx2_R driver, 64 ps later at SS for ``clk``).
+makes (the last column shows sign-off's BUFx2_R driver, 60 ps later at SS for ``clk``).
 
 Resets and handshakes
 ---------------------
@@ -332,7 +332,7 @@ enables every clock gate, and ``test_mode`` holds both internal resets inactive.
 functional use both are low. The chain order is in ``scan_chains.txt``. ASAP7's scan
 flip-flop has only an inverted output, so a chain inverts its data at every flip-flop.
 
-.. list-table:: Scan chains (netlist of run pass_4)
+.. list-table:: Scan chains (netlist of run pass_9)
    :header-rows: 1
 
    * - Chains
@@ -340,7 +340,7 @@ flip-flop has only an inverted output, so a chain inverts its data at every flip
      - Length
    * - 0 to 6
      - ``clk``
-     - 1,002 flip-flops each
+     - 1,072 flip-flops each, chain 6 1,073
    * - 7
      - ``hclk``
      - 59 flip-flops
@@ -357,5 +357,4 @@ What is not covered
   with a router.
 - The GDS was checked for its SRAM instances. No DRC or LVS was run on it with SRAM layouts
   merged, since the kit has none.
-- The views were not yet built on a database with the M8 and M9 grid, and the power
-  difference above is not traced.
+- The power difference above is not traced.

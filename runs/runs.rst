@@ -645,6 +645,18 @@ each data macro and 1.5 mW for each other macro).
      - -
      - 52,138
      - trial_11.rst
+   * - pass_9
+     - ``897adba``
+     - the release run: clean checkout of ``a73d90e``, SIGNOFF PASS with the lock compared
+       and the own checks passed
+     - +2.8 (sign-off)
+     - 0.0 (sign-off)
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0
+     - 6,686.8
+     - 52,138
+     - pass_9.rst
 
 The lane count and the instance count against the planned size are recorded in
 ``lanes.rst``.

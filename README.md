@@ -8,93 +8,102 @@ predicts taken branches without a bubble. The block is hardened flat on ASAP7 wi
 LVT cells only (no SLVT), at 860.16 MHz, with 21 SRAM macros, in two modes (`func` and
 `shift`).
 
-![Routed layout (run pass_4): SRAM banks in green, cells in blue, M9 straps](runs/dic_routed.png)
+![Routed layout of the release run pass_9: SRAM banks in green, cells in blue, M8 and M9 straps](runs/dic_routed.png)
 
-The design at the current commit is not signed off. The last sign-off run, pass_4, ended in
-**SIGNOFF PASS** (27 checks passed in both modes at every corner; not applicable: lock,
-frozen, antenna, rebuilt, levels, faults, record) on RTL `a76f125`, with power straps on M9
-only and with three items open in `signoff/pending`. Since then the miss unit was redesigned
-for one bundle per cycle on sustained fills (design review R20, RTL `897adba`), the power
-grid gained its M8 straps (run pdn_2), the outline was fixed at RTL freeze, and the clock
-tree was rebuilt. These changes close every item that `signoff/pending` held, so the list is
-empty. The closure run pass_5 stopped in the global-route stage with the tool's error `GRT-0228`
-(`runs/pass_5.rst`).
+## Release 1.0
 
-Since pass_5 each SRAM clock pin is fed by a pair of buffers of its own, clock gates over 48
-registers are split by place, the hold repair is kept off the nets of setup paths
-(`runs/cts_3.rst`), and the second global-route round repairs outside an incremental route.
-The clock tree is built without spacing rules, since the router spent most of pass_6's
-3 h 34 min detailed route on them (run route_2). Trial 6 (`runs/trial_6.rst`) then routed in
-28 min 53 s and ended in SIGNOFF FAIL with every check passed but slack: setup at SS misses
-by 36.5 ps on the paths from the tag bank `u_tag_w1` into the landing register. The tree
-stage now also moves the port registers and buffers bare input ports (trial_7), and moves
-the feed of each late SRAM clock one level up the tree (trial_8, `2f01b5e`).
+Release 1.0 is the commit tagged `v1.0`. Its run, pass_9 (`runs/pass_9.rst`), is
+`make signoff THREADS=12` from a clean checkout of `a73d90e`, the last commit that changes
+the design, the constraints or the flow; the commits after it change documents and run
+records only. It ends in **SIGNOFF PASS**: every check that the sign-off command makes on
+this design passed in both modes at every corner, with the locked limits compared and
+`signoff/pending` empty, and the project's own checks passed. `runs/signoff.csv` holds that
+run's recorded figures, and `signoff run signoff/dic.toml --release` on its build is
+recorded with it.
 
-The closure run pass_7 (`make signoff THREADS=12` from a clean checkout of `2f01b5e`,
-`runs/pass_7.rst`) stopped at the global-route timing gate with setup at -73.4 ps and hold at
-+18.1 ps. Its repairs read +5.2 and +10.0 ps, and legalising the new cells lost 54.7 and
-83.4 ps. The worst landing paths cross the block twice: the tag compare ends beside the tag
-banks, the way select runs about 95 µm east to the gates that merge it with the landing data,
-and the result runs 89 µm back west to the register (171 ps on the global route). Without the
-SRAM feed move the same stage loses more (trial_9), and timing the SRAM read paths 50 ps late
-at placement spread these paths further (trial_10, rejected; both in `runs/trial_9.rst`).
-No run of the current commit has been signed off, and the release is not made.
+| Target | Specification | Release run pass_9 |
+|---|---|---|
+| core clock, setup at SS (`func`) | 860.16 MHz, WNS >= 0 | +2.8 ps at sign-off (estimate); +160.3 ps at TT, +241.8 ps at FF |
+| hold (`func`) | met at every corner | +5.6 ps at FF, +9.5 ps at TT, +6.7 ps at SS (estimates) |
+| fabric clock | 400 MHz | met: `hclk` is timed at 2.5 ns in `func`, inside the figures above |
+| scan shift | 100 MHz | setup +544.6 ps at SS, hold +5.6 ps at FF (estimates) |
+| delivery on hits | 1000 packets per 1000 cycles | 1000 (sign-off bench) |
+| fill | 1000 bundles per 1000 cycles | 1000 requested bundles written per 1000 cycles on a run of absent bundles, the L1 answering in 11 cycles (sign-off bench) |
+| redirect to packet on a hit | at most 5 cycles | 4 (sign-off bench) |
+| instances | about 48,000 | 52,138 instances (21 macros), 126,717 physical cells in the final database; `check_size` holds 48,000 within 10 %; sign-off counts 32,875 cells, buffers and ties aside, against the locked ceiling of 96,000 |
+| SRAM macros | 21, planned orientations | 21 in their planned places and orientations (`check_floorplan`, sign-off `macros`) |
+| outline | at most 42,900 µm², fixed at RTL freeze | die 292.68 x 146.34 µm (42,830.8 µm²) as given, 47.3 % starting utilization |
+| south pin order | front end's order, bit for bit | matches `flow/dic/pin_order.txt` (`check_floorplan`, `make check-views`) |
+| routing layers | signals M1-M7, power M8-M9 | signals on M2 to M7, supply straps on M8 and M9 |
+| detailed route | no violation | 0 router violations; sign-off `routing` passes |
+| DRC | clean | sign-off `drc` passes: 0 violations in the 90 of 450 windows that its deck ran |
+| clock at the port registers | within 5 % of the period (58.1 ps) of the register mean | 33.6 ps at SS, 24.8 ps at TT, 27.0 ps at FF |
+| clock-pin slew | 60 ps at TT | 48.1 ps |
+| signal slew | Liberty's 0.32 ns | no pin over; worst _42956_/A1 0.316 ns (at most 0.32) |
+| static IR drop | under 3 % per rail | 1.07 % on `VDD`, 1.62 % on `VSS` (estimates) |
+| power | estimate | 123.6 mW at TT on the workload, 110.5 mW of it in the SRAMs (estimate) |
+| Vt mix | no SLVT instance | 15,430 LVT and 36,687 RVT cells, no SLVT in the final netlist (`make check-vt`) |
+| scan | full scan, eight chains | 8 chains (1072 to 1073 flip-flops on chains 0 to 6 on `clk`, 59 on chain 7 on `hclk`), shift simulation of the final netlist passes (`make scan-sim`) |
 
-The table gives each target against the latest measured figure, with the run and commit
-that produced it. Figures from pass_4 are of RTL `a76f125`. Runs cts_4 and route_4 are the
-clock tree and route of the third full pass (`runs/pass_3.rst`, clean checkout of `e3466e1`).
-Runs pass_4a and pass_4 (`runs/pass_4.rst`) redid the ECO stage and every stage after it on
-that route, at `0d4a88c` and `ad5450b`, and `runs/signoff.csv` holds the figures of pass_4.
+Figures marked (estimate) rest on models that the kit gives only in part. Timing through an
+SRAM uses the SRAMs' typical-only views with a 10 % derate at every corner, since the kit has
+no SS or FF view of them. The IR drop and power take the specification's macro power (3 mW
+for each data macro, 1.5 mW for each other macro) where the SRAM views give none.
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| core clock, setup at SS (func) | 860.16 MHz, WNS >= 0 | 0.0 ps placed (ideal clock); -27.4 ps after the clock tree; +14.7 ps after global route; +10.0 ps at sign-off (estimate). With the tree built without spacing rules: -22.6 ps after global route, -36.5 ps at sign-off (estimate), not signed off. Closure run of `2f01b5e`: -73.4 ps at the global-route gate, no detailed route | pass_3 (placement), cts_4, route_4, pass_4 (`ad5450b`); trial_6 (`7c97126`'s flow); pass_7 |
-| hold at FF (func) | met | +5.7 ps at sign-off (estimate) | pass_4 |
-| fabric clock | 400 MHz | met | pass_4 |
-| scan shift | 100 MHz | setup +578.5 ps, hold +5.7 ps at sign-off (estimate) | pass_4 |
-| delivery on hits | 1000 packets per 1000 cycles | 1000 | pass_4 (sign-off bench) |
-| fill | 1000 bundles per 1000 cycles | 1000 requested bundles written per 1000 cycles on a run of absent bundles, L1 answering in 11 cycles (250 before R20) | sign-off bench at `897adba`, `test=workload` |
-| redirect to packet on a hit | at most 5 cycles | 4 | pass_4 |
-| instances | about 48,000 | 46,400 in the final database (plus 121,612 fill cells), with 8 lanes; `check_size` holds 48,000 within 10 %, and the locked ceiling is 96,000 | pass_4, `check_size` |
-| SRAM macros | 21, planned orientations | 21, orientations checked | pass_4, `check_floorplan` |
-| outline | 2:1, long edge south, 46 %; fixed at RTL freeze, at most 42,900 µm² | die 292.68 x 146.34 µm (42,831 µm²), core 288.36 x 142.02 µm, 45.9 % | pass_4, `check_floorplan` |
-| south pin order | front end's order, bit for bit | matches `flow/dic/pin_order.txt` | pass_4, `check_floorplan` |
-| routing layers | signals M1-M7, power M8-M9 | signals M2-M7 and power straps on M9 only in pass_4; the grid now has straps on M8 and M9 (estimated drop 1.32 % on VDD, 2.00 % on VSS on the placed design) | pass_4, pdn_2 |
-| detailed route | no violation | sign-off `routing` passes (no short, no open); the router's own report keeps one M2 spacing that breaks only the doubled spacing of a clock net's tree rule (18 nm, the layer's minimum) | pass_4 |
-| DRC | clean | sign-off `drc` passes | pass_4 |
-| clock at the port registers | within 5 % of the period of their mean | 44.8 ps at SS, 35.2 ps at TT, 30.1 ps at FF, against 58.1 ps; current commit 42.0 ps at SS at the tree stage (placement estimate) | pass_4; trial_7 |
-| clock-pin slew | 60 ps at TT | 57.5 ps; current commit 47.0 ps at the tree on a fresh global route, not yet on extracted wires | pass_4; cts_15 |
-| signal slew | Liberty's 0.32 ns | no pin over | pass_4 |
-| static IR drop | under 3 % per rail | 2.50 % on VDD, 1.83 % on VSS at sign-off (estimate) | pass_4 |
-| power | estimate | 121 mW (estimate) | pass_4 |
-| Vt mix | no SLVT instance | none: 13,666 LVT and 32,713 RVT cells in the final netlist | pass_4, `make check-vt` |
-| scan | full scan, eight chains | 8 chains (7 x 1,002 on `clk`, 59 on `hclk`), shift simulation of the final netlist passes | pass_4, `make scan-sim` |
+Closed for this release, each with its run in `runs/`:
 
-Figures marked as estimates rest on models that the kit gives only in part. The IR drop and
-power take the specification's macro power (3 mW for each data macro, 1.5 mW for each other
-macro), and the timing figures take the SRAMs' typical-only views with a 10 % derate at every
-corner, since the kit has no SS or FF view of them.
+- Sustained fill at one bundle per cycle (design review R20): a run of absent bundles is
+  requested, expanded and written at 1000 bundles per 1000 cycles, against 250 before the
+  miss unit was redesigned (`test=fill_sustained` in `make bench`, and the sign-off bench's
+  workload figure).
+- Power on M8 and M9: M8 straps lie midway between the rails and join only the M9 straps
+  above them (run pdn_2); the static drop is 1.07 % on `VDD` and 1.62 % on `VSS` (estimates), against 2.50 % and 1.83 %
+  on the M9-only grid of pass_4.
+- Fixed outline: the floorplan takes the die as given, 42,830.8 µm² against the goal of at
+  most 42,900 µm², and reports the starting utilization of the current netlist (47.3 %).
+- Nothing pending: `signoff/pending` is empty. The lock's cell ceiling of 96,000 stands as
+  locked, and `check_size` holds the planned 48,000 instances within 10 %.
+- Hold buffering: 776 hold buffers at the clock-tree stage, against 6,841 in pass 3,
+  since the SRAM clock pins hang on the register tree with a buffer pair each, the hold
+  repair keeps off the nets of setup paths, and the margins follow the measured gaps
+  between estimates (runs cts_3, pass_9).
+- Clock tree: no clock net carries a spacing rule, so no ECO takes one off; the tree
+  builder's ignored `-balance_levels` option is gone; clock-pin slew is 48.1 ps at TT
+  (pass_4: 57.5 ps).
+- Mutants: of the four survivors of the mutant run on RTL `a76f125`, three are caught by
+  new testbench cases and one is shown equivalent (*Verification of the decoded-instruction
+  cache*, section Surviving mutants).
+- Setup at sign-off: the tag-to-landing paths, which stopped pass_7 at the global-route gate
+  (-73.4 ps), meet timing since the landing register is clocked two delay stages after the
+  register mean (pass_8), and a second routed repair in the ECO mends the slew and hold
+  misses that the first one's new wires leave (trial_11).
 
-The die is fixed at 292.68 x 146.34 µm (core 288.36 x 142.02 µm, inset 2.16 µm). The
-netlist frozen with it started at 45.9 % utilization, and the netlist with the new miss
-unit starts at 47.3 % (run trial_5). Closed at the sign-off of pass_4: every check that the
-command makes on this design (design, bench, coverage, mutants, gate-level simulation,
-equivalence, rtl, structure, crossings, placement, size, macros, grid, IR, power, corners,
-parasitics, exceptions, constraints, SDC, slack, electrical, clocks, routing, DRC, LVS), and
-the own checks (floorplan, clocks, Vt, scan shift, four-state reset, size). On the current
-commit the sign-off checks of the design, the testbench, coverage and mutants pass in CI.
+Open at release 1.0, each with its figure and cause:
 
-The clock tree stage moves any port register whose clock arrives far from the mean of all
-registers to another net of its own clock tree and buffers every bare input port, on its
-global-route estimate, and the global route ends its hold repair with a 20 ps margin. The
-ECO stage on the routed database (`flow/dic/eco.tcl`) mends setup by swapping RVT cells for
-their LVT twins on the extracted wires, which keeps every wire. A routed repair runs before
-the swaps only where the routed wires leave a router violation, a hold miss, a port register
-off the mean, a slow clock load, a bare input port or a slew or load violation, because the
-router then goes over the whole block again (run route_2). It repairs these with new cells,
-moves cells clear of supply via stacks where the router left a violation, and routes the
-changed nets again, with a second round for any violation left. `ECO_REPAIR=swap` runs the
-swaps alone.
+- Setup margin: +2.8 ps at SS (estimate). Each setup repair of the global-route stage
+  loses 51 to 71 ps when its cells are legalised (pass_8), and the cause is not found. The
+  worst path runs from the tag bank `u_tag_w1` through the compare to the hand-over flag
+  `u_fetch.admit_two_q`.
+- Port registers: the tree alone does not hold them within 58.1 ps of the mean. The tree
+  stage moves 5 of them to other nets of their own tree, and the ECO moves
+  2 more (pass_9), so the closure's aim of a tree that meets the spread without
+  register moves is not met.
+- Mutant 97 of the sign-off's draw, the load enable of `current_q` stuck at 0, survives: the
+  register then keeps Verilator's random start values, which match both fill-write cases.
+  A case that takes one request-table entry through an older and then a current fill would
+  catch it and is not written. The control mutants pass at 18 of 20 against a bar of 14.
+- DRC is sampled: the sign-off deck ran on 90 of the die's 450 windows.
+- The SRAMs are black boxes in the GDS, the DRC and the LVS, since the kit has no layout of
+  them. Integration must merge their layouts (*Integration notes for the decoded-instruction
+  cache*, section GDS and SRAMs).
+- Sign-off reports 110.5 mW of SRAM power, against the 58.5 mW that the specification's
+  figures give; the difference is not traced.
+- The equivalence check compares the netlists with `scan_en` and `test_mode` low only, and the
+  timing model covers `func` only.
+- A whole `make signoff` takes about 2 h 11 min at 12 threads (pass_9), so CI stops at
+  placement and runs the early sign-off there.
+
+## RTL freeze
 
 RTL freeze is declared at commit `ec617df`. Every later RTL change names the report,
 review or failing test that needs it:
@@ -105,10 +114,6 @@ review or failing test that needs it:
 | `a76f125` | the slot holds the instruction body unchanged from bit 8, so long operations continue into unused register fields | design review R16: operations of up to 56 bits were cut to 41 (failing case in `test=long_operations`) |
 | `7132be5` | the miss unit requests a run of absent bundles ahead of the waiting stream from a 16-entry table, and the awaited fill is handed straight to delivery | design review R20 |
 | `897adba` | the awaited fill waits up to two cycles for its hand-over, waiting requests keep their order, and a redirect frees requests never presented | design review R20, review of the changed plan |
-
-Misses of a sign-off run stand in `signoff/pending` with their figures, and the README and
-`runs/` give what later runs found. `runs/runs.rst` holds the table of runs and a record of
-each run that decided something.
 
 ## Tools
 
@@ -140,7 +145,7 @@ present.
 | `make signoff` | everything from a clean checkout to GDS, then `signoff` and the project's checks |
 | `make model` | the Murphi protocol models |
 
-`build/` is a link to a folder under `/var/cache`, made by hand and never committed.
+`build/` may be a link to a folder under `/var/cache`, and it is never committed. A clone without it (CI) builds in a folder of its own.
 
 ## Documents
 
