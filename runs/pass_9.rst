@@ -27,7 +27,11 @@ same build, ``signoff run signoff/dic.toml --release --out <folder of its own>``
 
 .. code-block:: text
 
-   (under way when this record was first written; see the next commit)
+   PASS  record       18 of 18 items passed
+   figures: bench_delivery_per_kcycle=1000 bench_fill_per_kcycle=1000 bench_redirect_cycles=4
+            synth_cells=35792 die_area_um2=42831 core_area_um2=40953 cell_area_um2=6686.8
+            wire_length_um=6.1295e+05 power_mw=123.56 period_ns=1.1626 setup_slack_ns=0.00279
+   SIGNOFF PASS dic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Stages
 ------
