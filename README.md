@@ -12,14 +12,16 @@ LVT cells only (no SLVT), at 860.16 MHz, with 21 SRAM macros, in two modes (`fun
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its run, pass_9 (`runs/pass_9.rst`), is
+Release 1.0 is commit `ab75f5e`, tagged `v1.0`. Its run, pass_9 (`runs/pass_9.rst`), is
 `make signoff THREADS=12` from a clean checkout of `a73d90e`, the last commit that changes
 the design, the constraints or the flow; the commits after it change documents and run
 records only. It ends in **SIGNOFF PASS**: every check that the sign-off command makes on
 this design passed in both modes at every corner, with the locked limits compared and
 `signoff/pending` empty, and the project's own checks passed. `runs/signoff.csv` holds that
-run's recorded figures, and `signoff run signoff/dic.toml --release` on its build is
-recorded with it.
+run's recorded figures, and `signoff run signoff/dic.toml --release` on its build passed
+29 checks with those figures compared (recorded with the run). CI (`make test` on a fresh
+clone with an empty home) passed 11 of 11 steps on `5a57a57`, which holds the release's
+design and flow.
 
 | Target | Specification | Release run pass_9 |
 |---|---|---|
