@@ -389,11 +389,93 @@ state.
 The counters are 32 bits wide, wrap, live in the core domain, count only while
 ``CTRL.count_enable`` is set, and are cleared by a core reset. A counter read crosses to the
 core domain and back, so it takes wait states (``ahb_hreadyout`` low) until the value
-returns. The value is the counter's content at some cycle between the start of the access
-and its end. ``CTRL`` bits reach the core domain a few core cycles after the write.
+returns. In release 1.2 a read also clears the counter that it reads (see Counter reads).
+``CTRL`` bits reach the core domain a few core cycles after the write.
 
 ``core_ready`` is set when the core domain is out of reset and its reset sweep has ended. It
 follows ``rst_n`` even when ``clk`` is stopped.
+
+Counter reads
+~~~~~~~~~~~~~
+
+An event is added to its counter at the core clock edge after the cycle of the transfer or
+fill that makes it. A counter read that waits on the core domain is taken there at one core
+clock edge, its capture, which comes between the start of the access and its end.
+
+In release 1.2, the capture takes the counter's value for the read and clears the counter.
+An event added at the capture's edge is left in the counter, which holds 1 after that edge,
+and so goes to the next read. The value of a read is therefore the number of events of its
+kind added after the previous capture of that counter, or after the core reset, and up to
+the edge before its own capture. The values of successive reads of one counter, and a last
+read once the ports are idle, add up to the events of its kind, each counted once, as long
+as fewer than 2\ :sup:`32` events fall between two captures; more wrap, as before. A capture
+clears only the counter that it reads.
+
+**How release 1.1 differs.** In release 1.1 a read returns the counter's content at the
+capture and does not change it, and a counter clears only at a core reset. Software takes
+the difference of two reads, which is wrong without any sign when it spans a wrap or a core
+reset. The register map, the addresses, the wait states, the answers while ``core_ready``
+is 0 and the reset behaviour are the same in both releases; only the value of a read and
+the counter that it leaves behind differ.
+
+.. list-table:: Counter reads in release 1.2
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - an event added at the capture's edge
+     - The read returns the events added before that edge, and the counter holds 1 after
+       it. The event goes to the next read of that counter, and to no other.
+   * - two reads of one counter back to back
+     - The first returns the events up to its capture. The second returns those added from
+       the first capture's edge up to the edge before its own capture, which is 0 when
+       none came, and clears the counter again.
+   * - reads of different counters in turn
+     - Each read clears only the counter that it reads. The others keep counting, and each
+       returns on its own next read every event added since its own previous capture.
+   * - a read while ``CTRL.count_enable`` is clear
+     - The read returns the events added since the previous capture, up to the edge at
+       which the clear ``count_enable`` reached the core domain, and clears the counter,
+       which then stays 0 while counting is off. Clearing ``count_enable`` stops counting
+       only; it does not clear a counter.
+   * - a read answered with zero while ``core_ready`` is 0
+     - ``core_ready`` falls only at a core reset. A read that starts while it is 0 is
+       answered at once with zero, and nothing is captured or cleared. A read that is
+       waiting when it falls is answered with zero in the same cycle, and the value of its
+       capture, if one comes, is never returned. Its request is withdrawn at the next
+       ``hclk`` edge when the fabric sees the core reset (``rst_n`` low). A request that
+       is still up when ``core_ready`` has fallen still completes its handshake: the core
+       domain captures
+       once, either before the core reset takes hold or after the reset ends, during the
+       reset sweep. Either capture clears only events that the core reset clears anyway,
+       since no port accepts a transfer during the sweep and the reset clears every
+       counter. No event is lost beyond those of the reset itself, and none is counted
+       twice. The next read waits until that handshake has ended.
+   * - a fabric reset after the capture and before the value returns
+     - The read is abandoned, and the events that its capture took are lost: the captured
+       value is held only in the core domain's snapshot register, the fabric reset
+       withdraws the handshake that would return it, and the core domain cannot tell a
+       returned value from an abandoned one without a flip-flop that the block does not
+       have. At most the events of one counter since its previous capture are lost, once
+       for each fabric reset that falls inside a read. A fabric reset that ends the read
+       before the core domain captures loses nothing, since no counter is cleared.
+   * - a core reset during a read
+     - Every counter clears at the core reset, as in release 1.1, and the read is answered
+       with zero when ``core_ready`` falls. The events before the reset are lost to the reset
+       itself, and a capture around it is the case above of a read answered with zero.
+   * - a read in the first cycle after the core reset ends
+     - ``core_ready`` stays 0 through the 256-cycle sweep, so the read is answered at once
+       with zero and nothing is captured. The first read after ``core_ready`` rises returns
+       every event of its kind since the reset.
+   * - a read in the first cycle after the fabric reset ends
+     - The read is the first accepted access (the address phase on the third ``hclk`` edge
+       after ``hresetn`` rises). It returns the events since that counter's previous capture,
+       or since the core reset when there was none. The core domain kept counting through the
+       fabric reset.
+   * - a read in the first cycle after ``core_ready`` rises
+     - The read is captured as usual and returns every event of its kind since the core
+       reset.
 
 Invalidation
 ~~~~~~~~~~~~
@@ -434,8 +516,9 @@ Each reset is synchronised inside the block and acts on its own domain only.
        invalidation command is cleared and ``invalidate_busy`` falls.
    * - fabric reset (``hresetn`` low)
      - ``CTRL`` returns to 0x3, and the core domain sees the new values through its
-       synchronisers. No command starts. A counter read in progress is abandoned. The core
-       domain keeps running.
+       synchronisers. No command starts. A counter read in progress is abandoned; in release
+       1.2 the events of its capture, when the core domain has captured, are lost (see
+       Counter reads). The core domain keeps running.
    * - access while ``core_ready`` is 0
      - A counter read is answered at once with zero, also one that was already waiting. A
        write of ``CMD`` is ignored. ``CTRL`` and ``STATUS`` behave as usual.

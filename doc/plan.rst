@@ -892,3 +892,41 @@ still falls short, the planned size is corrected, and nothing is added to reach 
    * - cells per lane
      - 1,100
      - synthesis
+
+Release 1.2: counters that clear when read
+------------------------------------------
+
+The counters' new behaviour is given in *Interface of the decoded-instruction cache*,
+section Counter reads. Release 1.1's RTL and scripts stay frozen, and release 1.2 is made as
+an engineering change order on release 1.1's routed database.
+
+Logic change
+~~~~~~~~~~~~
+
+Only ``dic_counters`` changes. The capture pulse (``snapshot_capture``) and the index
+(``snapshot_index``, which is ``u_csr_sync.count_index``) already reach it for the
+snapshot register. The counter that the snapshot selects, with index 4 to 7 taking
+``MALFORMED`` as the snapshot's multiplexer does, is loaded at the capture with its event
+flip-flop (``count_hit`` and its peers), so that it holds 0, or 1 when an event is added at
+that edge. Otherwise each counter increments on its event flip-flop as before, and the core
+reset clears it first. No flip-flop, memory or synchroniser is added, and no register is
+renamed, so the 160 counter flip-flops are the only registers whose next state changes.
+
+The paths from ``u_csr_sync.count_index`` into the 160 counter flip-flops are a new
+crossing from ``hclk`` to ``clk``. They have the snapshot's scheme: the index is loaded at
+the start of a read and held until the handshake has returned, and the counters use it only
+in the cycle of ``snapshot_capture``, which follows the synchronised request. The existing
+``set_max_delay`` of one core period between the clocks bounds them with the rest.
+
+Change order
+~~~~~~~~~~~~
+
+The change order starts from release 1.1's final database as the build rebuilds it. It
+synthesises the changed RTL with the same script, takes the fan-in cones of the 160 counter
+flip-flops from that netlist into the database, and removes the gates of the old cones
+that then drive nothing. The new gates are placed near their loads with every other cell
+locked, and only the changed nets are routed. Repairs of slew, setup and hold touch only
+the new gates and nets. The block has no spare cells, so the change order is an all-layer
+one. Ports, pins, outline, the clock tree, the placement of every existing cell, the scan
+chains, the macros and the M8 and M9 straps stay as they are, and the change order's own
+sign-off configuration checks them against the start database.
