@@ -21,7 +21,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 help:
 	@echo "make test | ci | kit | synth | floorplan | pdn | place | cts | route | final | views | signoff | model"
 
-include $(wildcard flow/*.mk tb/*.mk model/*.mk scripts/*.mk)
+include $(wildcard flow/*.mk tb/*.mk model/*.mk scripts/*.mk eco/*.mk)
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them.
