@@ -26,7 +26,7 @@ include $(wildcard flow/*.mk tb/*.mk model/*.mk scripts/*.mk eco/*.mk)
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them.
 SIGNOFF_CI := lock,design,bench,coverage,mutants
-CI_STEPS   := ci-signoff ci-place ci-early ci-floorplan test-check-floorplan test-check-clocks test-check-vt test-check-size \
+CI_STEPS   := ci-signoff ci-signoff-eco1 ci-place ci-early ci-floorplan test-check-floorplan test-check-clocks test-check-vt test-check-size \
               bench-cases bench bench-open
 
 ci:
@@ -52,10 +52,14 @@ ci-early: place
 ci-floorplan: check-floorplan
 
 # SIGN-OFF
-# Rebuilds every result from the sources, then runs the sign-off command and the project's own checks.
+# Rebuilds every result from the sources, then runs the sign-off command and the project's own
+# checks on release 1.1, and then the change order of release 1.2 with its own sign-off.
 OWN_CHECKS := check-floorplan check-clocks check-vt scan-sim xprop-sim check-size
 
-signoff: final views
+signoff: signoff-base
+	$(MAKE) --no-print-directory signoff-eco1
+
+signoff-base: final views
 	@failed=0; \
 	signoff run signoff/dic.toml --out $(BUILD)/signoff/dic --record || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS); do \
@@ -64,4 +68,4 @@ signoff: final views
 	echo "sign-off and own checks: $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: help ci test ci-signoff ci-place ci-early ci-floorplan signoff
+.PHONY: help ci test ci-signoff ci-place ci-early ci-floorplan signoff signoff-base

@@ -42,3 +42,49 @@ eco1-bench: $(ECO1_SRC)/applied
 	  BENCH_DEFINES=+define+DIC_PROBE BENCH_RUNS="$(ECO1_BENCH_RUNS)"
 
 .PHONY: eco1-src eco1-synth eco1-bench
+
+# VIEWS OF THE CHANGED DATABASE
+eco1-final: $(ECO1)/pnr/6_final.gds $(ECO1)/pnr/dic_routed.png
+
+$(ECO1)/pnr/dic_routed.png: flow/dic/picture.py $(ECO1)/pnr/6_final.odb
+	$(PYTHON_EXE) flow/dic/picture.py $(ECO1)/pnr/6_final.def $@
+
+eco1-views: eco1-final
+	$(MAKE) --no-print-directory views VIEWS=$(ECO1)/views VIEWS_FINAL=$(ECO1)/pnr/6_final
+
+# OWN CHECKS ON THE CHANGED DATABASE
+# The floorplan check traces each chain from flop to flop, which only a placed database allows,
+# since the routed one has hold buffers on the scan paths. Its other items are taken on the
+# final database here, and the chains are checked by the shift simulation of the final netlist.
+eco1-check-floorplan: $(ECO1)/pnr/6_final.odb
+	$(OPENROAD) -python scripts/check_floorplan.py --floorplan $(PNR)/2_floorplan.odb --placed $(ECO1)/pnr/6_final.odb \
+	  --pending signoff/pending > $(ECO1)/pnr/check_floorplan.log 2>&1 || true
+	cat $(ECO1)/pnr/check_floorplan.log
+	test $$(grep -c '^PASS check_floorplan\.' $(ECO1)/pnr/check_floorplan.log) -eq 7
+	test $$(grep -c '^FAIL check_floorplan\.' $(ECO1)/pnr/check_floorplan.log) -eq 1
+	grep -q '^FAIL check_floorplan\.scan: ' $(ECO1)/pnr/check_floorplan.log
+
+ECO1_CHECKS := eco1-check-floorplan \
+               "check-clocks CLOCK_DB=$(ECO1)/pnr/6_final.odb CLOCK_SPEF=$(ECO1)/pnr/6_final.spef" \
+               "check-vt NETLIST=$(ECO1)/pnr/6_final.v" \
+               "scan-sim SCAN=$(ECO1)/scan SCAN_NETLIST=$(ECO1)/pnr/6_final.v SCAN_CHAINS=$(ECO1)/pnr/scan_chains.txt" \
+               "xprop-sim SCAN=$(ECO1)/scan XPROP_RTL='$(ECO1_RTL)'" \
+               "check-size SIZE_DESIGN=$(ECO1)/pnr/6_final.odb"
+
+# SIGN-OFF OF THE CHANGE ORDER
+signoff-eco1: eco1-final eco1-views
+	@failed=0; \
+	signoff run signoff/dic_eco1.toml --out $(BUILD)/signoff/dic_eco1 --record || failed=$$((failed + 1)); \
+	for check in $(ECO1_CHECKS); do \
+	  eval $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAILED $$check"; }; \
+	done; \
+	echo "change order sign-off and own checks: $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: eco1-final eco1-views eco1-check-floorplan signoff-eco1
+
+# CONTINUOUS INTEGRATION
+ci-signoff-eco1: $(ECO1_SRC)/applied
+	signoff run signoff/dic_eco1.toml --only $(SIGNOFF_CI) --out $(BUILD)/signoff/ci_eco1
+
+.PHONY: ci-signoff-eco1
