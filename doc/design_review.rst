@@ -369,3 +369,63 @@ found twelve cases. The plan, the interface and the RTL were changed for nine of
      - The decode stage takes the write stage's round-robin update when the sets match.
        The RTL already did so, and the plan now says it.
      - ``test=replace``
+
+Release 1.2
+-----------
+
+The counter change of release 1.2 was reviewed before its patch was written, from the
+requirements, the plan's section on release 1.2 and the changed interface, by working each
+case of the table Counter reads through release 1.1's handshake cycle by cycle in full-block
+simulations. The planned counter logic kept every count over 20,000 random cycles. The four
+faults found lie where it meets the handshake and the resets, and in text of the interface
+that was wrong or could not be checked at the ports. None needs a new flip-flop.
+
+.. list-table:: Review of release 1.2
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R33
+     - medium
+     - ``rst_n`` held low for three core cycles and released just after a core edge. The
+       fabric saw ``rst_n`` rise before the fall of the core's ``core_ready`` had crossed,
+       so ``STATUS.core_ready`` read 1 for one ``hclk`` cycle early in the sweep. A ``CMD``
+       write in that cycle was taken and started a second sweep after the reset, and a
+       counter read in it left its request up. Release 1.1 behaves the same.
+     - The interface asks for ``rst_n`` low for at least four core cycles, so that the fall
+       of ``core_ready`` has crossed by the time the fabric can see ``rst_n`` high (section
+       Resets). No logic change.
+     - no test: the fault needs a delay on the crossing, which the zero-delay testbench
+       does not model, and its reset cases hold ``rst_n`` low for longer
+   * - R34
+     - medium
+     - A fabric reset that fell before a read's request was raised still let the core
+       domain capture, up to the third ``clk`` edge after ``hresetn`` fell, and clear the
+       counter. The interface said that such a reset loses nothing, and that the resets
+       behave as in release 1.1.
+     - The interface states the loss in port terms: the next read of that counter returns
+       every event since its previous capture or only those after a capture no later than
+       the third ``clk`` edge after ``hresetn`` falls (section Counter reads).
+     - ``test=fabric_reset`` and the counter-read cases
+   * - R35
+     - medium
+     - A malformed fill was counted 4 core edges after its transfer, and up to 15 with
+       redirects after it, so a ``MALFORMED`` read that started after the fill returned 0
+       and the next read returned 1. The interface said that every event is added one
+       edge after its transfer.
+     - The interface gives when a malformed bundle is added (when it leaves the fill write
+       stage, within 16 cycles of its fill unless a redirect, a reset or a sweep comes in
+       between) and keeps one edge for the other four counters (section Counter reads).
+     - ``test=malformed`` and the sums of the counter-read workload
+   * - R36
+     - low
+     - A request whose synchronised copy reached the core just before a core reset was
+       captured before the reset took hold and again during the sweep. The interface said
+       that it is captured once.
+     - The interface says at most once before the reset takes hold and at most once during
+       the sweep. Both clear only what the reset clears.
+     - ``test=core_reset``

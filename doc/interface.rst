@@ -398,9 +398,14 @@ follows ``rst_n`` even when ``clk`` is stopped.
 Counter reads
 ~~~~~~~~~~~~~
 
-An event is added to its counter at the core clock edge after the cycle of the transfer or
-fill that makes it. A counter read that waits on the core domain is taken there at one core
-clock edge, its capture, which comes between the start of the access and its end.
+A hit, a miss request, a BTB hit or a redirect is added to its counter at the core clock edge
+after the edge of the transfer that makes it. A malformed bundle is added when it leaves the
+fill write stage, at the earliest four core edges after its fill transfer, and later while
+the write stage waits behind restarts. It is added within 16 cycles of its fill unless a
+redirect, a reset or a sweep comes in between. A counter read that waits on the core domain
+is taken there at one core clock edge, its capture, which comes between the start of the
+access and its end. A read that a fabric reset ends can still be captured up to the third
+``clk`` edge after ``hresetn`` falls.
 
 In release 1.2, the capture takes the counter's value for the read and clears the counter.
 An event added at the capture's edge is left in the counter, which holds 1 after that edge,
@@ -414,9 +419,9 @@ clears only the counter that it reads.
 **How release 1.1 differs.** In release 1.1 a read returns the counter's content at the
 capture and does not change it, and a counter clears only at a core reset. Software takes
 the difference of two reads, which is wrong without any sign when it spans a wrap or a core
-reset. The register map, the addresses, the wait states, the answers while ``core_ready``
-is 0 and the reset behaviour are the same in both releases; only the value of a read and
-the counter that it leaves behind differ.
+reset. The register map, the addresses, the wait states and the answers while
+``core_ready`` is 0 are the same in both releases. The value of a read, the counter that it
+leaves behind and the events that a fabric reset in a read can take differ.
 
 .. list-table:: Counter reads in release 1.2
    :header-rows: 1
@@ -442,24 +447,25 @@ the counter that it leaves behind differ.
    * - a read answered with zero while ``core_ready`` is 0
      - ``core_ready`` falls only at a core reset. A read that starts while it is 0 is
        answered at once with zero, and nothing is captured or cleared. A read that is
-       waiting when it falls is answered with zero in the same cycle, and the value of its
-       capture, if one comes, is never returned. Its request is withdrawn at the next
-       ``hclk`` edge when the fabric sees the core reset (``rst_n`` low). A request that
-       is still up when ``core_ready`` has fallen still completes its handshake: the core
-       domain captures
-       once, either before the core reset takes hold or after the reset ends, during the
-       reset sweep. Either capture clears only events that the core reset clears anyway,
-       since no port accepts a transfer during the sweep and the reset clears every
-       counter. No event is lost beyond those of the reset itself, and none is counted
-       twice. The next read waits until that handshake has ended.
-   * - a fabric reset after the capture and before the value returns
-     - The read is abandoned, and the events that its capture took are lost: the captured
-       value is held only in the core domain's snapshot register, the fabric reset
-       withdraws the handshake that would return it, and the core domain cannot tell a
-       returned value from an abandoned one without a flip-flop that the block does not
-       have. At most the events of one counter since its previous capture are lost, once
-       for each fabric reset that falls inside a read. A fabric reset that ends the read
-       before the core domain captures loses nothing, since no counter is cleared.
+       waiting when it falls is answered with zero in the same cycle, and the value of a
+       capture for it is never returned. Its request is withdrawn at the next ``hclk`` edge
+       when the fabric sees the core reset (``rst_n`` low). A request that is still up
+       when ``core_ready`` has fallen completes its handshake, and the core domain captures
+       for it at most once before the core reset takes hold and at most once during the
+       reset sweep. Each such capture clears only events that the core reset clears
+       anyway, since no port accepts a transfer during the sweep and the reset clears
+       every counter. No event is lost beyond those of the reset itself, and none is
+       counted twice. The next read waits until that handshake has ended.
+   * - a fabric reset during a read
+     - The read is abandoned. When its address phase was accepted before ``hresetn`` fell,
+       the events of the counter that it reads can be lost: the next read of that counter
+       returns either every event since its previous capture, or only those added after a
+       capture at an edge no later than the third ``clk`` edge after ``hresetn`` falls.
+       Which of the two depends on the phase of the clocks. The captured value is held
+       only in the core domain's snapshot register, the fabric reset withdraws the
+       handshake that would return it, and the core domain cannot tell a returned value
+       from an abandoned one without a flip-flop that the block does not have. No other
+       counter is affected and no event is counted twice.
    * - a core reset during a read
      - Every counter clears at the core reset, as in release 1.1, and the read is answered
        with zero when ``core_ready`` falls. The events before the reset are lost to the reset
@@ -516,9 +522,9 @@ Each reset is synchronised inside the block and acts on its own domain only.
        invalidation command is cleared and ``invalidate_busy`` falls.
    * - fabric reset (``hresetn`` low)
      - ``CTRL`` returns to 0x3, and the core domain sees the new values through its
-       synchronisers. No command starts. A counter read in progress is abandoned; in release
-       1.2 the events of its capture, when the core domain has captured, are lost (see
-       Counter reads). The core domain keeps running.
+       synchronisers. No command starts. A counter read in progress is abandoned, and in
+       release 1.2 the events of the counter that it reads can be lost (see Counter reads).
+       The core domain keeps running.
    * - access while ``core_ready`` is 0
      - A counter read is answered at once with zero, also one that was already waiting. A
        write of ``CMD`` is ignored. ``CTRL`` and ``STATUS`` behave as usual.
@@ -530,8 +536,12 @@ ports stay not ready through the 256-cycle sweep, and the first transfer on ever
 accepted in the first cycle in which its ready is high. No port accepts a transfer while the
 logic behind it is in reset.
 
-A reset must stay low for at least three cycles of its own clock, with that clock running,
-because the internal resets are synchronous. ``core_ready`` falls while ``rst_n`` is low
+``hresetn`` must stay low for at least three ``hclk`` cycles and ``rst_n`` for at least four
+``clk`` cycles, with that clock running, because the internal resets are synchronous. The
+fourth core cycle lets the fall of the core's ``core_ready`` reach the fabric before the
+fabric sees ``rst_n`` rise again. After a pulse of three, ``STATUS.core_ready`` can read 1
+for one ``hclk`` cycle early in the sweep, and a ``CMD`` write or a counter read in that cycle
+is taken. This holds for release 1.1 too. ``core_ready`` falls while ``rst_n`` is low
 even with ``clk`` stopped, but the core domain resets only once ``clk`` runs.
 
 Scan
