@@ -64,7 +64,7 @@ eco1-check-floorplan: $(ECO1)/pnr/6_final.odb
 	test $$(grep -c '^FAIL check_floorplan\.' $(ECO1)/pnr/check_floorplan.log) -eq 1
 	grep -q '^FAIL check_floorplan\.scan: ' $(ECO1)/pnr/check_floorplan.log
 
-ECO1_CHECKS := eco1-check-floorplan \
+ECO1_CHECKS := eco1-check-frozen eco1-check-floorplan \
                "check-clocks CLOCK_DB=$(ECO1)/pnr/6_final.odb CLOCK_SPEF=$(ECO1)/pnr/6_final.spef" \
                "check-vt NETLIST=$(ECO1)/pnr/6_final.v" \
                "scan-sim SCAN=$(ECO1)/scan SCAN_NETLIST=$(ECO1)/pnr/6_final.v SCAN_CHAINS=$(ECO1)/pnr/scan_chains.txt" \

@@ -38,3 +38,7 @@ set line [format "eco1_count: cells_added %d cells_removed %d nets_added %d nets
 puts $report $line
 close $report
 puts $line
+
+set stream [open $eco_dir/eco1_removed.txt w]
+puts $stream [join [lsort [dict keys $dead]] "\n"]
+close $stream

@@ -20,6 +20,19 @@ $(ECO1)/eco1_count.rpt: $(call content,eco1_count,eco/eco1_common.tcl eco/eco1_c
 	$(ECO1_OPENROAD) eco/eco1_count.tcl > $(ECO1)/eco1_count.log 2>&1 || { grep -E '^eco1|Error' $(ECO1)/eco1_count.log; exit 1; }
 	grep '^eco1_count:' $@
 
+# The [frozen] exceptions and goals of the change order's sign-off must be those of the count.
+eco1-check-frozen: $(ECO1)/eco1_count.rpt
+	$(PYTHON) eco/eco1_frozen.py --config signoff/dic_eco1.toml --removed $(ECO1)/eco1_removed.txt --count $<
+
+# A copy of the configuration without the first removed cell must fail.
+test-eco1-check-frozen: $(ECO1)/eco1_count.rpt
+	mkdir -p $(ECO1)/frozen_case
+	first=$$(head -1 $(ECO1)/eco1_removed.txt); \
+	grep -vx "  \"$$first\"," signoff/dic_eco1.toml > $(ECO1)/frozen_case/dic_eco1.toml; \
+	output=$$($(PYTHON) eco/eco1_frozen.py --config $(ECO1)/frozen_case/dic_eco1.toml --removed $(ECO1)/eco1_removed.txt \
+	  --count $< 2>&1) && exit 1; \
+	echo "$$output"; [[ "$$output" == *"FAIL eco1_frozen: [frozen] except differs from the removed cells: 1 not listed ($$first)"* ]]
+
 # EDIT
 $(ECO1_PNR)/7_1_edit.odb: $(call content,eco1_edit,eco/eco1_common.tcl eco/eco1_edit.tcl) $(ECO1)/eco1_count.rpt
 	rm -f $@
@@ -74,4 +87,4 @@ $(ECO1_PNR)/6_final.gds: flow/dic/stream.py $(ECO1_PNR)/6_final.odb
 	rm -f $@
 	$(PYTHON_EXE) flow/dic/stream.py $(ECO1_PNR)/6_final.def $@
 
-.PHONY: eco1-count eco1-pnr
+.PHONY: eco1-count eco1-pnr eco1-check-frozen test-eco1-check-frozen
