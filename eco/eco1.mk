@@ -35,13 +35,41 @@ $(ECO1)/synth/dic.v: $(call content,eco1_synth,flow/synth.tcl flow/synth_map_icg
 	grep -E 'cells$$|Chip area' $(ECO1)/synth/synth_stat.txt | tail -2
 
 # TESTBENCH ON THE PATCHED COPY
-ECO1_BENCH_RUNS := $(BENCH_RUNS)
+# The new runs, and the release 1.1 runs whose counter reads now expect the events since the previous read.
+ECO1_BENCH_NEW     := counter_workload counter_edge counter_reads counter_resets
+ECO1_BENCH_CHANGED := workload loops backpressure invalidate core_reset fabric_reset malformed registers long_operations
+ECO1_BENCH_RUNS    := $(BENCH_RUNS) $(ECO1_BENCH_NEW)
 
 eco1-bench: $(ECO1_SRC)/applied
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO1)/bench BENCH_DUT="$(ECO1_RTL)" BENCH_FILES="$(ECO1_TB)" \
 	  BENCH_DEFINES=+define+DIC_PROBE BENCH_RUNS="$(ECO1_BENCH_RUNS)"
 
-.PHONY: eco1-src eco1-synth eco1-bench
+# PATCHED TESTBENCH ON RELEASE 1.1'S RTL
+# Each run that reads a counter twice must end in its own BENCH FAIL line there. A run that passes, or that
+# ends without its verdict, fails this target.
+ECO1_RELEASE11 := $(ECO1)/bench_release11
+
+eco1-bench-release11: $(ECO1_SRC)/applied
+	$(MAKE) --no-print-directory $(ECO1_RELEASE11)/obj/Vdic_tb BENCH_DIR=$(ECO1_RELEASE11) BENCH_DUT="$(RTL)" \
+	  BENCH_FILES="$(ECO1_TB)" BENCH_DEFINES=+define+DIC_PROBE
+	@failed=0; \
+	for run in $(ECO1_BENCH_NEW) $(ECO1_BENCH_CHANGED); do \
+	  log=$(ECO1_RELEASE11)/$$(echo $$run | tr : _).log; \
+	  name=$${run%%:*}; \
+	  args="+test=$$name"; [ "$$name" = "$$run" ] || args="$$args +seed=$${run#*:}"; \
+	  status=0; timeout 300 $(ECO1_RELEASE11)/obj/Vdic_tb $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && echo "$$verdict" | grep -q "^BENCH FAIL $$name: " && ! grep -qE '%Error|Assertion failed|no test named' $$log; then \
+	    echo "FAILS ON RELEASE 1.1 $$run:"; grep -m 3 "^BENCH FAIL $$name cycle" $$log; \
+	  elif [ "$$verdict" = "BENCH PASS" ] && [ $$status -eq 0 ]; then \
+	    echo "PASSES ON RELEASE 1.1 $$run"; failed=$$((failed + 1)); \
+	  else \
+	    echo "BROKEN $$run (exit $$status)"; tail -n 3 $$log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+.PHONY: eco1-src eco1-synth eco1-bench eco1-bench-release11
 
 # VIEWS OF THE CHANGED DATABASE
 eco1-final: $(ECO1)/pnr/6_final.gds $(ECO1)/pnr/dic_routed.png
