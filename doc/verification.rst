@@ -634,3 +634,167 @@ outstanding requests failed when set to 17.
 The Murphi models and their findings are described in *Protocol models*. The scan shift
 simulation (``make scan-sim``) and the four-state reset simulation (``make xprop-sim``) are
 the project's own checks of what the sign-off command does not trace.
+
+Counter reads of release 1.2
+----------------------------
+
+In release 1.2 a counter read clears the counter that it reads (*Interface of the
+decoded-instruction cache*, section Counter reads). Release 1.1's testbench stays as it is,
+and the change order's testbench is a patch on it, applied to the patched copy by
+``make eco1-src``.
+
+The testbench keeps its own event counts as before, and for each counter it also bounds the
+events that reads have taken since the core reset. A read is captured between its issue and
+the end of its access, so its value must lie between the events counted at those two points,
+less those taken before, and the bounds then narrow to the capture. A read at rest is exact.
+The values of all reads of a counter and a last read at rest must therefore add up to the
+testbench's count. Three cases widen the bounds:
+
+- A read answered at once with zero while ``core_ready`` is low takes nothing. Such an
+  answer is accepted only within 16 cycles of a core reset or its sweep.
+- A read abandoned by a fabric reset may have been captured up to the third core edge after
+  ``hresetn`` falls, so it may have taken the events up to four cycles after the abort. The
+  next read at rest settles which.
+- A malformed bundle is counted at its fill, but it is certain only 16 cycles after the later
+  of its fill and the last redirect, reset or sweep.
+
+Every counter check of the release 1.1 runs now uses these bounds. ``long_operations``
+expects ``MALFORMED`` to read 0 after the well-formed fills and 1 after the malformed one,
+16 cycles after the fill. In ``invalidate`` the stream resumed after the sweep may hit in the
+BTB until the branch's redirect, so ``BTB_HITS`` read after the branch's run may not exceed
+the hits counted before that redirect. ``core_reset`` reads every counter twice after each
+reset, and ``fabric_reset`` ends with a ``HITS`` read as the first access after a fabric
+reset with traffic running.
+
+.. list-table:: New runs
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - ``counter_workload``
+     - The main program with mixed traffic and the malformed gallery, with reads of all five
+       counters at random, a quarter of them two back to back. The reads of each counter and
+       a last read at rest must add up to the testbench's count, and each counter must be
+       read at least eight times in traffic.
+   * - ``counter_edge``
+     - One redirect 0 to 23 cycles after the issue of a ``REDIRECTS`` read, with nothing
+       else counted, goes to that read or to the next one and never to both, and the sweep
+       must see both. With the probes, redirects are placed against the capture: a burst
+       whose last redirect is accepted two edges before it, and one redirect at the edge
+       before it (its event added at the capture's edge) or at the capture's edge, with and
+       without the burst. The two reads must split the redirects exactly, with the counter
+       holding 1 after an event at the capture's edge.
+   * - ``counter_reads``
+     - Two ``HITS`` reads back to back at rest, where the second reads 0, and in a stream.
+       Reads of different counters in turn, and all five back to back in both orders, each
+       exact. Reads while ``count_enable`` is clear return the events before counting
+       stopped and then 0, with hits and misses in between that are not counted.
+   * - ``counter_resets``
+     - A core reset 0 to 11 cycles into the data phase of a ``HITS`` read, and once with
+       ``clk`` stopped. The read is answered with zero or with its whole value, reads in
+       reset and in the first cycle after the reset ends are answered at once with zero, a
+       ``REDIRECTS`` read behind each ``STATUS`` poll through the sweep gives the one held
+       redirect, and the next reads give 0. A fabric reset 0 to 9 cycles into a ``HITS``
+       read, after which the first access, a ``HITS`` read, returns every event since the
+       previous read or none. With the probes, a fabric reset after the capture must lose
+       them. A fabric reset with no access and a ``HITS`` read as the first access after it.
+       Every case ends with all five counters read at rest.
+
+The probes only time the stimulus (a request reaching the core's synchroniser, and the
+capture), and every verdict comes from the read data. The sign-off's bench takes at most 12
+runs, so the four new runs also run inside ``review``, which it builds without the probes
+and where the probe-timed cases are left out.
+
+A survivor of the mutant check on the patched copy, the shift enable of ``order_q`` slot 14
+inverted (``dic_miss``), got a case of its own in ``request_ahead``. From the sign-off's start
+of all ones the slot it copies holds 15, which is the place that the run's last held request
+takes when every place is free, so the case of 16 held requests did not show it. In the new
+case a request ahead of the run holds the lowest place until its answer frees it while the
+run waits, so the run's last request takes that place. The 16 requests must then leave in
+address order, each once.
+
+Results
+~~~~~~~
+
+The runs used the patched copy with the RTL change order of main-line commit ``06281c4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make eco1-bench``, patched RTL
+     - 24 of 24 runs pass, each in under 1.5 s
+   * - ``make eco1-bench-release11``, release 1.1's RTL
+     - passes: the 4 new runs fail, and so do the 9 runs whose counter checks changed
+       (``workload``, ``loops``, ``backpressure``, ``invalidate``, ``core_reset``,
+       ``fabric_reset``, ``malformed``, ``registers``, ``long_operations``), each with its
+       own ``BENCH FAIL`` lines
+   * - the other 11 runs on release 1.1's RTL
+     - all pass, so their expectations did not change
+   * - ``signoff run signoff/dic_eco1.toml --only design,bench,coverage,mutants``
+     - design 14 of 14, bench 12 of 12 runs (``review`` ends at 114 us against its watchdog
+       of 150 us), lines 100 % (527 of 527), branches 99.7 % (325 of 326, the arm of
+       ``dic_miss`` line 287 as before), mutants 30 of 30 and 19 of 20 in control logic.
+       The survivor is the enable of ``write_branch_q``, shown equivalent above.
+
+.. list-table:: What the new runs printed on the patched RTL
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``counter_workload``
+     - 18 to 38 reads of each counter in traffic, and their sums with the last read equal
+       the testbench's counts (``HITS`` 6247, ``MISSES`` 380, ``BTB_HITS`` 2029,
+       ``REDIRECTS`` 60, ``MALFORMED`` 47)
+   * - ``counter_edge``
+     - 8 redirects of the sweep went to the read they fell in and 16 to the next. The five
+       placed cases split as expected.
+   * - ``counter_reads``
+     - the second read back to back in a stream read 17
+   * - ``counter_resets``
+     - 11 of 13 reads were answered with zero at the core reset. 8 of 10 fabric resets lost
+       the capture's events, and the timed one lost them.
+
+The first lines of ``make eco1-bench-release11`` show the release 1.1 behaviour:
+
+.. code-block:: text
+
+   BENCH FAIL counter_edge cycle 582: REDIRECTS with a redirect 0 cycles into the read reads 4, the bench counts 0 to 1 events since its previous read
+   BENCH FAIL counter_reads cycle 778: HITS, second of two reads back to back reads 333, the bench counts 0 events since its previous read
+   BENCH FAIL counter_resets cycle 789: REDIRECTS behind a STATUS poll reads 1, the bench counts 0 events since its previous read
+   BENCH FAIL counter_workload cycle 617: BTB_HITS read in traffic reads 33, the bench counts 0 events since its previous read
+   BENCH FAIL long_operations cycle 877: MALFORMED after the well-formed fills reads 10, the bench counts 0 events since its previous read
+
+Each new check was also seen to fail on copies that were not committed. A copy of the
+patched RTL whose capture cleared the counter to 0, dropping the event of its own edge,
+failed ``counter_edge`` (``REDIRECTS read 5 and then 0, expected 5 and 1``) and
+``counter_workload``. One whose capture cleared every counter failed ``counter_reads``
+(``MISSES after a read of HITS reads 0, expected 29``), and one that never cleared
+``MALFORMED`` failed ``counter_workload`` and ``counter_reads``. On copies of the testbench,
+a sweep of two offsets gave ``the redirect sweep fell on one side of every capture``, an
+expected spacing of three edges gave the probe's timing failure, a minimum of 1000 reads
+failed the workload, core resets 40 cycles later gave ``no read was waiting when core_ready
+fell``, and a timed fabric reset ten ``hclk`` cycles late gave ``the read captured by the
+probe returned before the fabric reset``. A copy of the patched RTL with the ``order_q``
+mutant failed ``request_ahead`` from starts of all ones (the new case) and all zeros.
+
+Known weaknesses of the counter runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The sign-off takes the four new runs only inside ``review``, without the probes, so the
+  five placed redirects and the fabric reset after the capture run only in
+  ``make eco1-bench``.
+- A fabric reset during a read is accepted with either outcome, every event or none, as the
+  interface allows. Only the timed case requires the loss. A reset before the address
+  phase is accepted, which loses nothing, is not run.
+- A request left behind by a core reset is judged only by the reads after the sweep. No
+  probe confirms that a capture came before the reset took hold or during the sweep.
+- The delay of a malformed bundle is modelled only as a later lower bound. A change of
+  ``count_enable`` within 16 cycles of a malformed fill is not modelled, and no run makes
+  one.
+- The read after ``core_ready`` rises is the one behind each ``STATUS`` poll, so it starts
+  in the first or the second ``hclk`` cycle after the poll that shows ``core_ready``.
+- A zero answered at once within 16 cycles of a core reset's sweep is accepted as an answer
+  while ``core_ready`` is low. The wrap at 2\ :sup:`32` events and the four-cycle minimum
+  of ``rst_n`` are not run.
