@@ -26,7 +26,7 @@ include $(wildcard flow/*.mk tb/*.mk model/*.mk scripts/*.mk eco/*.mk)
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them.
 SIGNOFF_CI := lock,design,bench,coverage,mutants
-CI_STEPS   := ci-signoff ci-signoff-eco1 ci-place ci-early ci-floorplan test-check-floorplan test-check-clocks test-check-vt test-check-size \
+CI_STEPS   := ci-signoff ci-signoff-eco1 eco1-bench eco1-bench-release11 ci-place ci-early ci-floorplan test-check-floorplan test-check-clocks test-check-vt test-check-size \
               bench-cases bench bench-open
 
 ci:

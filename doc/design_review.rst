@@ -410,7 +410,9 @@ that was wrong or could not be checked at the ports. None needs a new flip-flop.
      - The interface states the loss in port terms: the next read of that counter returns
        every event since its previous capture or only those after a capture no later than
        the third ``clk`` edge after ``hresetn`` falls (section Counter reads).
-     - ``test=fabric_reset`` and the counter-read cases
+     - ``test=counter_resets``: a fabric reset 0 to 9 cycles into a read, after which the
+       next read returns all or none of the events, and one timed after the capture, which
+       must lose them
    * - R35
      - medium
      - A malformed fill was counted 4 core edges after its transfer, and up to 15 with
@@ -420,7 +422,8 @@ that was wrong or could not be checked at the ports. None needs a new flip-flop.
      - The interface gives when a malformed bundle is added (when it leaves the fill write
        stage, within 16 cycles of its fill unless a redirect, a reset or a sweep comes in
        between) and keeps one edge for the other four counters (section Counter reads).
-     - ``test=malformed`` and the sums of the counter-read workload
+     - ``test=long_operations``, where ``MALFORMED`` reads 0 and then 1 once 16 cycles have
+       passed, and the sums of ``test=counter_workload``
    * - R36
      - low
      - A request whose synchronised copy reached the core just before a core reset was
@@ -428,4 +431,5 @@ that was wrong or could not be checked at the ports. None needs a new flip-flop.
        that it is captured once.
      - The interface says at most once before the reset takes hold and at most once during
        the sweep. Both clear only what the reset clears.
-     - ``test=core_reset``
+     - ``test=counter_resets``, a core reset 0 to 11 cycles into a read, judged by the
+       reads after it; no probe counts the captures
