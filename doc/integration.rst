@@ -439,8 +439,10 @@ Resets and handshakes
   *Clocks and ports*: a transfer happens on a rising edge at which valid and ready are
   both high, and a valid output holds its data until it is accepted.
 - ``rst_n`` and ``hresetn`` may be asserted and released asynchronously, and each may be
-  applied alone (same document, section *Resets*). Each must stay low for three cycles of
-  its own clock with that clock running.
+  applied alone (same document, section *Resets*). ``hresetn`` must stay low for three
+  ``hclk`` cycles and ``rst_n`` for four ``clk`` cycles, with that clock running. After a
+  ``rst_n`` pulse of only three cycles, ``STATUS.core_ready`` can read 1 for one ``hclk``
+  cycle early in the sweep, in release 1.1 as in release 1.2.
 - After ``rst_n`` rises, the core-side ports stay not ready through a 256-cycle sweep of the
   tag banks and the BTB, and the core must wait for ``ready`` rather than count cycles.
 - After ``hresetn`` rises, the first AHB-Lite address phase accepted is the one on the third
@@ -567,15 +569,8 @@ What is not covered
 - The ``shift`` models were not read into a core-level timing run. Their functional-port
   arcs belong to a capture cycle, which no mode of the block times, so they were not
   compared with a capture run.
-- The abstract was read back into OpenROAD only. It was not placed or routed in a core, so
-  neither the pins inside the obstructions nor the join of the core's M9 straps was tried
-  with a router.
-
-- The timing model covers ``func`` only. No model was written for ``shift``, where the core
-  uses the netlist, SPEF and ``dic_shift.sdc`` instead.
 - The core trial holds no standard cells. Its ports face the block's pins, so every net is
   a straight M5 run, and neither the core's repeaters on the south pins nor a placement
   halo was tried. The trial's layout was not run through DRC with the block's GDS merged.
 - The GDS was checked for its SRAM instances. No DRC or LVS was run on it with SRAM layouts
   merged, since the kit has none.
-- The power difference above is not traced.
