@@ -68,4 +68,13 @@ signoff-base: final views
 	echo "sign-off and own checks: $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: help ci test ci-signoff ci-place ci-early ci-floorplan signoff signoff-base
+# RELEASE CHECK
+# The sign-off command's release bars on both builds, after make signoff.
+release-check:
+	@failed=0; \
+	signoff run signoff/dic.toml --release --out $(BUILD)/signoff/release || failed=$$((failed + 1)); \
+	signoff run signoff/dic_eco1.toml --release --out $(BUILD)/signoff/release_eco1 || failed=$$((failed + 1)); \
+	echo "release checks: $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: help ci test ci-signoff ci-place ci-early ci-floorplan signoff signoff-base release-check
