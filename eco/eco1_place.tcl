@@ -99,7 +99,11 @@ foreach net [$block getNets] {
 }
 set before [placement_snapshot]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -skip_pin_swap
+
+# The new cones' nets read up to 23 ps slower once routed than on placement estimates, so
+# setup is repaired to 40 ps. Endpoints of release 1.1 under that margin cannot be mended
+# here and are passed over.
+repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_pin_swap
 
 # The resizer puts no hold buffer ahead of a dont_touch load, so the changed registers are
 # released for the hold repair, which only adds buffers.

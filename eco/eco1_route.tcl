@@ -6,7 +6,6 @@ set block [ord::get_db_block]
 # NETS TO ROUTE
 # The edit and the repair left every changed and new net without a wire.
 set unrouted {}
-set signatures {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     continue
@@ -14,8 +13,6 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     lappend unrouted $net
-  } else {
-    dict set signatures [$net getName] [list [$wire getLength] [$wire count]]
   }
 }
 puts "eco1: [llength $unrouted] nets to route"
@@ -42,15 +39,7 @@ if {$guided != [llength $unrouted]} {
 # The router's settings of release 1.1, on four threads.
 detailed_route -droute_end_iter 5 -output_drc $pnr_dir/7_3_route_drc.rpt -verbose 1
 
-# Neighbours that the router took up again
-set rerouted 0
-dict for {name signature} $signatures {
-  set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL" || [list [$wire getLength] [$wire count]] ne $signature} {
-    incr rerouted
-  }
-}
-puts "eco1: [llength $unrouted] nets routed, $rerouted other nets routed again"
+puts "eco1: [llength $unrouted] nets routed"
 
 check_antennas -report_file $pnr_dir/7_3_antennas.rpt
 write_db $pnr_dir/7_3_route.odb
