@@ -7,17 +7,45 @@ edge south and 21 SRAM macros inside. These notes give what core integration rec
 what it must respect around the block. The behaviour at the ports is given in *Interface of
 the decoded-instruction cache*.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the event counters only: a read returns the events of its kind since
+that counter's previous read and clears it (*Interface of the decoded-instruction cache*,
+section Counter reads). Software reads each counter once per frame and uses the value as
+it is, with no difference to take. Register map, addresses, wait states, pins, outline,
+supply grid, scan chains and SRAMs are those of release 1.1, so the abstract, the pin
+order, ``dic_srams.txt`` and ``scan_chains.txt`` of both releases are the same files. The
+core's reset generator must hold ``rst_n`` low for four ``clk`` cycles (section Resets and
+handshakes), which applies to release 1.1 as well.
+
+The change was made as an engineering change order on release 1.1's final database. The
+block has no spare cells, so it is an all-layer change: 568 gates and repair buffers of the
+counters' old next-state logic were removed and 679 cells added on M1 to M7 with every
+other cell in its place, while the clock tree, the macros, the pins and the M8 and M9
+straps are unchanged (run pass_11, *Runs*, record eco_1).
+
+The timing models of release 1.2 hold the same 1,397 arcs in ``func`` and 1,417 in
+``shift`` as those of release 1.1. No arc reaches a counter, whose registers are read only
+through the snapshot and ``count_value`` registers, so the values move only with the
+changed and rerouted nets around them: by at most 1.8 ps in any table of the ``func``
+models and 6.7 ps in the ``shift`` models, where the setup of ``scan_en`` reaches the
+counters. The clock-to-output range at SS is 341.1 to 736.4 ps against 341.2 to 736.4 ps.
+
 Hand-off set
 ------------
 
 ``make views`` builds the set under ``build/views`` from the final database, after ``make
 final`` (a clean checkout runs the whole flow first). Every file is checked before
 ``dic.sha256``, the checksum list of the set, is written, and a missing file or a failed
-check stops the target. The hand-off set of release 1.1 is the one that ``make signoff``
-built in run pass_10 from a clean checkout of ``7d0ec88``, on the database that the sign-off
-command passes in both modes at every corner (see the runs record, pass 10). Figures below
-name their run. Placement, the SRAMs, the grid and the scan chains of pass_10 are those of
-pass_9, so the tables of SRAM cells, straps and chains hold for both.
+check stops the target. ``make eco1-views`` builds the set of release 1.2 in the same way
+under ``build/eco1/views`` from the change order's database. The hand-off set of release
+1.2 is the one that ``make signoff`` built in run pass_11, and that of release 1.1 the one of
+run pass_10 from a clean checkout of ``7d0ec88``. Each is on a database that the sign-off
+command passes in both modes at every corner (see the runs records). Figures below name
+their run. The SRAMs, the grid and the scan chains are the same from pass_9 to pass_11,
+which ``dic_srams.txt``, ``scan_chains.txt`` and ``dic.lef`` of pass_10 and pass_11 show
+byte for byte, so the tables of SRAM cells, straps and chains hold for all three.
 
 The ``shift`` timing models were first made after release 1.0, by ``make views`` at commit
 ``9cb6944`` on the build of run pass_9, and the figures that name ``9cb6944`` come from that
@@ -213,7 +241,7 @@ of them as an empty cell named after its master, placed as in ``dic_srams.txt``.
 Integration must merge the SRAM layouts into these cells, by name, before DRC and LVS of the
 core. Until then the core's DRC and LVS see the SRAMs as black boxes.
 
-.. list-table:: SRAM cells in the GDS (run pass_9)
+.. list-table:: SRAM cells in the GDS (run pass_11)
    :header-rows: 1
 
    * - Master (GDS cell)
@@ -255,7 +283,7 @@ The block's supply pins are vertical M9 straps over its whole height. They are t
 supply connection, and the standard-cell rails and SRAM supply bars are fed from them by
 via stacks inside the block.
 
-.. list-table:: Supply straps (from ``flow/dic/pdn.tcl``, grid of run pass_9)
+.. list-table:: Supply straps (from ``flow/dic/pdn.tcl``, grid of run pass_11)
    :header-rows: 1
 
    * - Layer
@@ -296,7 +324,8 @@ via stacks inside the block.
 
 The M9 straps are the block's supply pins. The M8 straps lie midway between standard-cell
 rails, are joined only to the M9 straps above them, and are not pins. The floorplan check
-of pass_9 counted 230 ``VDD`` and 232 ``VSS`` segments on M8, and 52 and 51 straps on M9.
+of pass_11's final database counted 230 ``VDD`` and 232 ``VSS`` segments on M8, and 52 and
+51 straps on M9, as on pass_9's placement.
 
 The core's grid joins the block on M9. Each block strap must be met by a core M9 strap of
 the same net and width at the same x position, which enters the block's edge band (y below
@@ -457,7 +486,7 @@ enables every clock gate, and ``test_mode`` holds both internal resets inactive.
 functional use both are low. The chain order is in ``scan_chains.txt``. ASAP7's scan
 flip-flop has only an inverted output, so a chain inverts its data at every flip-flop.
 
-.. list-table:: Scan chains (netlist of run pass_9)
+.. list-table:: Scan chains (netlist of run pass_11)
    :header-rows: 1
 
    * - Chains
@@ -545,7 +574,9 @@ It contains no arc of ``test_mode``, so the model holds only while ``test_mode``
 
 A range runs over the ports and over rising and falling data. Each model holds 1,417
 arcs (619 clock to output, 399 setup, 395 hold and the four clock-tree arcs), 20 more than
-the ``func`` model, all of them arcs of ``scan_in[7:0]`` and ``scan_en``.
+the ``func`` model, all of them arcs of ``scan_in[7:0]`` and ``scan_en``. The models of
+release 1.2 (pass_11) hold the same arcs, and their tables differ from release 1.1's by at
+most 6.7 ps.
 
 - ``scan_en`` must be settled 3.32 ns before a ``clk`` edge at SS. Its net is a chain of
   about 40 buffers across the die, which neither sign-off mode times, since both hold

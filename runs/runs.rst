@@ -737,6 +737,30 @@ each data macro and 1.5 mW for each other macro).
      - 6,703.3
      - 52,269
      - pass_10.rst
+   * - eco_1a
+     - ``06281c4`` and its patches
+     - the counter change order on pass_10's database, new cones repaired to 5 ps: routed
+       clean, setup missed on two counter endpoints
+     - -17.6
+     - -0.0214
+     - +6.5 (FF)
+     - 0
+     - 0
+     - -
+     - -
+     - eco_1.rst
+   * - eco_1c
+     - ``06281c4`` and its patches
+     - as eco_1a, new cones repaired to 40 ps: SIGNOFF PASS of ``signoff/dic_eco1.toml``
+       and the own checks passed
+     - +7.0 (sign-off)
+     - 0.0 (sign-off)
+     - +6.5 (sign-off, FF)
+     - 0
+     - 0
+     - 6,709.7
+     - 52,380
+     - eco_1.rst
 
 The lane count and the instance count against the planned size are recorded in
 ``lanes.rst``.
