@@ -120,12 +120,15 @@ installed flow scripts (`$FLOW_HOME/platforms/asap7`). `make model` needs rumur 
 ## Use
 
 The test command is `make test`, which `.ci/run` calls. It runs the sign-off command on
-the lock, the design description, the testbench, coverage and mutants, builds the flow
-through placement, runs the early sign-off on the placed database, runs the project's
-floorplan, clock, Vt and size checks with their failing cases, checks the generated cases, runs
-the testbench with its scenario probes (`make bench`), and runs the open testbench cases
-(`make bench-open`), which pass only while those cases still fail. No case is open at
-present.
+the lock, the design description, the testbench, coverage and mutants, once with
+`signoff/dic.toml` and once with `signoff/dic_eco1.toml` on the patched copy. It runs the
+patched testbench with its scenario probes on the patched copy (`make eco1-bench`) and on
+release 1.1's RTL, where its new and changed runs must fail (`make eco1-bench-release11`).
+It builds the flow through placement, runs the early sign-off on the placed database, runs
+the project's floorplan, clock, Vt and size checks with their failing cases, checks the
+generated cases, runs release 1.1's testbench with its scenario probes (`make bench`), and
+runs the open testbench cases (`make bench-open`), which pass only while those cases still
+fail. No case is open at present.
 
 | Target | Result |
 |---|---|
@@ -139,7 +142,15 @@ present.
 | `make test-check-core-trial` | the core trial's failing cases on two bad copies of the abstract |
 | `make bench` | the testbench runs, outside the sign-off command, with the scenario probes |
 | `make bench-open` | the runs that the design does not pass yet, each expected to fail |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff` and the project's checks |
+| `make signoff` | everything from a clean checkout to GDS, `signoff` and the project's checks on release 1.1 (`make signoff-base`), then the same for the change order of release 1.2 (`make signoff-eco1`) |
+| `make eco1-src eco1-synth` | the patched copy under `build/eco1/src`, and its netlist from release 1.1's synthesis script |
+| `make eco1-count` | the cells and nets that the change order adds, removes and reroutes, counted before any edit |
+| `make eco1-pnr` | the change order on `build/pnr/6_final.odb`: databases `7_1_edit` to `7_3_route` and `6_final` under `build/eco1/pnr` |
+| `make eco1-views` | the hand-off views of release 1.2 under `build/eco1/views`, checked as release 1.1's are |
+| `make eco1-check-frozen` | the `[frozen]` exceptions and goals of `signoff/dic_eco1.toml` against the count; `make test-eco1-check-frozen` shows it failing on a copy without one removed cell |
+| `make eco1-bench` | the patched testbench on the patched copy, with the scenario probes |
+| `make eco1-bench-release11` | the patched testbench on release 1.1's RTL, passing only if its new and changed runs fail |
+| `make release-check` | `signoff run --release` on both builds, after `make signoff` |
 | `make model` | the Murphi protocol models |
 
 `build/` may be a link to a folder under `/var/cache`, and it is never committed. A clone without it (CI) builds in a folder of its own.
