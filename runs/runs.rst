@@ -761,6 +761,19 @@ each data macro and 1.5 mW for each other macro).
      - 6,709.7
      - 52,380
      - eco_1.rst
+   * - pass_11
+     - ``897adba``, and the patches of ``06281c4`` for the change order
+     - the release run of 1.2: release 1.1 rebuilt from a clean checkout of ``dec931a`` with
+       pass_10's figures, then at ``587298e`` the change order; SIGNOFF PASS of both
+       configurations with the lock compared and the own checks passed
+     - +7.0 (sign-off)
+     - 0.0 (sign-off)
+     - +6.5 (sign-off, FF)
+     - 0
+     - 0
+     - 6,709.7
+     - 52,380
+     - pass_11.rst
 
 The lane count and the instance count against the planned size are recorded in
 ``lanes.rst``.

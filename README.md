@@ -8,7 +8,90 @@ predicts taken branches without a bubble. The block is hardened flat on ASAP7 wi
 LVT cells only (no SLVT), at 860.16 MHz, with 21 SRAM macros, in two modes (`func` and
 `shift`).
 
-![Routed layout of the release run pass_10: SRAM banks in green, cells in blue, M8 and M9 straps](runs/dic_routed.png)
+![Routed layout of release 1.2, run pass_11: SRAM banks in green, cells in blue, M8 and M9 straps](runs/dic_eco1_routed.png)
+
+## Release 1.2
+
+Release 1.2 is commit `587298e`, tagged `v1.2` in the repository where it was made. The
+commits after it add the run's records and documents only, and change no input of the
+build. It changes one function: a read of an event counter (`HITS`, `MISSES`, `BTB_HITS`,
+`REDIRECTS`, `MALFORMED`) returns the events of its kind since that counter's previous read
+and clears it (*Interface of the decoded-instruction cache*,
+section Counter reads). Pins, outline, grid, scan chains and SRAMs are those of release 1.1.
+
+The change is an engineering change order on release 1.1's final database. Release 1.1's
+RTL and scripts are unchanged, and `eco/` holds the RTL, model and testbench changes as
+patches that make applies to a copy under `build/eco1/src`. `make signoff` builds release
+1.1 and signs it off with `signoff/dic.toml`, then synthesises the patched RTL, runs the
+change order on release 1.1's `build/pnr/6_final.odb` (`make eco1-pnr`), builds its views
+and signs it off with `signoff/dic_eco1.toml`. That configuration includes the locked limits
+unchanged, runs every check of `signoff/dic.toml` in both modes at every corner, and holds a
+`[frozen]` table on release 1.1's final database (ports, pins, pin order, outline, clock
+tree, placement, and the M8 and M9 wires with their vias).
+
+Its run is pass_11 (`runs/pass_11.rst`). A clean checkout of `dec931a`, which builds the
+same database as release 1.1, ran `make signoff THREADS=12` in 2 h 45 min and reproduced
+pass_10's figures. The same checkout, updated to `587298e`, then ran `make signoff`
+again, which found release 1.1's stages up to date by content, signed release 1.1 off
+again and ran the change order, its views and its sign-off. Both configurations end in
+**SIGNOFF PASS** with the locked limits compared and `signoff/pending` empty, the project's
+own checks passed on both, and `make release-check` passed both builds, with 29 and 30
+checks and the recorded figures compared. CI (`make test` on a
+fresh clone with an empty home) passed 14 of 14 steps on `587298e` in 1,062 s.
+
+| Target | Specification | Release 1.2, run pass_11 |
+|---|---|---|
+| core clock, setup at SS (`func`) | 860.16 MHz, WNS >= 0 | +7.0 ps at sign-off (estimate), on the new `hits` increment; release 1.1's worst path keeps +7.5 ps; +165.6 ps at TT, +245.6 ps at FF |
+| hold (`func`) | met at every corner | +6.5 ps at FF, +15.4 ps at TT, +16.5 ps at SS (estimates) |
+| fabric clock | 400 MHz | met: `hclk` is timed at 2.5 ns in `func`, inside the figures above |
+| scan shift | 100 MHz | setup +493.4 ps at SS, hold +6.5 ps at FF (estimates) |
+| delivery on hits | 1000 packets per 1000 cycles | 1000 (sign-off bench) |
+| fill | 1000 bundles per 1000 cycles | 1000 (sign-off bench) |
+| redirect to packet on a hit | at most 5 cycles | 4 (sign-off bench) |
+| counter reads | a read returns the events since the previous read and clears the counter | the sign-off's 12 bench runs pass on the patched RTL and, in `gatesim`, on the synthesised and final netlists; `make eco1-bench` passes 24 of 24 runs with the scenario probes; 13 runs fail on release 1.1's RTL (`make eco1-bench-release11`) |
+| change order | no start cell moved; cells and rerouted nets within the counts made before the edit | cells moved 0, added 679 (at most 700), removed 568 (at most 568), resized 0, nets rerouted 1,538 (at most 1,884); `[frozen]` passes |
+| instances | about 48,000 | 52,380 instances (21 macros), 128,127 physical cells; `check_size` holds 48,000 within 10 %; sign-off counts 32,877 cells, buffers and ties aside |
+| SRAM macros | 21, planned orientations | 21 in their planned places and orientations (`check_floorplan`, sign-off `macros`) |
+| outline | at most 42,900 µm², fixed at RTL freeze | die 292.68 x 146.34 µm (42,830.8 µm²), unchanged |
+| south pin order | front end's order, bit for bit | matches `flow/dic/pin_order.txt`; the abstract equals release 1.1's byte for byte |
+| routing layers | signals M1-M7, power M8-M9 | signals on M2 to M7, supply straps on M8 and M9 unchanged |
+| detailed route | no violation | 0 router violations; sign-off `routing` passes |
+| DRC | clean | sign-off `drc` passes on the windows that its deck ran, as in release 1.1 |
+| clock at the port registers | within 5 % of the period (58.1 ps) of the register mean | 33.0 ps at SS, 32.7 ps at TT, 36.5 ps at FF |
+| clock-pin slew | 60 ps at TT | 47.3 ps |
+| signal slew | Liberty's 0.32 ns | no pin over; worst _54536_/A 0.2986 ns (at most 0.32) |
+| static IR drop | under 3 % per rail | 1.07 % on `VDD`, 1.62 % on `VSS` (estimates) |
+| power | estimate | 123.5 mW at TT on the workload, 110.5 mW of it in the SRAMs (estimate) |
+| Vt mix | no SLVT instance | 15,276 LVT and 37,083 RVT cells, no SLVT in the final netlist (`make check-vt`) |
+| scan | full scan, eight chains | 8 chains as in release 1.1; the shift simulation of the change order's final netlist passes |
+
+Figures marked (estimate) rest on models that the kit gives only in part, as for release
+1.1 below.
+
+Closed for release 1.2:
+
+- Counters that clear when read, with every case of the interface's table in a testbench run
+  of its own (*Verification of the decoded-instruction cache*, section Counter reads of
+  release 1.2), and four review findings (R33 to R36 in *Design review of the
+  decoded-instruction cache*) fixed in the interface with no new flip-flop.
+- The change order on release 1.1's database as a scripted stage, its counts made before the
+  edit and held to the sign-off's goals (`make eco1-check-frozen`), and its own sign-off
+  (runs eco_1 and pass_11).
+- `rst_n` must stay low for four core cycles. With three, `STATUS.core_ready` could read 1
+  for one `hclk` cycle early in the sweep, in release 1.1 as well (review R33).
+
+Open at release 1.2, each with its figure and cause:
+
+- Setup margin: +7.0 ps at SS (estimate), now on the new `hits` increment, whose routed
+  nets read up to 33 ps slower than the placement estimates it was repaired on (eco_1).
+- The zero-delay testbench cannot show review R33, which needs a delay on the crossing, and
+  a pulse of exactly four core cycles is not run.
+- In the sign-off the four new counter runs run inside the `review` entry, since the bench
+  takes at most 12 runs, and without the scenario probes. The probe-timed cases run in
+  `make eco1-bench` and in CI.
+- The change order's route takes about 40 minutes at 4 threads for 951 nets, since the
+  detailed router works through the whole die.
+- Everything left open at release 1.1 below, which the change order does not touch.
 
 ## Release 1.1
 
@@ -21,6 +104,10 @@ on this design passed in both modes at every corner, with the locked limits comp
 run's recorded figures, and `signoff run signoff/dic.toml --release` on its build passed
 29 checks with those figures compared. CI (`make test` on a fresh clone with an
 empty home) passed 11 of 11 steps on `7d0ec88` in 15 min.
+
+Release 1.1 stays buildable at every later commit: its RTL, scripts and constraints are
+unchanged, and `make signoff-base` builds and signs off release 1.1 alone. Pass 11 rebuilt
+it from a clean checkout with pass_10's figures.
 
 Release 1.0 was commit `ab75f5e` (run pass_9, `runs/pass_9.rst`).
 
