@@ -59,7 +59,7 @@ fresh clone with an empty home) passed 14 of 14 steps on `587298e` in 1,062 s.
 | DRC | clean | sign-off `drc` passes on the windows that its deck ran, as in release 1.1 |
 | clock at the port registers | within 5 % of the period (58.1 ps) of the register mean | 33.0 ps at SS, 32.7 ps at TT, 36.5 ps at FF |
 | clock-pin slew | 60 ps at TT | 47.3 ps |
-| signal slew | Liberty's 0.32 ns | no pin over; worst _54536_/A 0.2986 ns (at most 0.32) |
+| signal slew | Liberty's 0.32 ns | no pin over; worst `_54536_/A` 0.2986 ns (at most 0.32) |
 | static IR drop | under 3 % per rail | 1.07 % on `VDD`, 1.62 % on `VSS` (estimates) |
 | power | estimate | 123.5 mW at TT on the workload, 110.5 mW of it in the SRAMs (estimate) |
 | Vt mix | no SLVT instance | 15,276 LVT and 37,083 RVT cells, no SLVT in the final netlist (`make check-vt`) |
@@ -82,15 +82,16 @@ Closed for release 1.2:
 
 Open at release 1.2, each with its figure and cause:
 
-- Setup margin: +7.0 ps at SS (estimate), now on the new `hits` increment, whose routed
-  nets read up to 33 ps slower than the placement estimates it was repaired on (eco_1).
+- Setup margin: +7.0 ps at SS (estimate), now on the new `hits` increment, which was repaired
+  to 40 ps on placement estimates and whose routed nets read slower (by 23 ps on the
+  increment of `redirects` in eco_1a).
 - The zero-delay testbench cannot show review R33, which needs a delay on the crossing, and
   a pulse of exactly four core cycles is not run.
 - In the sign-off the four new counter runs run inside the `review` entry, since the bench
   takes at most 12 runs, and without the scenario probes. The probe-timed cases run in
   `make eco1-bench` and in CI.
-- The change order's route takes about 40 minutes at 4 threads for 951 nets, since the
-  detailed router works through the whole die.
+- The change order's route takes 26 to 42 minutes at 4 threads for 951 nets (pass_11,
+  eco_1c), since the detailed router works through the whole die.
 - Everything left open at release 1.1 below, which the change order does not touch.
 
 ## Release 1.1
@@ -129,7 +130,7 @@ Release 1.0 was commit `ab75f5e` (run pass_9, `runs/pass_9.rst`).
 | DRC | clean | sign-off `drc` passes: 0 violations in the 90 of 450 windows that its deck ran |
 | clock at the port registers | within 5 % of the period (58.1 ps) of the register mean | 33.0 ps at SS, 32.5 ps at TT, 36.3 ps at FF |
 | clock-pin slew | 60 ps at TT | 47.3 ps |
-| signal slew | Liberty's 0.32 ns | no pin over; worst _54536_/A 0.2986 ns (at most 0.32) |
+| signal slew | Liberty's 0.32 ns | no pin over; worst `_54536_/A` 0.2986 ns (at most 0.32) |
 | static IR drop | under 3 % per rail | 1.07 % on `VDD`, 1.62 % on `VSS` (estimates) |
 | power | estimate | 123.5 mW at TT on the workload, 110.5 mW of it in the SRAMs (estimate) |
 | Vt mix | no SLVT instance | 15,315 LVT and 36,933 RVT cells, no SLVT in the final netlist (`make check-vt`) |
