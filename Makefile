@@ -54,7 +54,9 @@ ci-floorplan: check-floorplan
 # SIGN-OFF
 # Rebuilds every result from the sources, then runs the sign-off command and the project's own
 # checks on release 1.1, and then the change order of release 1.2 with its own sign-off.
-OWN_CHECKS := check-floorplan check-clocks check-vt scan-sim xprop-sim check-size
+OWN_CHECKS := check-floorplan check-clocks check-vt \
+              "scan-sim SCAN=$(BUILD)/scan_final SCAN_NETLIST=$(BUILD)/pnr/6_final.v SCAN_CHAINS=$(BUILD)/pnr/scan_chains.txt" \
+              xprop-sim check-size test-check-clocks-budget
 
 signoff: signoff-base
 	$(MAKE) --no-print-directory signoff-eco1
@@ -63,7 +65,7 @@ signoff-base: final views
 	@failed=0; \
 	signoff run signoff/dic.toml --out $(BUILD)/signoff/dic --record || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check NETLIST=$(BUILD)/pnr/6_final.v || { failed=$$((failed + 1)); echo "FAILED $$check"; }; \
+	  eval $(MAKE) --no-print-directory $$check NETLIST=$(BUILD)/pnr/6_final.v || { failed=$$((failed + 1)); echo "FAILED $$check"; }; \
 	done; \
 	echo "sign-off and own checks: $$failed failed"; \
 	test $$failed -eq 0

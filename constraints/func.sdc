@@ -79,6 +79,12 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 set_max_delay 1162.57 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
+# CORE READY AGAINST RST_N
+# A four-cycle rst_n pulse must let the fall of core_ready_launch reach the fabric before the
+# fabric sees rst_n rise. These two bounds keep that sum at 900 ps, so 262 ps of a core period
+# is left for the spread of each clock tree (budget in the plan, section Clocks and resets).
+set_max_delay 400 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_core_reset_sync.first_stage_reg/D]
+
 # CLOCK CROSSINGS
 # clk and hclk are asynchronous. Every crossing ends in a synchroniser or samples a handshake word
 # that is held while its request is up, so it is bounded to one core period with no hold check.
@@ -86,6 +92,10 @@ set_max_delay 1162.57 -ignore_clock_latency -from [get_clocks clk] -to [get_cloc
 set_max_delay 1162.57 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# The second half of the rst_n budget above.
+set_max_delay 500 -ignore_clock_latency -from [get_pins u_csr_sync.core_ready_launch_reg/CLK] \
+    -to [get_pins u_csr_sync.u_core_ready_sync.first_stage_reg/D]
 
 # DERATES
 set_timing_derate -cell_delay -early 0.95

@@ -456,6 +456,40 @@ The crossings and both reset inputs are bounded by ``set_max_delay`` of one core
 shorter than a cycle of either destination clock, so the value of a handshake has settled
 before the synchronised request that qualifies it is used.
 
+The four-cycle ``rst_n`` rule of the interface needs a tighter budget. Counted from the fall
+of ``rst_n`` at the port, the first stage of ``u_core_reset_sync`` takes it by the edge at
+``d_r + T``, ``core_ready_launch`` clears two edges later, and the fall reaches the first
+stage of ``u_core_ready_sync`` by ``d_r + 3T + t_cq + d``. The rise of ``rst_n`` at ``4T``
+reaches the first stage of ``u_rst_n_sync`` at ``4T + d_r2``. Both fabric stages are
+sampled by the same ``hclk`` edge, so the fabric never sees ``rst_n`` high with
+``core_ready`` still high while ``d_r - d_r2 + t_cq + d + s < T``. Here ``s`` is the late
+clock arrival of ``core_ready_launch`` less the early one of the first stage of
+``u_core_reset_sync``, plus the late arrival of the first stage of ``u_rst_n_sync`` less the
+early one of the first stage of ``u_core_ready_sync``.
+
+.. list-table:: Budget of the ``rst_n`` pulse (T = 1,162.57 ps)
+   :header-rows: 1
+
+   * - Term
+     - Bound
+     - Held by
+   * - ``d_r``, port to the first stage of ``u_core_reset_sync``, with its setup
+     - 400 ps
+     - ``set_max_delay`` in ``func.sdc``, at every corner
+   * - ``t_cq + d``, ``core_ready_launch`` to the first stage of ``u_core_ready_sync``, with
+       its setup
+     - 500 ps
+     - ``set_max_delay`` in ``func.sdc``, at every corner
+   * - ``d_r2``, port to the first stage of ``u_rst_n_sync``
+     - at least 0 ps
+     - a delay cannot be negative
+   * - ``s``, the clock arrivals above
+     - below 262.57 ps
+     - ``make check-clocks``, at both corners
+
+The bounds leave each path several times its routed delay, and ``s`` is close to the spread
+of the ``clk`` tree, since the ``hclk`` tree is small.
+
 Each reset is synchronised in its domain into a synchronous active-high reset (``rst`` on
 ``clk``, ``hrst`` on ``hclk``), and no flip-flop has an asynchronous reset. ``test_mode``
 holds both inactive. What a reset of one domain alone does at the ports is given in

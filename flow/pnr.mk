@@ -202,6 +202,13 @@ test-check-clocks: $(PNR)/3_pdn.odb
 	echo "$$output" | grep 'check_clocks'; \
 	[[ "$$output" == *"FAIL check_clocks: clk drives "*" without a clock tree"* ]]
 
+# With no allowance left for the clock arrivals, the rst_n budget must fail on the final database.
+test-check-clocks-budget: $(PNR)/6_final.odb
+	output=$$(CLOCK_DB=$(PNR)/6_final.odb CLOCK_SPEF=$(PNR)/6_final.spef CLOCK_RESET_ALLOWANCE=-1000 \
+	  $(OPENROAD) scripts/check_clocks.tcl 2>&1) && exit 1; \
+	echo "$$output" | grep 'rst_n budget'; \
+	[[ "$$output" == *"FAIL check_clocks: rst_n budget at slow: clock arrivals take "*" ps, allowed -1000.00"* ]]
+
 # HAND-OFF VIEWS
 # One session for each corner's timing model of each mode, with the SS session of func also
 # writing the abstract, the netlist and the SRAM list, then one for each mode's constraints. The
@@ -336,4 +343,4 @@ test-check-floorplan: $(BUILD)/kit/kit.tcl
 	echo "$$output" | grep -x 'PASS check_floorplan.macros: 21 macros .*'
 
 .PHONY: floorplan pdn place cts route eco final views place-reports stage-reports picture check-floorplan \
-        test-check-floorplan check-clocks test-check-clocks check-views test-check-views
+        test-check-floorplan check-clocks test-check-clocks test-check-clocks-budget check-views test-check-views

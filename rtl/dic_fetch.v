@@ -162,8 +162,8 @@ module dic_fetch (
    // older stream takes a cycle that delivery leaves idle, or the banks after two
    // cycles of waiting, so it is resident in bounded time and a warm stream loses at
    // most one cycle in three. Only a restart about to select holds a fill back,
-   // unless the fill is the restart's own bundle. That one is written first, so
-   // the restart read hits, and it cannot replace the target, which is absent.
+   // unless the fill is the restart's own bundle. That one is written first, and the
+   // restart selects a cycle later and hits. A request ahead may already hold the target.
    wire stream_has     = rd_valid_q | resume_q;
    wire delivery_idle  = ~admit_q | (~replay_q & (~stream_has | alloc_write_q));
    wire fill_can       = wr_valid & wr_live;

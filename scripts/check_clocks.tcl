@@ -100,6 +100,49 @@ foreach clock $clocks {
   }
 }
 
+# RST_N PULSE BUDGET
+# func.sdc bounds the two data paths of the four-cycle rst_n rule to 400 and 500 ps without clock
+# latency, which leaves this much of a core period for the clock arrivals that the bounds leave out.
+set allowance [expr {[info exists ::env(CLOCK_RESET_ALLOWANCE)] ? $::env(CLOCK_RESET_ALLOWANCE) : 262.57}]
+
+proc clock_rise_range {name} {
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  set range {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
+        set edge [expr {[[sta::find_clock $clock] time rise]}]
+        dict lappend range $corner [sta::time_sta_ui [expr {[$path arrival] - $edge}]]
+      }
+    }
+    $paths finish
+  }
+  return $range
+}
+
+proc spread {late early corner} {
+  set late_times [dict get [clock_rise_range $late] $corner]
+  set early_times [dict get [clock_rise_range $early] $corner]
+  return [expr {[tcl::mathfunc::max {*}$late_times] - [tcl::mathfunc::min {*}$early_times]}]
+}
+
+foreach corner $corners {
+  if {[catch {
+    set core [spread u_csr_sync.core_ready_launch_reg/CLK u_core_reset_sync.first_stage_reg/CLK $corner]
+    set fabric [spread u_csr_sync.u_rst_n_sync.first_stage_reg/CLK u_csr_sync.u_core_ready_sync.first_stage_reg/CLK $corner]
+  } message]} {
+    fail "rst_n budget at $corner: no clock arrival ($message)"
+    continue
+  }
+  set total [expr {$core + $fabric}]
+  puts [format "check_clocks: rst_n budget at %s: clk %.1f + hclk %.1f = %.1f ps of %.2f" $corner $core $fabric $total $allowance]
+  if {$total >= $allowance} {
+    fail [format "rst_n budget at %s: clock arrivals take %.1f ps, allowed %.2f" $corner $total $allowance]
+  }
+}
+
 if {[llength $failures]} {
   exit 1
 }
