@@ -24,8 +24,8 @@ and no limit was eased. A later change to the architecture is reviewed in the sa
        ``pkt_valid`` at edge 6 to 8 against the limit of 5.
      - The registered source has a fixed priority with restart first. A pending restart
        holds the fill write stage, and ``fill_ready`` falls. A redirect flushes every
-       packet that the front end has not accepted. The redirect takes four cycles in all
-       cases (section Delivery pipeline).
+       packet that the front end has not accepted. The redirect takes four cycles, or five
+       when the target's own fill is written first (section Delivery pipeline).
      - testbench run ``test=redirect``, with an allocation pending, and the goal
        ``bench_max_redirect_cycles``
    * - R2

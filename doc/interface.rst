@@ -227,24 +227,30 @@ with no further redirect.
 
    * - Figure
      - Limit
-   * - packets per 1000 cycles on hits with ``pkt_ready`` high, no fill written and no
-       update allocated
+   * - packets per 1000 cycles on hits with ``pkt_ready`` high, no fill written, no
+       update allocated and no pointer left naming the wrong way by a refill
      - 1000
    * - requested bundles accepted, written and delivered per 1000 cycles on a run of
-       absent sequential bundles, with the L1 answering each request in order within 11
-       cycles, ``miss_ready`` and ``pkt_ready`` high, no taken branch and no update
+       absent sequential bundles, with the L1 answering in order, with one latency of at
+       most 11 cycles for every request, ``miss_ready`` and ``pkt_ready`` high, no taken branch and no update
        allocated, counted over 1000 cycles from the first packet delivered from a fill
      - 1000
    * - redirect to target packet on a hit
-     - at most 5 cycles (4 by design)
+     - at most 5 cycles (4 by design, 5 when the target's own fill is written first)
+
+A next-packet pointer that a refill left naming the wrong way costs three cycles the first
+time that it is read, and again on the next pass if a fill write drops its correction.
 
 A redirect whose target is absent presents the target ``L + 9`` edges after the edge that
 accepts it, with ``L`` the L1 answer latency below: four edges to the request's transfer,
 ``L`` to the fill's transfer and five through the fill pipeline and the landing register.
+With ``LANES`` below 8, a bundle of more than ``LANES`` instructions takes a second cycle in
+the lanes, which the fill rate and the latency ``L + 9`` then include.
 
 The redirect latency counts from the edge that accepts the redirect to the edge at which
-``pkt_valid`` presents the target packet with ``pkt_ready`` high. It holds in every case,
-also with fills, an update allocation or a pointer correction pending.
+``pkt_valid`` presents the target packet. The target is presented within the limit whatever
+``pkt_ready`` does, and the limit holds in every case, also with fills, an update
+allocation or a pointer correction pending.
 
 Redirect
 ~~~~~~~~
@@ -257,8 +263,9 @@ redirect discards every packet that the front end has not accepted by the edge t
 accepts the redirect, and the next packet presented is ``A``. A packet transferred at that
 same edge belongs to the old stream, and the front end discards it itself. A second
 redirect before the first target is delivered supersedes the first. A redirect withdraws
-the bundle requests that have not been presented on ``miss_*``. The request presented
-stays until it is accepted, and the fills of all requests accepted are still written. A redirect or an
+the bundle requests that have not been presented on ``miss_*``. The request presented,
+including one that appears on ``miss_*`` at the edge that accepts the redirect, stays until
+it is accepted, and the fills of all requests accepted are still written. A redirect or an
 update accepted at the edge at which an invalidation starts is dropped.
 
 Bundle requests and fills
@@ -285,9 +292,9 @@ be held in both ways of its set, with the same content. The content that the L1 
 for an address must therefore not change within a core reset period except across an
 invalidation, which software writes after it changes code.
 
-The delivery rate holds for an L1 that answers each request within 11 cycles, counted from
-the edge that transfers the request to the edge that transfers its fill, with answers in
-request order and ``fill_valid`` offered at once. Requests leave in the order in which they
+The delivery rate holds for an L1 that answers in request order, with one latency of at most
+11 cycles for every request, counted from the edge that transfers the request to the edge
+that transfers its fill, and ``fill_valid`` offered at once. Requests leave in the order in which they
 are made, which within a run is address order, also after ``miss_ready`` has been low. With
 an answer latency ``L`` above 11 cycles the run is limited by the 16
 outstanding requests to ``16 / (L + 5)`` bundles per cycle. An answer out of order is
@@ -301,14 +308,15 @@ restart outranks it, and cycles taken by restarts do not count as waiting. Every
 fill whose request was not withdrawn is therefore written, and its bundle resident, within
 16 cycles of its acceptance unless a redirect, a reset or a sweep intervenes. A redirect
 accepted while its target's fill waits in the fill write stage lets that fill be written
-first, and the target is presented as on a hit. A target whose fill is earlier in the fill
+first, and the target is presented five edges after the edge that accepts the redirect. A target whose fill is earlier in the fill
 pipeline is delivered once that fill is written, as after a miss, and is not requested
 again.
 
 The fill port carries no tag, so the L1 must keep these rules. It answers every request
 that it accepted exactly once, in the core reset period in which it accepted it, also
 across an invalidation, whose marked requests take their answers and drop them. It may
-keep a fill presented while ``fill_ready`` is low, also through a sweep. It offers no fill
+keep a fill presented while ``fill_ready`` is low, or withdraw it or offer another, also
+through a sweep. It offers no fill
 that answers no request. It forgets its requests and withdraws its fill when ``rst_n``
 falls. A fill from before a reset could otherwise match a request made after it and write
 old content. ``fill_ready`` falls while the fill pipeline is held, for example while a
@@ -320,7 +328,7 @@ Taken-branch updates
 An update names a packet ``upd_branch`` that ends in a taken branch to ``upd_target``. The
 block copies the target's packet from the slot banks into the BTB entry of the branch,
 indexed by ``upd_branch[10:5]``, replacing what the entry held. An update whose target is not
-resident is dropped. ``upd_ready`` may fall while allocations are pending. An allocation reads the target's
+resident is dropped. Updates take effect in the order accepted. ``upd_ready`` may fall while allocations are pending. An allocation reads the target's
 packet through the delivery pipeline and takes a place in the output queue, so while
 ``pkt_ready`` stays low and the queue is full, ``upd_ready`` may stay low too. The front end
 must therefore never hold ``pkt_ready`` low to wait for ``upd_ready``. The order in
@@ -390,7 +398,8 @@ The counters are 32 bits wide, wrap, live in the core domain, count only while
 ``CTRL.count_enable`` is set, and are cleared by a core reset. A counter read crosses to the
 core domain and back, so it takes wait states (``ahb_hreadyout`` low) until the value
 returns. In release 1.2 a read also clears the counter that it reads (see Counter reads).
-``CTRL`` bits reach the core domain a few core cycles after the write.
+A ``CTRL`` write takes effect in the core domain at the second or third ``clk`` edge after the
+``hclk`` edge that completes the write.
 
 ``core_ready`` is set when the core domain is out of reset and its reset sweep has ended. It
 follows ``rst_n`` even when ``clk`` is stopped.
@@ -488,7 +497,10 @@ Invalidation
 
 A write of 1 to ``CMD`` bit 0 while ``invalidate_busy`` is clear and ``core_ready`` is set
 starts an invalidation, and ``invalidate_busy`` is set from the next read on. Other
-writes of ``CMD`` are ignored. The command sweeps both tag banks and the BTB in 256 core
+writes of ``CMD`` are ignored. A command taken while a sweep runs, which only a fabric reset
+allows, starts a second sweep or is served by the running one. The invalidation starts
+at the fourth or fifth ``clk`` edge after the ``hclk`` edge that completes the ``CMD`` write,
+and ``fill_ready``, ``redir_ready`` and ``upd_ready`` are low after that edge. The command sweeps both tag banks and the BTB in 256 core
 cycles, and the ports stay not ready for 256 to 272 cycles in all. At the command, every
 request transferred on ``miss_*`` at or before the edge at which the invalidation starts is
 marked, so that its fill is dropped when it arrives. A request not transferred by that edge
@@ -501,7 +513,8 @@ then idle until the next redirect, which the front end sends when ``redir_ready`
 request nor a request ahead sends a second request while the marked one is outstanding. It is sent once the
 marked request's fill has been dropped, so an old fill can never be taken for the new
 request. ``invalidate_busy`` clears once the sweep has ended and the handshake has returned to the
-fabric, about two ``clk`` and four ``hclk`` cycles later.
+fabric. It reads 0 in every read whose address phase is sampled on or after the sixth or
+seventh ``hclk`` edge after the ``clk`` edge at which ``redir_ready`` rises again.
 
 Resets
 ------
@@ -522,22 +535,32 @@ Each reset is synchronised inside the block and acts on its own domain only.
        invalidation command is cleared and ``invalidate_busy`` falls.
    * - fabric reset (``hresetn`` low)
      - ``CTRL`` returns to 0x3, and the core domain sees the new values through its
-       synchronisers. No command starts. A counter read in progress is abandoned, and in
+       synchronisers. The reset itself starts no command. An access in its data phase when
+       ``hresetn`` falls can still complete before the synchronised reset acts, so ``CTRL``
+       can take the written value for a few cycles and a ``CMD`` write can start an
+       invalidation. A counter read in progress is abandoned, and in
        release 1.2 the events of the counter that it reads can be lost (see Counter reads).
        The core domain keeps running.
    * - access while ``core_ready`` is 0
      - A counter read is answered at once with zero, also one that was already waiting. A
        write of ``CMD`` is ignored. ``CTRL`` and ``STATUS`` behave as usual.
 
-Each synchronised reset ends on the second rising edge of its own clock after the port
-reset rises. The first AHB address phase that is accepted is the one sampled on the third
-``hclk`` edge after ``hresetn`` rises, and earlier ones are ignored. On the core side the
-ports stay not ready through the 256-cycle sweep, and the first transfer on every port is
-accepted in the first cycle in which its ready is high. No port accepts a transfer while the
+Each synchronised reset ends on the second or third rising edge of its own clock after the
+port reset rises. The first AHB address phase that is accepted is the one sampled on the
+third or fourth ``hclk`` edge after ``hresetn`` rises, and earlier ones are ignored.
+``ahb_hreadyout`` is high from the third or fourth ``hclk`` edge after ``hresetn`` falls
+until the reset ends, also when a counter read was waiting. On the core side the ports
+stay not ready through the 256-cycle sweep. ``fill_ready``, ``redir_ready`` and
+``upd_ready`` rise at the 258th or 259th ``clk`` edge after ``rst_n`` rises, and the first
+transfer on every port is accepted in the first cycle in which its ready is high.
+``STATUS.core_ready`` reads 1 in every read whose address phase is sampled on or after the
+second or third ``hclk`` edge after the ``clk`` edge at which those readies rise. No port accepts a transfer while the
 logic behind it is in reset.
 
 ``hresetn`` must stay low for at least three ``hclk`` cycles and ``rst_n`` for at least four
-``clk`` cycles, with that clock running, because the internal resets are synchronous. The
+``clk`` cycles, with that clock running, because the internal resets are synchronous.
+These widths hold with ``clk`` at 860.16 MHz and ``hclk`` at 400 MHz. With a slower
+``hclk``, ``rst_n`` must also stay low for three ``hclk`` cycles. The
 fourth core cycle lets the fall of the core's ``core_ready`` reach the fabric before the
 fabric sees ``rst_n`` rise again. After a pulse of three, ``STATUS.core_ready`` can read 1
 for one ``hclk`` cycle early in the sweep, and a ``CMD`` write or a counter read in that cycle

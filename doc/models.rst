@@ -83,7 +83,8 @@ Delivery
 - A restart is a select like any other and waits for queue credit. After a redirect the
   queue is empty, so only a replay can wait.
 - A fill write is held while a redirect waits in the input register, as well as in the
-  cycle of the restart select. A target that is resident when the redirect is accepted is
+  cycle of the restart select, except a fill of the restart's own bundle, which is written
+  first. A target that is resident when the redirect is accepted is
   then still resident at its restart read, and the latency bound holds with fills pending.
 - Every fill write drops a pending pointer correction and the predecessor link of a
   pending replay or a kept select. The entry that a correction writes back was read

@@ -203,11 +203,11 @@ written at once, and a fill of an older stream waits for an idle delivery cycle 
 most two cycles. A fill of the bundle that the stream waits for is also handed to the
 landing register in the cycle of its write, so a run of absent bundles is delivered
 without reading the banks (section Miss unit). A fill of the restart's own bundle is written before the restart select,
-so its target is presented as on a hit. A redirect flushes every packet of the old stream that the front end
+so its target is presented one edge later than on a hit. A redirect flushes every packet of the old stream that the front end
 has not accepted, and it outranks a pending fill write, which holds its bundle while
 ``fill_ready`` falls through the skid buffer. A redirect that hits therefore presents its
 target packet four edges after the edge that accepts it (restart register, select, read,
-land) in every case, against the limit of five cycles in *Interface of the decoded-instruction
+land), or five when its own fill is written first, against the limit of five cycles in *Interface of the decoded-instruction
 cache*, section Packet delivery.
 
 ``pkt_ready`` arrives late and drives flip-flops only, so the select cannot look at it.

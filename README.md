@@ -47,7 +47,7 @@ fresh clone with an empty home) passed 14 of 14 steps on `587298e` in 1,062 s.
 | scan shift | 100 MHz | setup +493.4 ps at SS, hold +6.5 ps at FF (estimates) |
 | delivery on hits | 1000 packets per 1000 cycles | 1000 (sign-off bench) |
 | fill | 1000 bundles per 1000 cycles | 1000 (sign-off bench) |
-| redirect to packet on a hit | at most 5 cycles | 4 (sign-off bench) |
+| redirect to packet on a hit | at most 5 cycles | 4 measured (sign-off bench); by design 4, or 5 when the target's own fill is written first, a case that the bench figure leaves out |
 | counter reads | a read returns the events since the previous read and clears the counter | the sign-off's 12 bench runs pass on the patched RTL and, in `gatesim`, on the synthesised and final netlists; `make eco1-bench` passes 24 of 24 runs with the scenario probes; 13 runs fail on release 1.1's RTL (`make eco1-bench-release11`) |
 | change order | no start cell moved; cells and rerouted nets within the counts made before the edit | cells moved 0, added 679 (at most 700), removed 568 (at most 568), resized 0, nets rerouted 1,538 (at most 1,884); `[frozen]` passes |
 | instances | about 48,000 | 52,380 instances (21 macros), 128,127 physical cells; `check_size` holds 48,000 within 10 %; sign-off counts 32,877 cells, buffers and ties aside |
@@ -120,7 +120,7 @@ Release 1.0 was commit `ab75f5e` (run pass_9, `runs/pass_9.rst`).
 | scan shift | 100 MHz | setup +534.7 ps at SS, hold +6.6 ps at FF (estimates) |
 | delivery on hits | 1000 packets per 1000 cycles | 1000 (sign-off bench) |
 | fill | 1000 bundles per 1000 cycles | 1000 requested bundles written per 1000 cycles on a run of absent bundles, the L1 answering in 11 cycles (sign-off bench) |
-| redirect to packet on a hit | at most 5 cycles | 4 (sign-off bench) |
+| redirect to packet on a hit | at most 5 cycles | 4 measured (sign-off bench); by design 4, or 5 when the target's own fill is written first, a case that the bench figure leaves out |
 | instances | about 48,000 | 52,269 instances (21 macros), 127,012 physical cells in the final database; `check_size` holds 48,000 within 10 %; sign-off counts 32,875 cells, buffers and ties aside, against the locked ceiling of 96,000 |
 | SRAM macros | 21, planned orientations | 21 in their planned places and orientations (`check_floorplan`, sign-off `macros`) |
 | outline | at most 42,900 µm², fixed at RTL freeze | die 292.68 x 146.34 µm (42,830.8 µm²) as given, 47.3 % starting utilization |
