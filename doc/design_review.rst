@@ -400,7 +400,10 @@ that was wrong or could not be checked at the ports. None needs a new flip-flop.
        of ``core_ready`` has crossed by the time the fabric can see ``rst_n`` high (section
        Resets). No logic change.
      - no test: the fault needs a delay on the crossing, which the zero-delay testbench
-       does not model, and its reset cases hold ``rst_n`` low for longer
+       does not model, and its reset cases hold ``rst_n`` low for longer. The delays that
+       the four cycles rest on are bounded in ``func.sdc`` and by ``make check-clocks``
+       (*Plan*, section Clocks and resets). In run pass_12 at SS they take 126.6 of 400 ps,
+       156.1 of 500 ps and 70.8 of 262.57 ps.
    * - R34
      - medium
      - A fabric reset that fell before a read's request was raised still let the core

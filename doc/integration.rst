@@ -471,7 +471,10 @@ Resets and handshakes
   applied alone (same document, section *Resets*). ``hresetn`` must stay low for three
   ``hclk`` cycles and ``rst_n`` for four ``clk`` cycles, with that clock running. After a
   ``rst_n`` pulse of only three cycles, ``STATUS.core_ready`` can read 1 for one ``hclk``
-  cycle early in the sweep, in release 1.1 as in release 1.2.
+  cycle early in the sweep, in release 1.1 as in release 1.2. The four cycles rest on the
+  delays from ``rst_n`` to the core reset synchroniser and from the core's ``core_ready`` flop
+  to its fabric synchroniser, which ``dic_func.sdc`` bounds to 400 and 500 ps. Both paths lie
+  inside the block and need no timing outside it.
 - After ``rst_n`` rises, the core-side ports stay not ready through a 256-cycle sweep of the
   tag banks and the BTB, and the core must wait for ``ready`` rather than count cycles.
 - After ``hresetn`` rises, the first AHB-Lite address phase accepted is the one on the third

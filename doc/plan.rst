@@ -487,8 +487,10 @@ early one of the first stage of ``u_core_ready_sync``.
      - below 262.57 ps
      - ``make check-clocks``, at both corners
 
-The bounds leave each path several times its routed delay, and ``s`` is close to the spread
-of the ``clk`` tree, since the ``hclk`` tree is small.
+Each bound is about three times its path's routed delay. In run pass_12 at SS the two paths
+take 126.6 and 156.1 ps with their setup (sign-off slack 273.4 and 343.9 ps), and ``s`` is
+70.8 ps (``make check-clocks``), most of it in the ``clk``
+tree, since the ``hclk`` tree is small.
 
 Each reset is synchronised in its domain into a synchronous active-high reset (``rst`` on
 ``clk``, ``hrst`` on ``hclk``), and no flip-flop has an asynchronous reset. ``test_mode``

@@ -774,6 +774,21 @@ each data macro and 1.5 mW for each other macro).
      - 6,709.7
      - 52,380
      - pass_11.rst
+   * - pass_12
+     - ``4f2e2ed`` (same logic as ``897adba``), and the patches of ``06281c4`` for the
+       change order
+     - the release run of 1.2.1: both configurations from a clean checkout with the
+       ``rst_n`` bounds in the constraints, the final netlists shifted, and bits 31 to 2 of
+       the write data listed as unread; pass_11's figures on both; SIGNOFF PASS of both
+       configurations with the lock compared and the own checks passed
+     - +7.0 (sign-off)
+     - 0.0 (sign-off)
+     - +6.5 (sign-off, FF)
+     - 0
+     - 0
+     - 6,709.7
+     - 52,380
+     - pass_12.rst
 
 The lane count and the instance count against the planned size are recorded in
 ``lanes.rst``.

@@ -8,7 +8,33 @@ predicts taken branches without a bubble. The block is hardened flat on ASAP7 wi
 LVT cells only (no SLVT), at 860.16 MHz, with 21 SRAM macros, in two modes (`func` and
 `shift`).
 
-![Routed layout of release 1.2, run pass_11: SRAM banks in green, cells in blue, M8 and M9 straps](runs/dic_eco1_routed.png)
+![Routed layout of release 1.2, run pass_12: SRAM banks in green, cells in blue, M8 and M9 straps](runs/dic_eco1_routed.png)
+
+## Release 1.2.1
+
+Release 1.2.1 is tagged `v1.2.1` in the repository where it was made, on the commit that
+adds its run's records. It builds the same databases as releases 1.1 and 1.2, with no logic
+or layout change, and signs both off again with checks that hold what the documents claim:
+
+- `constraints/func.sdc` bounds the two paths that the four-cycle `rst_n` rule rests on, from
+  `rst_n` to the core reset synchroniser (400 ps) and from the core's `core_ready` flop to its
+  fabric synchroniser (500 ps), and `make check-clocks` holds the clock arrivals that these
+  bounds leave out to the rest of one core period, 262.57 ps (*Plan of the
+  decoded-instruction cache*, section Clocks and resets).
+- `make signoff-base` shifts the chains of release 1.1's final netlist, as the change order's
+  checks do for release 1.2.
+- Both sign-off configurations list write-data bits 31 to 2 as unread, so bits 1 and 0, which
+  `CTRL` and `CMD` read, must keep their loads.
+- One comment in `dic_fetch` is corrected. The synthesised netlist is unchanged, byte for
+  byte.
+
+Its run is pass_12 (`runs/pass_12.rst`), `make signoff THREADS=12` from a clean checkout of
+`4f2e2ed`. The commits after it change documents and records only, and no input of the
+build. It ran in 3 h 18 min and repeated pass_11's figures on both configurations. Both end
+in **SIGNOFF PASS** with the locked limits compared and `signoff/pending` empty, the
+project's own checks passed on both, and `make release-check` passed both builds, with 29
+and 30 checks and the recorded figures compared. CI (`make test` on a fresh clone with an empty home) passed 14 of 14 steps
+on `95f8a32`, whose build inputs are those of `4f2e2ed`, in 1,456 s beside the release run.
 
 ## Release 1.2
 
@@ -39,7 +65,7 @@ own checks passed on both, and `make release-check` passed both builds, with 29 
 checks and the recorded figures compared. CI (`make test` on a
 fresh clone with an empty home) passed 14 of 14 steps on `587298e` in 1,062 s.
 
-| Target | Specification | Release 1.2, run pass_11 |
+| Target | Specification | Release 1.2.1, run pass_12 (release 1.2's database) |
 |---|---|---|
 | core clock, setup at SS (`func`) | 860.16 MHz, WNS >= 0 | +7.0 ps at sign-off (estimate), on the new `hits` increment; release 1.1's worst path keeps +7.5 ps; +165.6 ps at TT, +245.6 ps at FF |
 | hold (`func`) | met at every corner | +6.5 ps at FF, +15.4 ps at TT, +16.5 ps at SS (estimates) |
@@ -63,7 +89,8 @@ fresh clone with an empty home) passed 14 of 14 steps on `587298e` in 1,062 s.
 | static IR drop | under 3 % per rail | 1.07 % on `VDD`, 1.62 % on `VSS` (estimates) |
 | power | estimate | 123.5 mW at TT on the workload, 110.5 mW of it in the SRAMs (estimate) |
 | Vt mix | no SLVT instance | 15,276 LVT and 37,083 RVT cells, no SLVT in the final netlist (`make check-vt`) |
-| scan | full scan, eight chains | 8 chains as in release 1.1; the shift simulation of the change order's final netlist passes |
+| scan | full scan, eight chains | 8 chains as in release 1.1; the shift simulation of the final netlist passes on both configurations (`make signoff`) |
+| `rst_n` pulse of four core cycles | the fall of `core_ready` reaches the fabric before the rise of `rst_n`: the two bounded paths and the clock arrivals within one core period at every corner | 355.3 ps of 1,162.57 ps at SS (release 1.1: 353.5 ps); sign-off slack 273.5 and 340.5 ps on the two bounds |
 
 Figures marked (estimate) rest on models that the kit gives only in part, as for release
 1.1 below.
@@ -86,7 +113,8 @@ Open at release 1.2, each with its figure and cause:
   to 40 ps on placement estimates and whose routed nets read slower (by 23 ps on the
   increment of `redirects` in eco_1a).
 - The zero-delay testbench cannot show review R33, which needs a delay on the crossing, and
-  a pulse of exactly four core cycles is not run.
+  a pulse of exactly four core cycles is not run. The rule rests on the bounds in the
+  constraints and on the derivation in the plan.
 - In the sign-off the four new counter runs run inside the `review` entry, since the bench
   takes at most 12 runs, and without the scenario probes. The probe-timed cases run in
   `make eco1-bench` and in CI.
@@ -106,9 +134,10 @@ run's recorded figures, and `signoff run signoff/dic.toml --release` on its buil
 29 checks with those figures compared. CI (`make test` on a fresh clone with an
 empty home) passed 11 of 11 steps on `7d0ec88` in 15 min.
 
-Release 1.1 stays buildable at every later commit: its RTL, scripts and constraints are
-unchanged, and `make signoff-base` builds and signs off release 1.1 alone. Pass 11 rebuilt
-it from a clean checkout with pass_10's figures.
+Release 1.1 stays buildable at every later commit, and `make signoff-base` builds and signs
+off release 1.1 alone. Since release 1.2.1 its constraints hold the two `rst_n` bounds and
+one RTL comment differs, and the database is the same: passes 11 and 12 rebuilt it from a
+clean checkout with pass_10's figures.
 
 Release 1.0 was commit `ab75f5e` (run pass_9, `runs/pass_9.rst`).
 
@@ -134,7 +163,7 @@ Release 1.0 was commit `ab75f5e` (run pass_9, `runs/pass_9.rst`).
 | static IR drop | under 3 % per rail | 1.07 % on `VDD`, 1.62 % on `VSS` (estimates) |
 | power | estimate | 123.5 mW at TT on the workload, 110.5 mW of it in the SRAMs (estimate) |
 | Vt mix | no SLVT instance | 15,315 LVT and 36,933 RVT cells, no SLVT in the final netlist (`make check-vt`) |
-| scan | full scan, eight chains | 8 chains (1072 to 1073 flip-flops on chains 0 to 6 on `clk`, 59 on chain 7 on `hclk`), shift simulation of the final netlist passes (`make scan-sim`) |
+| scan | full scan, eight chains | 8 chains (1072 to 1073 flip-flops on chains 0 to 6 on `clk`, 59 on chain 7 on `hclk`); in pass_10 the shift simulation ran on the placed netlist, and pass_12 shifted the final netlist of the same database |
 
 Figures marked (estimate) rest on models that the kit gives only in part. Timing through an
 SRAM uses the SRAMs' typical-only views with a 10 % derate at every corner, since the kit has
@@ -196,6 +225,7 @@ review or failing test that needs it:
 | `a76f125` | the slot holds the instruction body unchanged from bit 8, so long operations continue into unused register fields | design review R16: operations of up to 56 bits were cut to 41 (failing case in `test=long_operations`) |
 | `7132be5` | the miss unit requests a run of absent bundles ahead of the waiting stream from a 16-entry table, and the awaited fill is handed straight to delivery | design review R20 |
 | `897adba` | the awaited fill waits up to two cycles for its hand-over, waiting requests keep their order, and a redirect frees requests never presented | design review R20, review of the changed plan |
+| `4f2e2ed` | the comment over the source priority in `dic_fetch` no longer calls the restart's own bundle absent; no logic change, and the synthesised netlist is the same | the comment was false, since a request ahead can make that bundle resident (*Interface*, section Bundle requests and fills) |
 
 ## Tools
 
