@@ -252,8 +252,9 @@ failed and was fixed by a new miss unit, whose plan was reviewed again (below).
      - The miss unit requests a run of absent bundles ahead of the waiting stream from a
        16-entry table, without a lookup, and the awaited fill is handed straight to the
        landing register (*Plan of the decoded-instruction cache*, section Miss unit). RTL
-       ``7132be5`` and ``897adba``. The rate holds for an L1 that answers within 11 cycles
-       (*Interface of the decoded-instruction cache*, section Bundle requests and fills).
+       ``7132be5`` and ``897adba``. The rate holds for an L1 that answers in order, with one
+       latency of at most 11 cycles for every request (*Interface of the decoded-instruction
+       cache*, section Bundle requests and fills).
      - testbench runs ``test=fill_sustained`` and ``test=workload`` (1000 requested
        bundles written per 1000 cycles, against 153 before), ``test=request_ahead``
 

@@ -478,7 +478,7 @@ Resets and handshakes
 - After ``rst_n`` rises, the core-side ports stay not ready through a 256-cycle sweep of the
   tag banks and the BTB, and the core must wait for ``ready`` rather than count cycles.
 - After ``hresetn`` rises, the first AHB-Lite address phase accepted is the one on the third
-  ``hclk`` edge, and ``STATUS.core_ready`` shows when the core domain is out of reset
+  or fourth ``hclk`` edge, and ``STATUS.core_ready`` shows when the core domain is out of reset
   (same document, sections *Resets* and *Registers*).
 
 Scan

@@ -484,9 +484,9 @@ leaves behind and the events that a fabric reset in a read can take differ.
        with zero and nothing is captured. The first read after ``core_ready`` rises returns
        every event of its kind since the reset.
    * - a read in the first cycle after the fabric reset ends
-     - The read is the first accepted access (the address phase on the third ``hclk`` edge
-       after ``hresetn`` rises). It returns the events since that counter's previous capture,
-       or since the core reset when there was none. The core domain kept counting through the
+     - The read is the first accepted access (the address phase on the third or fourth
+       ``hclk`` edge after ``hresetn`` rises). It returns the events since that counter's
+       previous capture, or since the core reset when there was none. The core domain kept counting through the
        fabric reset.
    * - a read in the first cycle after ``core_ready`` rises
      - The read is captured as usual and returns every event of its kind since the core
@@ -513,8 +513,9 @@ then idle until the next redirect, which the front end sends when ``redir_ready`
 request nor a request ahead sends a second request while the marked one is outstanding. It is sent once the
 marked request's fill has been dropped, so an old fill can never be taken for the new
 request. ``invalidate_busy`` clears once the sweep has ended and the handshake has returned to the
-fabric. It reads 0 in every read whose address phase is sampled on or after the sixth or
-seventh ``hclk`` edge after the ``clk`` edge at which ``redir_ready`` rises again.
+fabric. With ``clk`` at 860.16 MHz and ``hclk`` at 400 MHz or slower, it reads 0 in every
+read whose address phase is sampled on or after the ninth ``hclk`` edge after the ``clk``
+edge at which ``redir_ready`` rises again.
 
 Resets
 ------

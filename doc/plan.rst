@@ -383,9 +383,9 @@ per cycle needs ``L + 5`` entries:
      - 21
      - 16 / 21 = 0.76
 
-The table has 16 entries, which hold the rate for an L1 that answers within 11 cycles. When the
-stream waits for the bundle of the request made in cycle ``c``, the run is ``L + 5``
-addresses ahead of it, so the distance limit of 16 and the table give the same bound. The
+The table has 16 entries, which hold the rate for an L1 that answers in order, with one latency
+of at most 11 cycles for every request. When the stream waits for the bundle of the request
+made in cycle ``c``, the run is ``L + 5`` addresses ahead of it, so the distance limit of 16 and the table give the same bound. The
 table costs 16 x 31 flip-flops, the order queue 16 x 4, and two sets of 16 address
 comparators (the request candidate and the fill in the decode stage). The plan allowed about
 2,200 cells for them, and synthesis of the whole change measured more (section Instance
